@@ -160,8 +160,10 @@ The credit loop is six cycles long for a sender that registers
 which it was shown: an op sent in cycle 0 leaves steering in cycle 3 at
 the earliest, its credit is shown in cycle 4, and its successor is sent
 in cycle 6. Forty-eight credits therefore sustain eight ops per cycle.
-A sender that uses a credit one cycle after it was shown also runs at the
-full rate.
+The sender must not use a credit before the second cycle after the cycle in
+which it was shown. An earlier use could make the first credits freed after
+a reset fall in the last cycle of the initial return (4.2), which
+``disp_credit`` cannot show together.
 
 4.2 Initial credit return
 -------------------------
