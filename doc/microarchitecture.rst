@@ -253,7 +253,7 @@ The tile takes the valid ``grp_`` ops whose ``grp_tile`` equals
 For each picked op, older first:
 
 1. Hold check: a held op whose hold source tag has its ready-table bit set
-   or ``match`` is released: its held bit clears and its count becomes 0.
+   is released: its held bit clears and its count becomes 0.
 2. Target: ``seg(count)`` if not held, ``max(1, seg(count))`` if held.
 3. Search order: the target, each higher segment up to 3, then each lower
    segment down to 0. The op takes an ordinary entry of the first segment
@@ -262,7 +262,12 @@ For each picked op, older first:
    The admission limit guarantees that one is found.
 4. An op written into segment 0 sets each source ready bit to
    ``not src_valid or table bit or match``. An op written into segments 1
-   to 3 keeps its count, held bit and ``hold_src``.
+   to 3 keeps its count, held bit and ``hold_src``, except that a held op
+   whose hold source tag ``match``\ es in this cycle is written with its held
+   bit clear and a count of 0. It then crosses from the next cycle on.
+
+The wakeup tags of the entry cycle reach only the stored bits, never the
+choice of segment, because they arrive late in the cycle from the top.
 
 4.6 Crossing
 ------------

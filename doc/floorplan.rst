@@ -1,0 +1,235 @@
+=====================================
+Tideland-IQ scheduler: floorplan
+=====================================
+
+1 Design
+========
+
+``sched_top`` is an L-shaped block. The long arm runs along the south and
+the short arm up the west side, and the integer register file sits in the
+notch at the north-east of the bounding box. The eight hardened tiles are
+placed at R0 in three columns. Tiles 4 to 7 are stacked from the south in
+the west column. Tiles 0 and 1 form column A and tiles 2 and 3 column B,
+each stacked from the south, in the south-east block. A strip of standard
+cells runs under all three columns along the south edge, and a narrow east
+region closes the long arm.
+
+The strip holds the scoreboard, the steering stage, the broadcast and
+distribution registers and the AXI registers. The east region holds the
+dispatch input register and the steering queue, next to the dispatch pins.
+No region or fence is used. The placer groups the logic from the pin plan
+of section 3, and soft guidance is added only where placement misses the
+distances of section 2.2.
+
+Signals route on M1 to M7. M8 and M9 carry power only. The database die is
+the bounding box of the L, and the notch is closed inside it as described
+in section 2.4.
+
+2 Outline
+=========
+
+2.1 Tiles and channels
+----------------------
+
+The outline is built from the tile abstract, so a new tile size moves every
+edge. The planned tile is 145 x 57 um. Every tile origin lies on the site
+grid (0.054 um) and the row grid (0.27 um), and each channel is the planned
+10.8 um rounded up to those grids. The sizes are listed below.
+
+======================================= ================ ==================
+Quantity                                Derivation       Value
+======================================= ================ ==================
+tile                                    abstract         145.000 x 57.000 um
+column step (west, A, B)                145 + 10.8, up   155.844 um
+channel between columns                 step less tile   10.844 um
+row step within a column                57 + 10.8, up    68.040 um
+channel within a column                 step less tile   11.040 um
+core margin (die edge to core)          flow setting     1.080 um
+======================================= ================ ==================
+
+The same channel separates the west column and the south-east block from
+the notch, so the inner edges have room for the issue port buffers.
+
+2.2 South strip
+---------------
+
+The strip must carry the broadcast and wakeup buses lengthwise, about
+1,113 horizontal wires on M4 (0.048 um pitch) and M6 (0.064 um pitch).
+Together the two layers give 36.46 tracks per um of height, and about three
+quarters of them (27.3 per um) are usable after pin access and supply vias.
+The bus is held to two thirds of the usable tracks, so the strip's own
+logic keeps the rest. The strip height follows as below.
+
+================================ ===================================== ==========
+Quantity                         Derivation                            Value
+================================ ===================================== ==========
+usable tracks per um             0.75 x (1/0.048 + 1/0.064)            27.3
+height needed                    1,113 / (2/3 x 27.3)                  61.1 um
+strip height                     222 rows of 0.27 um                   59.94 um
+bus share of usable tracks       1,113 / (59.94 x 27.3)                68%
+================================ ===================================== ==========
+
+The broadcast register should sit near the west end of column A, where the
+two arms meet. From there every tile's south edge is within about 320 um
+of Manhattan wire (tile 7 is the farthest), against the planned 350 um.
+
+2.3 East region
+---------------
+
+The east region is 750 sites (40.5 um) wide. It runs from the strip to the
+notch east of column B.
+
+2.4 Notch and bounding box
+--------------------------
+
+The notch runs from the inner edges to the north-east corner of the die.
+Its west edge is one channel east of the west column, and its south edge
+one channel above the top row of the south-east block. It is closed by a
+hard placement blockage, by an obstruction on each of M1 to M9, and by
+rows that end at its west edge. The power grid stops at those obstructions.
+
+The notch must be between 22% and 28% of the bounding box area. The outline
+at the planned tile size is listed below.
+
+================================ ==================================
+Quantity                         Value
+================================ ==================================
+core                             497.232 x 321.300 um
+die (bounding box)               499.392 x 323.460 um
+bounding box area                161,533 um2
+notch corner (south-west)        (156.924, 197.100) um
+notch                            342.468 x 126.360 um, 43,274 um2
+block area (the L)               118,259 um2
+notch fraction                   26.8%
+================================ ==================================
+
+The fraction rises with the tile width and falls with the tile height. The
+floorplan script writes the values for the real abstract to
+``reports/floorplan.txt`` of the level's build folder.
+
+3 Pins
+======
+
+Every interface enters on its planned edge. The pins on the two edges that
+face the notch lie inside the die rectangle and are placed one by one on
+the routing tracks, with each shape ending on the notch edge. The other
+pins are placed by the pin placer within the edge ranges below.
+
+============================== ===== ====================================== ====== =========
+Ports                          Count Edge and range                         Layer  Pitch
+============================== ===== ====================================== ====== =========
+``disp_*``                     908   east edge of the south arm             M4     placer
+``issue_*`` ports 0 and 1      210   notch south edge above column A        M5     0.48 um
+``issue_*`` ports 2 and 3      210   notch south edge above column B        M5     0.48 um
+``issue_*`` ports 4 to 7       420   notch west edge, centered, 4 lowest    M4     0.24 um
+``cmpl_*``                     36    notch south edge above the east region M5     0.48 um
+``s_axi_*``                    106   west edge beside the strip             M4     placer
+``scan_*``, ``test_mode``      84    south edge under the west column       M5     placer
+``clk``, ``axi_clk``,          4     south edge, in the channel between     M5     1.0 um
+``rst_n``, ``axi_rst_n``             the west column and column A
+============================== ===== ====================================== ====== =========
+
+4 Power grid
+============
+
+4.1 Straps
+----------
+
+The top grid has rails on M1 and M2 in every row, M7 straps over the whole
+block including the tiles, and M8 and M9 meshes. The M7 straps cross the
+tiles' M6 supply pins and connect to them. The M9 straps are the block's
+supply pins. The layers are listed below, with the pitch between straps of
+the same net.
+
+====== ================== ======== ======== ======== ==========================
+Layer  Use                Width    Pitch    Spacing  First strap
+====== ================== ======== ======== ======== ==========================
+M1     rails              0.018    0.54     rows     row edges
+M2     rails              0.018    0.54     rows     row edges
+M7     straps, vertical   0.544    10.8     4.856    2.7 um from the core edge
+M8     straps, horizontal 1.6      12.5     4.65     2.0 um from the core edge
+M9     straps, vertical   1.6      25.0     6.4      VDD centered at x = 21 um
+====== ================== ======== ======== ======== ==========================
+
+The M7 straps take about a tenth of the M7 tracks, which leaves the rest
+for the buses that climb over the tiles. The vias are listed below. Every
+array above M6 is given a cut pitch, because the default arrays break the
+sign-off deck's V6 and V8 spacing.
+
+================= =========================== ===============
+Connection        Where                       Cut pitch
+================= =========================== ===============
+M1 to M2          rails                       default
+M2 to M7          stacked, rails to straps    0.078 um
+M6 to M7          tile supply pins            0.34 x 0.08 um
+M7 to M8          straps                      0.08 um
+M8 to M9          straps                      0.114 um
+================= =========================== ===============
+
+4.2 Bumps
+---------
+
+The package places VDD and VSS bumps on a 50 um checkerboard. The first
+site is 25 um in from the die's south-west corner on both axes, and a site
+carries VDD when the sum of its column and row indices is even. Each bump
+is modeled as a 16 um square pad on M9. The M9 straps are laid out so that
+every pad covers one strap of its own net, 4 um west of the pad center for
+VDD and 4 um east for VSS. A pad feeds its net at five points spaced 4 um
+along that strap.
+
+The bounding box holds 60 sites. The 14 sites whose pads reach the notch
+belong to the register file and are left out, which leaves 23 bumps on
+each net. The sites within one bump pitch of each tile's outline are listed
+below.
+
+====== ========== ==========
+Tile   Sites      Kept
+====== ========== ==========
+0      15         15
+1      15         11
+2      15         15
+3      15         10
+4      12         12
+5      12         11
+6      12         10
+7      8          6
+====== ========== ==========
+
+``flow/top_bumps.py`` reads the grid of ``3_pdn.odb`` and writes the bump
+list (``bumps.csv``) and the feed points in the sign-off format
+(``power_sources.toml``) to the level's build folder.
+
+4.3 Drop budget
+---------------
+
+The static drop limit is 2.0% at the top and 0.4% inside a tile, both at
+the measured power (scheduler specification, section 6.6). The tiles at
+the inner corner are the worst fed, so the top drop is read there first.
+The grid is frozen only after an IR run of the top with this bump map.
+
+5 Floorplan checks
+==================
+
+``flow/check_top_targets.tcl`` reads the placed database of the top (or
+the database named by ``CHECK_DB``) and exits with status 1 on any miss or
+on missing input. Its rules are listed below.
+
+=================================== ===========================================
+Rule                                Limit
+=================================== ===========================================
+tile instances                      eight, indexed 0 to 7, all at R0
+tile columns                        4 to 7 west, 0 and 1 in column A, 2 and 3
+                                    in column B, each stacked from one south row
+channels between tiles              above 0 and at most 12 um
+notch fraction                      22% to 28% of the bounding box
+notch closure                       obstruction on M1 to M9, no row, cell or
+                                    supply shape inside
+``disp_*`` pins                     east edge of the south arm
+``issue_*`` and ``cmpl_*`` pins     the two notch edges
+``s_axi_*``, ``scan_*``,            west or south edge
+``test_mode`` pins
+clock and reset pins                south edge, within 5 um of the channel
+                                    between the west column and column A
+signal layers                       pins, wires and ``max_routing_layer`` at
+                                    M7 or below
+=================================== ===========================================

@@ -1,0 +1,438 @@
+// ============================================================================
+// sched_tile.sv : hardened scheduler tile
+// ============================================================================
+
+module sched_tile
+  import sched_pkg::SLOTS,
+         sched_pkg::TILES,
+         sched_pkg::CMPL_TAGS,
+         sched_pkg::TAG_W,
+         sched_pkg::COUNT_W,
+         sched_pkg::PAYLOAD_W,
+         sched_pkg::SCAN_TILE,
+         sched_pkg::F_DEST,
+         sched_pkg::F_SRC0,
+         sched_pkg::F_DEST_VALID,
+         sched_pkg::F_SRC_VALID;
+#(
+  parameter int ENTRIES = sched_pkg::ENTRIES
+) (
+  input  logic                       clk,
+  input  logic                       rst_in,
+  input  logic [2:0]                 tile_id,
+  input  logic [SLOTS-1:0]           grp_valid,
+  input  logic [3*SLOTS-1:0]         grp_tile,
+  input  logic [PAYLOAD_W*SLOTS-1:0] grp_op,
+  input  logic [COUNT_W*SLOTS-1:0]   grp_count,
+  input  logic [SLOTS-1:0]           grp_held,
+  input  logic [2*SLOTS-1:0]         grp_hold_src,
+  input  logic [TILES-1:0]           wake_issue_valid,
+  input  logic [TAG_W*TILES-1:0]     wake_issue_tag,
+  input  logic [CMPL_TAGS-1:0]       wake_cmpl_valid,
+  input  logic [TAG_W*CMPL_TAGS-1:0] wake_cmpl_tag,
+  output logic                       issue_valid,
+  output logic [PAYLOAD_W-1:0]       issue_op,
+  output logic                       issue_wake_valid,
+  output logic [TAG_W-1:0]           issue_wake_tag,
+  input  logic                       scan_en,
+  input  logic                       test_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [SCAN_TILE-1:0]       scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [SCAN_TILE-1:0]       scan_out
+);
+
+  localparam int WAKE_TAGS  = 1 + TILES + CMPL_TAGS;
+  localparam int RANK_WIDTH = $clog2(4 * ENTRIES - 3);
+  localparam int TAGS       = 1 << TAG_W;
+
+  // ==========================================================================
+  // Reset and wakeup tags
+  // ==========================================================================
+
+  logic reset_q;
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst_in;
+  end
+
+  assign reset = test_mode ? rst_in : reset_q;
+
+  logic [WAKE_TAGS-1:0]            wake_valid;
+  logic [WAKE_TAGS-1:0][TAG_W-1:0] wake_tag;
+
+  assign wake_valid = {wake_cmpl_valid, wake_issue_valid, issue_wake_valid};
+  assign wake_tag   = {wake_cmpl_tag, wake_issue_tag, issue_wake_tag};
+
+  assign scan_out = '0;
+
+  // ==========================================================================
+  // Ready table
+  // ==========================================================================
+
+  logic [SLOTS-1:0][PAYLOAD_W-1:0] group_op;
+  logic [SLOTS-1:0]                clear_valid;
+  logic [SLOTS-1:0][TAG_W-1:0]     clear_tag;
+  logic [TAGS-1:0]                 ready_table;
+
+  assign group_op = grp_op;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      clear_valid[i] = grp_valid[i] && group_op[i][F_DEST_VALID];
+      clear_tag[i]   = group_op[i][F_DEST +: TAG_W];
+    end
+  end
+
+  tile_ready_table #(
+    .WAKE_TAGS (WAKE_TAGS)
+  ) u_ready_table (
+    .clk         (clk),
+    .reset       (reset),
+    .wake_valid  (wake_valid),
+    .wake_tag    (wake_tag),
+    .clear_valid (clear_valid),
+    .clear_tag   (clear_tag),
+    .ready_table (ready_table)
+  );
+
+  // ==========================================================================
+  // Pick
+  // ==========================================================================
+
+  logic [1:0]                pick_valid;
+  logic [1:0][PAYLOAD_W-1:0] pick_op;
+  logic [1:0][COUNT_W-1:0]   pick_count;
+  logic [1:0]                pick_held;
+  logic [1:0][1:0]           pick_hold_src;
+
+  tile_pick u_pick (
+    .clk           (clk),
+    .reset         (reset),
+    .tile_id       (tile_id),
+    .grp_valid     (grp_valid),
+    .grp_tile      (grp_tile),
+    .grp_op        (grp_op),
+    .grp_count     (grp_count),
+    .grp_held      (grp_held),
+    .grp_hold_src  (grp_hold_src),
+    .pick_valid    (pick_valid),
+    .pick_op       (pick_op),
+    .pick_count    (pick_count),
+    .pick_held     (pick_held),
+    .pick_hold_src (pick_hold_src)
+  );
+
+  // ==========================================================================
+  // Entry
+  // ==========================================================================
+
+  logic [1:0][2:0]            arrival_ready;
+  logic [1:0][COUNT_W-1:0]    arrival_count;
+  logic [1:0]                 arrival_held;
+  logic [1:0][1:0]            arrival_target;
+  logic [1:0]                 arrival_released;
+  logic [1:0][RANK_WIDTH-1:0] arrival_rank;
+
+  for (genvar a = 0; a < 2; a++) begin : g_arrival
+    tile_arrival #(
+      .WAKE_TAGS (WAKE_TAGS)
+    ) u_arrival (
+      .source_tag   (pick_op[a][F_SRC0 +: 3 * TAG_W]),
+      .source_valid (pick_op[a][F_SRC_VALID +: 3]),
+      .count        (pick_count[a]),
+      .held         (pick_held[a]),
+      .hold_src     (pick_hold_src[a]),
+      .ready_table  (ready_table),
+      .wake_valid   (wake_valid),
+      .wake_tag     (wake_tag),
+      .ready        (arrival_ready[a]),
+      .count_out    (arrival_count[a]),
+      .held_out     (arrival_held[a]),
+      .released     (arrival_released[a]),
+      .target       (arrival_target[a])
+    );
+  end
+
+  // Segment state
+  logic [3:0][ENTRIES-1:0]                 seg_valid;
+  logic [3:0][ENTRIES-1:0][RANK_WIDTH-1:0] seg_rank;
+  logic [3:0][ENTRIES-1:0][PAYLOAD_W-1:0]  seg_op;
+  logic [3:1][ENTRIES-1:0][COUNT_W-1:0]    seg_count;
+  logic [3:1][ENTRIES-1:0]                 seg_held;
+  logic [3:1][ENTRIES-1:0][1:0]            seg_hold_src;
+  logic [ENTRIES-1:0][2:0]                 seg_ready_now;
+
+  // Arrival ranks
+  logic [RANK_WIDTH-1:0]                   occupancy;
+  logic                                    selected;
+  logic [ENTRIES-1:0]                      request;
+  logic [3:0][ENTRIES-1:0][RANK_WIDTH-1:0] seg_rank_next;
+
+  always_comb begin
+    occupancy = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        occupancy = occupancy + RANK_WIDTH'(seg_valid[k][e]);
+      end
+    end
+  end
+
+  assign selected        = |request;
+  assign arrival_rank[0] = selected ? occupancy - 1'b1 : occupancy;
+  assign arrival_rank[1] = selected ? occupancy : occupancy + 1'b1;
+
+  // ==========================================================================
+  // Crossing and placement
+  // ==========================================================================
+
+  logic [3:1][1:0]                 candidate_valid;
+  logic [3:1]                      candidate_oldest;
+  logic [3:1][1:0]                 cross_go;
+  logic [3:1][ENTRIES-1:0]         cross_leave;
+  logic [3:1][1:0][PAYLOAD_W-1:0]  cross_op;
+  logic [3:1][1:0][RANK_WIDTH-1:0] cross_rank;
+  // Count fields of boundary 1 go unused because segment 0 keeps ready bits.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [3:1][1:0][COUNT_W-1:0]    cross_count;
+  logic [3:1][1:0][1:0]            cross_hold_src;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [1:0][2:0]                 cross_ready;
+
+  for (genvar s = 1; s < 4; s++) begin : g_boundary
+    tile_cross #(
+      .ENTRIES    (ENTRIES),
+      .BOUNDARY   (s),
+      .RANK_WIDTH (RANK_WIDTH)
+    ) u_cross (
+      .valid            (seg_valid[s]),
+      .held             (seg_held[s]),
+      .count            (seg_count[s]),
+      .rank             (seg_rank[s]),
+      .op               (seg_op[s]),
+      .hold_src         (seg_hold_src[s]),
+      .rank_next        (seg_rank_next[s]),
+      .go               (cross_go[s]),
+      .candidate_valid  (candidate_valid[s]),
+      .candidate_oldest (candidate_oldest[s]),
+      .leave            (cross_leave[s]),
+      .cross_op         (cross_op[s]),
+      .cross_rank       (cross_rank[s]),
+      .cross_count      (cross_count[s]),
+      .cross_hold_src   (cross_hold_src[s])
+    );
+  end
+
+  // Ready bits for segment 0
+  for (genvar c = 0; c < 2; c++) begin : g_cross_ready
+    logic [2:0] seen;
+
+    tile_source_check #(
+      .WAKE_TAGS (WAKE_TAGS)
+    ) u_check (
+      .source_tag  (cross_op[1][c][F_SRC0 +: 3 * TAG_W]),
+      .ready_table (ready_table),
+      .wake_valid  (wake_valid),
+      .wake_tag    (wake_tag),
+      .seen        (seen)
+    );
+
+    assign cross_ready[c] = ~cross_op[1][c][F_SRC_VALID +: 3] | seen;
+  end
+
+  logic [3:0][ENTRIES-1:0] free;
+  logic [2:0]              kept_free;
+  logic [3:0][ENTRIES-1:0] write_arrival0;
+  logic [3:0][ENTRIES-1:0] write_arrival1;
+  logic [2:0][ENTRIES-1:0] write_cross0;
+  logic [2:0][ENTRIES-1:0] write_cross1;
+
+  // Entry 0 of segments 0 to 2 is kept
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      free[k] = ~seg_valid[k];
+    end
+    for (int k = 0; k < 3; k++) begin
+      kept_free[k] = !seg_valid[k][0];
+      free[k][0]   = 1'b0;
+    end
+  end
+
+  // Placement is worked out for each release outcome of the two arrivals
+  // and chosen at the end, because the release waits on the wakeup match.
+  logic [3:0][3:0][ENTRIES-1:0] case_arrival0;
+  logic [3:0][3:0][ENTRIES-1:0] case_arrival1;
+  logic [3:0][2:0][ENTRIES-1:0] case_cross0;
+  logic [3:0][2:0][ENTRIES-1:0] case_cross1;
+  logic [3:0][3:1][1:0]         case_go;
+
+  for (genvar r = 0; r < 4; r++) begin : g_case
+    logic [1:0][1:0] target;
+
+    assign target[0] = r[0] ? 2'd0 : arrival_target[0];
+    assign target[1] = r[1] ? 2'd0 : arrival_target[1];
+
+    tile_place #(
+      .ENTRIES (ENTRIES)
+    ) u_place (
+      .arrival_valid    (pick_valid),
+      .arrival_target   (target),
+      .free             (free),
+      .kept_free        (kept_free),
+      .candidate_valid  (candidate_valid),
+      .candidate_oldest (candidate_oldest),
+      .write_arrival0   (case_arrival0[r]),
+      .write_arrival1   (case_arrival1[r]),
+      .write_cross0     (case_cross0[r]),
+      .write_cross1     (case_cross1[r]),
+      .cross_go         (case_go[r])
+    );
+  end
+
+  always_comb begin
+    write_arrival0 = '0;
+    write_arrival1 = '0;
+    write_cross0   = '0;
+    write_cross1   = '0;
+    cross_go       = '0;
+    for (int r = 0; r < 4; r++) begin
+      if (arrival_released == 2'(r)) begin
+        write_arrival0 = write_arrival0 | case_arrival0[r];
+        write_arrival1 = write_arrival1 | case_arrival1[r];
+        write_cross0   = write_cross0   | case_cross0[r];
+        write_cross1   = write_cross1   | case_cross1[r];
+        cross_go       = cross_go       | case_go[r];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Segments
+  // ==========================================================================
+
+  for (genvar k = 0; k < 4; k++) begin : g_rank_step
+    tile_rank_step #(
+      .ENTRIES    (ENTRIES),
+      .RANK_WIDTH (RANK_WIDTH)
+    ) u_rank_step (
+      .rank         (seg_rank[k]),
+      .request_rank (seg_rank[0]),
+      .request      (request),
+      .rank_next    (seg_rank_next[k])
+    );
+  end
+
+  logic [ENTRIES-1:0] grant;
+
+  tile_ready_segment #(
+    .ENTRIES    (ENTRIES),
+    .RANK_WIDTH (RANK_WIDTH),
+    .WAKE_TAGS  (WAKE_TAGS)
+  ) u_segment0 (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .wake_valid     (wake_valid),
+    .wake_tag       (wake_tag),
+    .rank_next      (seg_rank_next[0]),
+    .write_arrival0 (write_arrival0[0]),
+    .write_arrival1 (write_arrival1[0]),
+    .write_cross0   (write_cross0[0]),
+    .write_cross1   (write_cross1[0]),
+    .leave          (grant),
+    .arrival_op     (pick_op),
+    .arrival_rank   (arrival_rank),
+    .arrival_ready  (arrival_ready),
+    .cross_op       (cross_op[1]),
+    .cross_rank     (cross_rank[1]),
+    .cross_ready    (cross_ready),
+    .valid          (seg_valid[0]),
+    .rank           (seg_rank[0]),
+    .op             (seg_op[0]),
+    .ready_now      (seg_ready_now)
+  );
+
+  for (genvar k = 1; k < 4; k++) begin : g_segment
+    logic [ENTRIES-1:0]         write_cross0_k;
+    logic [ENTRIES-1:0]         write_cross1_k;
+    logic [1:0][PAYLOAD_W-1:0]  cross_op_k;
+    logic [1:0][RANK_WIDTH-1:0] cross_rank_k;
+    logic [1:0][COUNT_W-1:0]    cross_count_k;
+    logic [1:0][1:0]            cross_hold_src_k;
+
+    // Segment 3 has no segment above it
+    if (k < 3) begin : g_upper
+      assign write_cross0_k   = write_cross0[k];
+      assign write_cross1_k   = write_cross1[k];
+      assign cross_op_k       = cross_op[k+1];
+      assign cross_rank_k     = cross_rank[k+1];
+      assign cross_count_k    = cross_count[k+1];
+      assign cross_hold_src_k = cross_hold_src[k+1];
+    end else begin : g_top
+      assign write_cross0_k   = '0;
+      assign write_cross1_k   = '0;
+      assign cross_op_k       = '0;
+      assign cross_rank_k     = '0;
+      assign cross_count_k    = '0;
+      assign cross_hold_src_k = '0;
+    end
+
+    tile_count_segment #(
+      .ENTRIES    (ENTRIES),
+      .RANK_WIDTH (RANK_WIDTH),
+      .WAKE_TAGS  (WAKE_TAGS)
+    ) u_segment (
+      .clk              (clk),
+      .reset            (reset),
+      .scan_en          (scan_en),
+      .wake_valid       (wake_valid),
+      .wake_tag         (wake_tag),
+      .rank_next        (seg_rank_next[k]),
+      .write_arrival0   (write_arrival0[k]),
+      .write_arrival1   (write_arrival1[k]),
+      .write_cross0     (write_cross0_k),
+      .write_cross1     (write_cross1_k),
+      .leave            (cross_leave[k]),
+      .arrival_op       (pick_op),
+      .arrival_rank     (arrival_rank),
+      .arrival_count    (arrival_count),
+      .arrival_held     (arrival_held),
+      .arrival_hold_src (pick_hold_src),
+      .cross_op         (cross_op_k),
+      .cross_rank       (cross_rank_k),
+      .cross_count      (cross_count_k),
+      .cross_hold_src   (cross_hold_src_k),
+      .valid            (seg_valid[k]),
+      .rank             (seg_rank[k]),
+      .op               (seg_op[k]),
+      .count            (seg_count[k]),
+      .held             (seg_held[k]),
+      .hold_src         (seg_hold_src[k])
+    );
+  end
+
+  // ==========================================================================
+  // Select and issue
+  // ==========================================================================
+
+  tile_select #(
+    .ENTRIES    (ENTRIES),
+    .RANK_WIDTH (RANK_WIDTH)
+  ) u_select (
+    .clk              (clk),
+    .reset            (reset),
+    .valid            (seg_valid[0]),
+    .ready_now        (seg_ready_now),
+    .rank             (seg_rank[0]),
+    .op               (seg_op[0]),
+    .request          (request),
+    .grant            (grant),
+    .issue_valid      (issue_valid),
+    .issue_op         (issue_op),
+    .issue_wake_valid (issue_wake_valid)
+  );
+
+  assign issue_wake_tag = issue_op[F_DEST +: TAG_W];
+
+endmodule

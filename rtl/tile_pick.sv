@@ -1,0 +1,85 @@
+// ============================================================================
+// tile_pick.sv : pick register for the tile's own ops
+// ============================================================================
+
+module tile_pick
+  import sched_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            reset,
+  input  logic [2:0]                      tile_id,
+  input  logic [SLOTS-1:0]                grp_valid,
+  input  logic [SLOTS-1:0][2:0]           grp_tile,
+  input  logic [SLOTS-1:0][PAYLOAD_W-1:0] grp_op,
+  input  logic [SLOTS-1:0][COUNT_W-1:0]   grp_count,
+  input  logic [SLOTS-1:0]                grp_held,
+  input  logic [SLOTS-1:0][1:0]           grp_hold_src,
+  output logic [1:0]                      pick_valid,
+  output logic [1:0][PAYLOAD_W-1:0]       pick_op,
+  output logic [1:0][COUNT_W-1:0]         pick_count,
+  output logic [1:0]                      pick_held,
+  output logic [1:0][1:0]                 pick_hold_src
+);
+
+  logic [SLOTS-1:0]      mine;
+  logic [SLOTS-1:0]      older_none;
+  logic [SLOTS-1:0]      older_one;
+  logic [1:0][SLOTS-1:0] take;
+
+  // Slot order
+  always_comb begin
+    logic none;
+    logic one;
+    none = 1'b1;
+    one  = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      mine[i]       = grp_valid[i] && (grp_tile[i] == tile_id);
+      older_none[i] = none;
+      older_one[i]  = one;
+      one           = (one && !mine[i]) || (none && mine[i]);
+      none          = none && !mine[i];
+    end
+    take[0] = mine & older_none;
+    take[1] = mine & older_one;
+  end
+
+  // Pick register
+  for (genvar a = 0; a < 2; a++) begin : g_arrival
+    logic [PAYLOAD_W-1:0] op_next;
+    logic [COUNT_W-1:0]   count_next;
+    logic                 held_next;
+    logic [1:0]           hold_src_next;
+
+    always_comb begin
+      op_next       = '0;
+      count_next    = '0;
+      held_next     = 1'b0;
+      hold_src_next = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        op_next       = op_next       | ({PAYLOAD_W{take[a][i]}} & grp_op[i]);
+        count_next    = count_next    | ({COUNT_W{take[a][i]}} & grp_count[i]);
+        held_next     = held_next     | (take[a][i] & grp_held[i]);
+        hold_src_next = hold_src_next | ({2{take[a][i]}} & grp_hold_src[i]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pick_op[a] <= op_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pick_valid[a]    <= 1'b0;
+        pick_count[a]    <= '0;
+        pick_held[a]     <= 1'b0;
+        pick_hold_src[a] <= '0;
+      end else begin
+        pick_valid[a]    <= |take[a];
+        pick_count[a]    <= count_next;
+        pick_held[a]     <= held_next;
+        pick_hold_src[a] <= hold_src_next;
+      end
+    end
+  end
+
+endmodule
