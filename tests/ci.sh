@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# tests/ci.sh : checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# Step runner
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/$name.log"
+  mkdir -p build/ci
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 30 "$log" | sed 's/^/    /'
+  fi
+}
+
+# A sign-off verdict line counts only when it is PARTIAL, OPEN or PASS
+verdict() {
+  local out="$1"
+  shift
+  signoff run "$@" >"$out" 2>&1
+  local status=$?
+  tail -n 40 "$out"
+  [ $status -eq 0 ] || return 1
+  tail -n 1 "$out" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+step lock signoff lock
+step function_top verdict build/ci/function_top.txt signoff/sched_top.toml --only lock,design,bench,mutants
+step flow_tile make ci-flow
+step early_tile verdict build/ci/early_tile.txt signoff/sched_tile.toml --early build/sched_tile/3_place_gpl.odb
+step early_top verdict build/ci/early_top.txt signoff/sched_top.toml --early build/sched_top/1_synth.v
+step four_state tests/four_state_reset.sh
+step check_fails_on_bad_input tests/check_targets_negative.sh
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
