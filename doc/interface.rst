@@ -34,7 +34,7 @@ rst_n              1       in    core reset, active low
 axi_rst_n          1       in    control reset, active low
 disp_valid         8       in    slot ``i`` carries an op (``clk``)
 disp_op            896     in    slot ``i`` in bits ``112*i+111 : 112*i``
-disp_credit        4       out   credits returned this cycle, 0 to 8
+disp_credit        4       out   credits returned this cycle, 0 or 8
 cmpl_valid         4       in    completion tag ``j`` is valid
 cmpl_tag           32      in    tag ``j`` in bits ``8*j+7 : 8*j``
 issue_valid        8       out   issue port ``k`` carries an op
@@ -144,26 +144,30 @@ field is read for long-latency ops only, and values above 15 count as 15.
 4.1 Credits
 -----------
 
-The block has a pool of 48 credits. The sender holds a credit count, which
-it sets to zero in its own reset. It adds ``disp_credit`` in every cycle
-and subtracts one for every op it sends. It must never send an op without a
-credit. Ops in one cycle form a group, and slot order is program order
+The block has a pool of 48 credits, six groups of eight slots. The sender
+holds a credit count, which it sets to zero in its own reset. It adds
+``disp_credit`` in every cycle and subtracts 8 in every cycle in which it
+sends a group, that is in which any bit of ``disp_valid`` is high, however
+many ops the group carries. It must never send a group with fewer than 8
+credits. Ops in one cycle form a group, and slot order is program order
 within the group (slot 0 is oldest). Any pattern of ``disp_valid`` is
 allowed.
 
-A credit is freed in the cycle in which its op leaves the steering stage,
-and is shown on ``disp_credit`` in the next cycle. ``disp_credit`` is a
-flip-flop output.
+A group's 8 credits are freed in the cycle in which its last op leaves the
+steering stage, and are shown on ``disp_credit`` in the next cycle.
+``disp_credit`` is a flip-flop output and shows 0 or 8. Counting groups
+rather than ops bounds the number of groups in flight, which the steering
+queue of two groups relies on.
 
 The credit loop is six cycles long for a sender that registers
 ``disp_credit`` and uses a returned credit two cycles after the cycle in
-which it was shown: an op sent in cycle 0 leaves steering in cycle 3 at
-the earliest, its credit is shown in cycle 4, and its successor is sent
-in cycle 6. Forty-eight credits therefore sustain eight ops per cycle.
-The sender must not use a credit before the second cycle after the cycle in
-which it was shown. An earlier use could make the first credits freed after
-a reset fall in the last cycle of the initial return (4.2), which
-``disp_credit`` cannot show together.
+which it was shown: a group sent in cycle 0 leaves steering in cycle 3 at
+the earliest, its credits are shown in cycle 4, and its successor is sent
+in cycle 6. Forty-eight credits therefore sustain one full group, eight
+ops, per cycle. The sender must not use a credit before the second cycle
+after the cycle in which it was shown. An earlier use could make the first
+credits freed after a reset fall in the last cycle of the initial return
+(4.2), which ``disp_credit`` cannot show together.
 
 4.2 Initial credit return
 -------------------------
@@ -289,8 +293,9 @@ Reset               Outcome
 ``rst_n`` alone     Every tile, the scheduler pipeline, the steering
                     queue, the scoreboard and the occupancy counts are
                     cleared and the credit pool is refilled as in 4.2.
-                    ``issue_valid`` and ``disp_credit`` are 0 during the
-                    reset. The control registers keep their values, and
+                    ``disp_credit`` is 0 from cycle ``F+2`` and
+                    ``issue_valid`` from cycle ``F+3`` until the
+                    return of 4.2. The control registers keep their values, and
                     the AXI port stays live: occupancy reads complete with
                     SLVERR while the core reset is seen internally, and
                     every other access completes as usual.

@@ -38,9 +38,10 @@ Cycle Stage                                                            Level
 
 The input, resolve and count stages never stall. A group that cannot be
 placed in full waits in the steer stage, and the groups behind it wait in
-the steering queue of two groups, in order. The 48-credit pool covers the
-input, resolve and count stages (24 ops), the steer stage (8) and the
-queue (16), so the queue never overflows.
+the steering queue of two groups, in order. A group holds eight credits
+whatever its size, so the 48-credit pool admits at most six groups: one
+in each of the input, resolve, count and steer stages and two in the
+queue, which therefore never overflows.
 
 3 Top level
 ===========
@@ -147,8 +148,8 @@ start of the cycle, ``D`` the disable mask, ``F`` the full threshold and
    the second pass (modulo 8), ``cnt_t`` rises by the ops placed in tile
    ``t`` and falls by one if the distribution register shows an issue by
    tile ``t`` in this cycle, the tiles of placed ops are recorded for the
-   next group's ``prev`` affinity, and ``disp_credit`` shows the number
-   placed in the next cycle.
+   next group's ``prev`` affinity, and if the last remaining ops of the
+   group are placed, ``disp_credit`` shows 8 in the next cycle.
 
 When every op of the steer stage is placed, it takes the next group at the
 end of the cycle: the head of the steering queue, or, with the queue
@@ -166,8 +167,8 @@ cycle), the tile, the 104-bit payload, ``count``, ``held`` and
 3.7 Credits
 -----------
 
-``disp_credit`` is the number of ops placed in the previous cycle, or 8 in
-cycles ``R+8`` to ``R+13`` after a core reset, or 0.
+``disp_credit`` is 8 in the cycle after a group's last ops are placed, and
+in cycles ``R+8`` to ``R+13`` after a core reset, and 0 otherwise.
 
 3.8 Wakeup distribution
 -----------------------
