@@ -21,18 +21,22 @@ gives lost ops, wrong wakeups or a hang, and no error is reported.
 2.1 Credits
 -----------
 
-The block has a pool of 48 credits. The sender keeps a credit count, which
-its reset sets to zero. It adds ``disp_credit`` (0 to 8) in each cycle and
-subtracts one for each op it sends, and it must not send an op without
-a credit. Slot 0 of a group is the oldest op, and any pattern of
-``disp_valid`` is allowed.
+The block has a pool of 48 credits, six groups of eight slots. The sender
+keeps a credit count, which its reset sets to zero. It adds ``disp_credit``
+(0 or 8) in each cycle and subtracts 8 for each group it sends, however
+many ops the group carries, and it must not send a group with fewer than 8
+credits. Slot 0 of a group is the oldest op, and any pattern of
+``disp_valid`` is allowed. A sender that sends partly filled groups
+therefore gets fewer ops through, but never more than six groups are in
+flight, which the steering queue needs.
 
 ``disp_credit`` is a flip-flop output. The sender may register it and use
 a returned credit two cycles after the cycle in which it was shown, and the
-link still carries eight ops per cycle (interface specification, section
-4.1). It must not use a credit earlier than that. Each further cycle in
-the sender's loop costs rate. With three cycles from a credit shown to its use, the loop is seven cycles and
-48 credits carry 48 / 7 = 6.9 ops per cycle.
+link still carries one full group per cycle (interface specification,
+section 4.1). It must not use a credit earlier than that. Each further
+cycle in the sender's loop costs rate. With three cycles from a credit
+shown to its use, the loop is seven cycles and 48 credits carry 48 / 7 =
+6.9 ops per cycle.
 
 2.2 Credits after a core reset
 ------------------------------
@@ -45,7 +49,7 @@ Cycles               ``disp_credit``
 ==================== ===========================================
 reset to ``R+7``     0
 ``R+8`` to ``R+13``  8 in each cycle
-from ``R+14``        ops placed by steering in the previous cycle
+from ``R+14``        8 in the cycle after a group leaves steering
 ==================== ===========================================
 
 The sender's reset may end up to eight cycles after the block's, and it

@@ -237,14 +237,17 @@ bandwidth bounds the design.
 6.2 Credit pool
 ---------------
 
-An op sent in cycle 0 leaves the steer stage in cycle 3 at the earliest.
-Its credit is shown on ``disp_credit`` in cycle 4, and a sender that
-registers ``disp_credit`` sends the next op on it in cycle 6. The loop is
-six cycles, and eight ops per cycle need 6 x 8 = 48 credits.
+A group sent in cycle 0 leaves the steer stage in cycle 3 at the
+earliest. Its eight credits are shown on ``disp_credit`` in cycle 4, and a
+sender that registers ``disp_credit`` sends the next group on them in
+cycle 6. The loop is six cycles, and one group of eight ops per cycle
+needs 6 x 8 = 48 credits.
 
-The same 48 ops fill the buffering ahead of the tiles: three stages of
-eight (input, resolve, count), the steer stage (8) and the steering queue
-of two groups (16). The queue therefore cannot overflow.
+A group holds eight credits whatever its size, so at most six groups are
+in flight. They fill the buffering ahead of the tiles exactly: one group
+in each of the input, resolve, count and steer stages and two in the
+steering queue, which therefore cannot overflow. With credits per op, 48
+groups of one op could be in flight.
 
 6.3 Entries and admission limit
 -------------------------------

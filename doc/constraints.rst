@@ -1,0 +1,205 @@
+=====================================
+Tideland-IQ scheduler: constraints
+=====================================
+
+1 Clocks and modes
+==================
+
+Both levels are timed at the SS corner (0.63 V, 100 C) with the clocks
+below. Times in the SDC files are in ps and capacitances in fF. The clock
+``axi_clk`` exists at ``sched_top`` only.
+
+The clocks of each mode are listed below.
+
+========= ========== =========== ==========================================
+Mode      ``clk``    ``axi_clk`` Scan controls
+========= ========== =========== ==========================================
+func      1000 ps    2000 ps     ``scan_en`` = 0, ``test_mode`` = 0
+shift     10000 ps   10000 ps    ``scan_en`` = 1, ``test_mode`` = 1
+impl      1000 ps    2000 ps     free, timed as inputs
+========= ========== =========== ==========================================
+
+The mode is taken from the Tcl variable ``SIGNOFF_MODE``, or else from the
+environment variable of that name, and is ``func`` when neither is set.
+The ``impl`` mode is used by placement and repair only. With the scan
+controls free, repair sees the functional paths and the shift paths in one
+pass.
+
+``axi_clk`` is a generated clock on its own port, ``clk`` divided by two in
+func and undivided in shift. The divider's phase error is modeled as a
+source latency window of -50 ps early and +50 ps late on ``axi_clk``.
+
+Every clock has a setup uncertainty of 30 ps and a hold uncertainty of
+8 ps. Cell and net delays are derated by 0.95 early and 1.05 late. When
+the Tcl variable ``clock_tree_built`` is 1 the clocks are propagated.
+
+2 Drivers and loads
+===================
+
+Every input, clocks included, is driven by ``BUFx2_ASAP7_75t_L``, and every
+output drives 10 fF. The tile's timing views are written with the Tcl
+variable ``abstract_view`` set to 1, which leaves ``clk`` without a driver,
+because the timing model would otherwise add that driver's delay to every
+arc and the top would count it twice.
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival`` of the sign-off SDC helpers). Every ``-min`` delay is
+0.
+
+3 Top-level budgets
+===================
+
+The budgets of ``sched_top`` follow the interface specification and the
+integration guide. They are listed below as the delay outside the block.
+
+======================================== ========= ========== ============
+Ports                                    Clock     Input max  Output max
+======================================== ========= ========== ============
+``disp_valid``, ``disp_op``              clk       450 ps
+``disp_credit``                          clk                  500 ps
+``cmpl_valid``, ``cmpl_tag``             clk       550 ps
+``issue_valid``, ``issue_op``            clk                  500 ps
+``s_axi_*``                              axi_clk   800 ps     800 ps
+``scan_in[39:0]``, ``scan_out[39:0]``    clk       400 ps     0 ps (func)
+``scan_in[40]``, ``scan_out[40]``        axi_clk   400 ps     0 ps (func)
+scan ports, shift mode                   as above  2000 ps    2000 ps
+``scan_en``, ``test_mode`` (impl)        clk       400 ps
+``rst_n``, ``axi_rst_n`` (shift)         clk       2000 ps
+======================================== ========= ========== ============
+
+``disp_credit`` has no budget of its own in the specification. It goes to
+the same sender as the issue ports take theirs from, so it is given the
+issue budget of 500 ps. The scan outputs are observed in shift mode only,
+so in the other modes they get the whole period.
+
+4 Tile budgets
+==============
+
+4.1 Basis
+---------
+
+Every path between a tile and the top is a single register-to-register
+path across a channel (integration guide, section 7.1). The tile budgets
+are therefore the top's share of each such path. The figures below were
+measured at SS on LVT cells and are used for every tile port.
+
+The figures are listed below.
+
+============================================== ==========
+Figure                                         Value
+============================================== ==========
+``DFFHQNx2`` clock to output, 20 fF load        117 ps
+``BUFx4`` stage driving 20 fF (about 100 um)    77 ps
+repeated wire, M5 and M6, estimate              0.75 ps/um
+longest wire from the south strip to a tile     350 um
+setup of a top register                         25 ps
+late derate                                     1.05
+============================================== ==========
+
+4.2 Budgets
+-----------
+
+The ``grp_`` and ``wake_`` inputs leave the broadcast and distribution
+registers in the south strip and cross up to 350 um of repeated wire. The
+outside delay is (117 + 350 x 0.75) x 1.05 = 399 ps, rounded to 400 ps.
+``rst_in`` and ``tile_id`` come from the same strip and take the same
+budget.
+
+``issue_wake_valid`` and ``issue_wake_tag`` go back over the same distance
+to the distribution register. The outside delay is (263 + 25) x 1.05 =
+302 ps, rounded to 300 ps.
+
+``issue_valid`` and ``issue_op`` go to the top's issue ports, which have
+an output budget of 500 ps. With up to 350 um of wire to the port, the
+outside delay is 500 + 263 x 1.05 = 776 ps, rounded to 780 ps. This leaves
+190 ps in the tile for the issue register and its output buffer.
+
+The budgets of ``sched_tile`` are listed below.
+
+==================================================== ========== ==========
+Ports                                                Input max  Output max
+==================================================== ========== ==========
+``rst_in``, ``tile_id``, ``grp_*``, ``wake_*``       400 ps
+``issue_wake_valid``, ``issue_wake_tag``                        300 ps
+``issue_valid``, ``issue_op``                                   780 ps
+``scan_in`` (func, impl)                             400 ps
+``scan_out`` (func, impl)                                       0 ps
+``scan_in``, ``scan_out`` (shift)                    2000 ps    2000 ps
+``scan_en``, ``test_mode`` (impl)                    400 ps
+==================================================== ========== ==========
+
+A tile input budget of 400 ps and the cross-tile wakeup leave 540 ps
+inside the tile from ``wake_`` to the issue register, after uncertainty
+and setup. The top's floorplan must keep every tile within 350 um of wire
+from the south strip for these budgets to hold.
+
+5 Exceptions
+============
+
+The constraints hold no blanket false path and no clock group. Each
+exception has its reason written directly above it in the SDC. They are
+listed below.
+
+============================== ========== ==================================
+Exception                      Modes      Reason
+============================== ========== ==================================
+case analysis on ``scan_en``   func,      fixes the mode, scan shift off in
+and ``test_mode``              shift      func and on in shift
+``set_max_delay 500``          func, impl the resets are asynchronous and
+``-ignore_clock_latency`` from            reach only the first synchronizer
+``rst_n``, ``axi_rst_n``                  stage
+``set_false_path -hold`` from  func, impl as above, a synchronizer input has
+``rst_n``, ``axi_rst_n``                  no hold requirement
+source latency window on       all        phase error of the outside
+``axi_clk``                               divider
+============================== ========== ==================================
+
+In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset
+ports are timed as ordinary inputs there. The paths between ``clk`` and
+``axi_clk`` are timed as single-cycle paths of 1 ns, because every
+``axi_clk`` edge is also a ``clk`` edge and control values are copied at
+every ``clk`` edge (interface specification, section 5.3).
+
+6 Files
+=======
+
+The SDC files are listed below. Sign-off reads both files of a level in
+each mode.
+
+============================== ============================================
+File                           Contents
+============================== ============================================
+``sched_tile.sdc``             tile clock, modes, drivers, functional ports
+``sched_tile_scan.sdc``        tile scan ports and scan controls
+``sched_top.sdc``              top clocks, modes, drivers, functional ports
+                               and resets
+``sched_top_scan.sdc``         top scan ports and scan controls
+============================== ============================================
+
+7 Checks
+========
+
+``make check LEVEL=...`` runs ``flow/check_targets.tcl`` on the placed
+database in func and then in shift mode. It fails on any object query of
+the SDC that matches nothing, on any ``check_setup`` warning, on a tile
+utilization outside 48% to 56%, on a pin on the wrong edge, on a signal
+pin above the top routing layer, on supply pins off their layer, on an
+SLVT share above 35%, on a cell without a supply, on a grid that is not
+connected, on an illegal macro, on a plain flip-flop, on a scan enable not
+driven by ``scan_en``, and, once the chains are stitched, on a broken chain
+or one longer than 1,200 flops. At ``sched_top`` it also runs the top
+floorplan checks. A missing input fails the check.
+
+The check was seen to fail on a copy of the placed tile with ``clk`` moved
+to the east edge:
+
+.. code-block:: tcl
+
+   read_db build/sched_tile/4_place.odb
+   place_pin -pin_name clk -layer M4 -location {165.56 30} \
+     -pin_size {0.05 0.05} -force_to_die_boundary
+   write_db /tmp/bad_tile/4_place.odb
+
+Running ``LEVEL=sched_tile BUILD_DIR=/tmp/bad_tile openroad -exit
+flow/check_targets.tcl`` then reports ``FAIL pin sides clk on east,
+expected south`` and exits with 1.
