@@ -1,0 +1,151 @@
+# ============================================================================
+# Makefile : implementation flow by stage and level
+# ============================================================================
+
+LEVEL       ?= sched_tile
+NUM_THREADS ?= 8
+BUILD_DIR   ?= $(CURDIR)/build/$(LEVEL)
+RTL_DIR     ?= $(CURDIR)/rtl
+TILE_BUILD_DIR ?= $(CURDIR)/build/sched_tile
+
+export LEVEL NUM_THREADS BUILD_DIR RTL_DIR TILE_BUILD_DIR
+export TMPDIR := /tmp
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad -exit -no_splash -threads $(NUM_THREADS)
+
+B := $(BUILD_DIR)
+
+.PHONY: synth floorplan pdn place abstract check ci-flow clean-level FORCE
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Inputs by level
+# ----------------------------------------------------------------------------
+
+SHARED_RTL := rtl/sched_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv
+TILE_RTL   := $(sort $(wildcard $(RTL_DIR)/tile_*.sv)) $(RTL_DIR)/sched_tile.sv
+TOP_RTL    := $(sort $(wildcard $(RTL_DIR)/top_*.sv)) $(RTL_DIR)/sched_top.sv
+
+ifeq ($(LEVEL),sched_tile)
+  LEVEL_RTL       := $(SHARED_RTL) $(TILE_RTL)
+  FLOORPLAN_TCL   := flow/tile_floorplan.tcl
+  PDN_TCL         := flow/tile_pdn.tcl
+  BLOCK_VIEWS     :=
+else ifeq ($(LEVEL),sched_top)
+  LEVEL_RTL       := $(SHARED_RTL) $(TILE_RTL) $(TOP_RTL)
+  FLOORPLAN_TCL   := flow/top_floorplan.tcl
+  PDN_TCL         := flow/top_pdn.tcl
+  BLOCK_VIEWS     := $(TILE_BUILD_DIR)/sched_tile.lef $(TILE_BUILD_DIR)/sched_tile_ss.lib
+else
+  $(error LEVEL must be sched_tile or sched_top)
+endif
+
+SDC_FILES := constraints/$(LEVEL).sdc constraints/$(LEVEL)_scan.sdc
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(LEVEL) $(NUM_THREADS)"; sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Log and run time of one stage: $(call run_stage,NAME,COMMAND)
+define run_stage
+	@mkdir -p $(B)/logs $(B)/reports
+	@start=$$(date +%s); \
+	if ! $(2) > $(B)/logs/$(1).log 2>&1; then \
+	  echo "$(1) failed, see $(B)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(B)/reports/runtime.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(B)/1_synth.v
+
+$(B)/stamps/synth.sha: flow/synth.tcl flow/settings.tcl $(LEVEL_RTL) FORCE
+	$(stamp)
+
+$(B)/1_synth.v: $(B)/stamps/synth.sha
+	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan with scan swap
+# ----------------------------------------------------------------------------
+
+floorplan: $(B)/2_floorplan.odb
+
+$(B)/stamps/floorplan.sha: $(B)/1_synth.v $(FLOORPLAN_TCL) flow/scan_swap.tcl flow/settings.tcl $(BLOCK_VIEWS) FORCE
+	$(stamp)
+
+$(B)/2_floorplan.odb: $(B)/stamps/floorplan.sha
+	$(call run_stage,2_floorplan,$(OPENROAD) $(FLOORPLAN_TCL))
+	$(call run_stage,2_scan_swap,$(OPENROAD) flow/scan_swap.tcl)
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+pdn: $(B)/3_pdn.odb
+
+$(B)/stamps/pdn.sha: $(B)/2_floorplan.odb $(PDN_TCL) flow/settings.tcl FORCE
+	$(stamp)
+
+$(B)/3_pdn.odb: $(B)/stamps/pdn.sha
+	$(call run_stage,3_pdn,$(OPENROAD) $(PDN_TCL))
+
+# ----------------------------------------------------------------------------
+# Placement and reports
+# ----------------------------------------------------------------------------
+
+place: $(B)/4_place.odb
+
+$(B)/stamps/place.sha: $(B)/3_pdn.odb flow/place.tcl flow/report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
+	$(stamp)
+
+$(B)/4_place.odb: $(B)/stamps/place.sha
+	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
+	$(call run_stage,4_report,$(OPENROAD) flow/report.tcl)
+
+# ----------------------------------------------------------------------------
+# Abstract of the placed tile
+# ----------------------------------------------------------------------------
+
+# One corner a session, because a view written with several corners loaded
+# takes the slow clock-to-output at every corner.
+abstract: $(B)/sched_tile.lef $(B)/sched_tile_ss.lib $(B)/sched_tile_ff.lib
+
+$(B)/stamps/abstract.sha: $(B)/4_place.odb flow/abstract.tcl flow/settings.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(B)/sched_tile.lef $(B)/sched_tile_ss.lib &: $(B)/stamps/abstract.sha
+	@test "$(LEVEL)" = sched_tile || { echo "abstract is written for LEVEL=sched_tile"; exit 1; }
+	$(call run_stage,5_abstract_ss,CORNER=SS $(OPENROAD) flow/abstract.tcl)
+
+$(B)/sched_tile_ff.lib: $(B)/stamps/abstract.sha
+	$(call run_stage,5_abstract_ff,CORNER=FF $(OPENROAD) flow/abstract.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check: $(B)/4_place.odb
+	@for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(OPENROAD) flow/check_targets.tcl > $(B)/logs/check_$$mode.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|check_targets' $(B)/logs/check_$$mode.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+ci-flow:
+	$(MAKE) LEVEL=sched_tile place check
+
+clean-level:
+	rm -rf $(B)

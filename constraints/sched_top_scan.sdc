@@ -1,0 +1,54 @@
+# ============================================================================
+# sched_top_scan.sdc : top scan port budgets
+# ============================================================================
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set control [at_mean_arrival axi_clk]
+
+# ----------------------------------------------------------------------------
+# Chains of the clk domain (0 to 39)
+# ----------------------------------------------------------------------------
+
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend core_scan_in  [get_ports scan_in\[$chain\]]
+  lappend core_scan_out [get_ports scan_out\[$chain\]]
+}
+
+set_input_delay {*}$outside -max [dict get {func 400 impl 400 shift 2000} $mode] $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+
+# Scan outputs are observed in shift mode only. In the other modes they get
+# the whole period, so functional timing never binds on them.
+set_output_delay {*}$outside -max [dict get {func 0 impl 0 shift 2000} $mode] $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+
+# ----------------------------------------------------------------------------
+# Chain of the axi_clk domain (40)
+# ----------------------------------------------------------------------------
+
+set_input_delay {*}$control -max [dict get {func 400 impl 400 shift 2000} $mode] [get_ports {scan_in[40]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$control -max [dict get {func 0 impl 0 shift 2000} $mode] [get_ports {scan_out[40]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[40]}]
+
+# ----------------------------------------------------------------------------
+# Scan controls
+# ----------------------------------------------------------------------------
+
+# Held by case analysis in func and shift. In implementation they are timed
+# as ordinary inputs, so the shift paths also get hold repair.
+if {$mode eq "impl"} {
+  set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0   [get_ports {scan_en test_mode}]
+}

@@ -1,0 +1,356 @@
+# ============================================================================
+# check_targets.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+# Exits with 1 on any miss and on any missing input. Failing example, with
+# clk moved to the east edge of a copy of the placed tile:
+#   read_db build/sched_tile/4_place.odb
+#   place_pin -pin_name clk -layer M4 -location {165.56 30} -pin_size {0.05 0.05} -force_to_die_boundary
+#   write_db /tmp/bad_tile/4_place.odb
+# then LEVEL=sched_tile BUILD_DIR=/tmp/bad_tile openroad -exit flow/check_targets.tcl
+# reports "FAIL pin sides  clk on east, expected south" and exits with 1.
+
+set failures {}
+set lines {}
+
+proc result {name passed detail} {
+  lappend ::lines [format "%-6s %-28s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    lappend ::failures $name
+  }
+}
+
+proc finish {} {
+  set text [join $::lines \n]
+  puts $text
+  if {[info exists ::report_dir] && [file isdirectory $::report_dir]} {
+    set file [open $::report_dir/check_$::mode.txt w]
+    puts $file $text
+    close $file
+  }
+  if {[llength $::failures] > 0} {
+    puts "check_targets: [llength $::failures] failed: [join $::failures {, }]"
+    exit 1
+  }
+  puts "check_targets: all passed"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+set settings [file join [file dirname [file normalize [info script]]] settings.tcl]
+if {[catch {source $settings} message]} {
+  result settings 0 $message
+  finish
+}
+
+set stage_db $build_dir/4_place.odb
+foreach input [concat $stage_db $sdc_files] {
+  if {![file readable $input]} {
+    result inputs 0 "missing $input"
+    finish
+  }
+}
+result inputs 1 "$stage_db, mode $mode"
+
+read_db $stage_db
+read_timing_libraries SS
+read_block_libraries SS
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Every object query of the SDC must match something
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::loose_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set found [::loose_COMMAND {*}$args]
+    if {[llength $found] == 0 && "-quiet" ni $args} {
+      lappend ::unmatched "COMMAND [lrange $args end end]"
+    }
+    return $found
+  }]
+}
+
+set unmatched {}
+set ::SIGNOFF_MODE $mode
+foreach sdc $sdc_files {
+  if {[catch {read_sdc $sdc} message]} {
+    result "sdc read" 0 "[file tail $sdc]: $message"
+  }
+}
+result "sdc matches" [expr {[llength $unmatched] == 0}] \
+  [expr {[llength $unmatched] ? "no match: [join $unmatched {; }]" : "every query matches"}]
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_text [sta::redirect_string_end]
+set setup_warnings [regexp -all -line {^Warning} $setup_text]
+result "check_setup" [expr {$setup_warnings == 0}] \
+  [expr {$setup_warnings ? [string range [string trim $setup_text] 0 300] : "clean"}]
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set utilization [expr {$cell_area / $core_area}]
+if {$level eq "sched_tile"} {
+  result utilization [expr {abs($utilization - $target_utilization) <= 0.04}] \
+    [format "%.1f %% of the core, target %.0f %% +-4" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides and layers
+# ----------------------------------------------------------------------------
+
+set die [$block getDieArea]
+proc pin_side {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set distances [list \
+    south [expr {[$box yMin] - [$::die yMin]}] \
+    north [expr {[$::die yMax] - [$box yMax]}] \
+    west  [expr {[$box xMin] - [$::die xMin]}] \
+    east  [expr {[$::die xMax] - [$box xMax]}]]
+  return [lindex [lsort -stride 2 -index 1 -real $distances] 0]
+}
+
+if {$level eq "sched_tile"} {
+  set expected_sides {
+    clk south  rst_in south  tile_id* south  grp_* south  wake_* south  issue_wake_* south
+    issue_valid east  issue_op* east
+    scan_* west  test_mode west
+  }
+} else {
+  set expected_sides {}
+}
+
+set misplaced {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced $name
+    continue
+  }
+  foreach {pattern side} $expected_sides {
+    if {[string match $pattern $name]} {
+      set actual [pin_side $bterm]
+      if {$actual ne $side} {
+        lappend misplaced "$name on $actual, expected $side"
+      }
+      break
+    }
+  }
+}
+result "pins placed" [expr {[llength $unplaced] == 0}] \
+  [expr {[llength $unplaced] ? "unplaced: [lrange $unplaced 0 9]" : "all"}]
+result "pin sides" [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] {; }] : "as planned"}]
+
+# Signal pins and wires up to the top layer, supply pins on their own layer
+set tech [ord::get_db_tech]
+set top_routing [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set high_pins {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$supply} {
+        dict set supply_layers [$layer getName] 1
+      } elseif {[$layer getRoutingLevel] > $top_routing} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+set high_wires {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > \
+          [[$tech findLayer $supply_pin_layer] getRoutingLevel]} {
+        lappend high_wires [$net getName]
+      }
+    }
+  }
+}
+result "signal layers" [expr {[llength $high_pins] == 0 && $max_routing_layer eq [dict get {sched_tile M6 sched_top M7} $level]}] \
+  "top routing layer $max_routing_layer, [llength $high_pins] pins above it"
+result "supply layers" [expr {[dict keys $supply_layers] eq [list $supply_pin_layer] && [llength $high_wires] == 0}] \
+  "supply pins on [dict keys $supply_layers], [llength [lsort -unique $high_wires]] nets above $supply_pin_layer"
+
+# ----------------------------------------------------------------------------
+# Cell mix, macros and supplies
+# ----------------------------------------------------------------------------
+
+set cells 0
+set slvt 0
+set macros {}
+set unpowered {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unpowered [$inst getName]
+      break
+    }
+  }
+}
+set slvt_share [expr {double($slvt) / max(1, $cells)}]
+result "SLVT share" [expr {$slvt_share <= $slvt_share_limit}] \
+  [format "%.1f %% of %d cells, limit %.0f %%" [expr {100 * $slvt_share}] $cells [expr {100 * $slvt_share_limit}]]
+result "supplies" [expr {[llength $unpowered] == 0}] \
+  [expr {[llength $unpowered] ? "unconnected: [lrange $unpowered 0 9]" : "every cell on VDD and VSS"}]
+
+foreach supply {VDD VSS} {
+  set passed [expr {![catch {check_power_grid -net $supply} message]}]
+  result "grid $supply" $passed [expr {$passed ? "connected" : $message}]
+}
+
+set illegal {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {![$macro isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+      [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend illegal "[$macro getName] unplaced or outside the die"
+  }
+  foreach other $macros {
+    if {$other ne $macro && [$box overlaps [$other getBBox]] && [$macro getName] < [$other getName]} {
+      lappend illegal "[$macro getName] overlaps [$other getName]"
+    }
+  }
+}
+result macros [expr {[llength $illegal] == 0}] \
+  [expr {[llength $illegal] ? [join [lrange $illegal 0 9] {; }] : "[llength $macros] placed legally"}]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Follow buffers and inverters back to the net's first driver
+proc source_of {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return "[$inst getName] $master"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return none
+}
+
+set plain {}
+set loose_enables {}
+set tied 0
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+    lappend plain [$inst getName]
+  } elseif {[string match SDF* $master]} {
+    lappend flops $inst
+    if {[source_of [[$inst findITerm SE] getNet]] ne "port scan_en"} {
+      lappend loose_enables [$inst getName]
+    }
+    if {[string match "* TIELO*" [source_of [[$inst findITerm SI] getNet]]]} {
+      incr tied
+    }
+  }
+}
+result "scan flops" [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
+  "[llength $flops] scan flops, [llength $plain] plain: [lrange $plain 0 4]"
+result "scan enables" [expr {[llength $loose_enables] == 0}] \
+  [expr {[llength $loose_enables] ? "not on scan_en: [lrange $loose_enables 0 4]" : "every SE on scan_en"}]
+
+# Chains: from each scan_in port through SI and QN to a scan_out port
+if {$tied == [llength $flops]} {
+  result "scan chains" 1 "not stitched yet, every SI tied low"
+} else {
+  set expected_chains [dict get {sched_tile 4 sched_top 41} $level]
+  set chained 0
+  set broken {}
+  set long {}
+  for {set chain 0} {$chain < $expected_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {1} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+          set next [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          incr length
+          set next [[$inst findITerm QN] getNet]
+        }
+      }
+      if {$next eq "" || $length > 5000} {
+        break
+      }
+      set net $next
+    }
+    set ends_at_port [expr {[llength [$net getBTerms]] > 0}]
+    if {!$ends_at_port} {
+      lappend broken $chain
+    }
+    if {$length > 1200} {
+      lappend long "$chain ($length)"
+    }
+    incr chained $length
+  }
+  result "scan chains" [expr {$chained == [llength $flops] && [llength $broken] == 0 && [llength $long] == 0}] \
+    "$chained of [llength $flops] flops on chains, broken: $broken, over 1200: $long"
+}
+
+# ----------------------------------------------------------------------------
+# Top floorplan
+# ----------------------------------------------------------------------------
+
+if {$level eq "sched_top"} {
+  set top_checks $flow_dir/check_top_targets.tcl
+  if {![file readable $top_checks]} {
+    result "top floorplan" 0 "missing $top_checks"
+  } else {
+    set passed [expr {![catch {exec openroad -exit -no_splash $top_checks 2>@1} output]}]
+    result "top floorplan" $passed [lindex [split [string trim $output] \n] end]
+  }
+}
+
+finish

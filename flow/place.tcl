@@ -1,0 +1,68 @@
+# ============================================================================
+# place.tcl : timing-driven placement and repair at SS
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $num_threads
+
+read_db $build_dir/3_pdn.odb
+read_timing_libraries SS
+read_block_libraries SS
+
+# Scan controls stay free here, so repair sees functional and shift paths
+set ::SIGNOFF_MODE impl
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and cell choice
+# ----------------------------------------------------------------------------
+
+source $platform_dir/setRC.tcl
+
+# The platform's clock wire estimate is far above M5, where the tree will run
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $repair_dont_use
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# One tie low per few scan inputs, close to them, until the chains are stitched
+set tie_cell [lindex $tie_low 0]
+set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+repair_tie_fanout -max_fanout 16 $tie_library/$tie_cell/[lindex $tie_low 1]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New buffers and ties join the supplies
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build_dir/4_place.odb

@@ -1,0 +1,158 @@
+# ============================================================================
+# settings.tcl : flow settings by level and stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Run environment
+# ----------------------------------------------------------------------------
+
+set flow_dir     [file dirname [file normalize [info script]]]
+set project_root [file dirname $flow_dir]
+
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "sched_tile"}]
+if {$level ni {sched_tile sched_top}} {
+  error "unknown LEVEL $level"
+}
+
+set build_dir   [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project_root/build/$level"}]
+set report_dir  $build_dir/reports
+set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+file mkdir $report_dir
+
+# Both levels reuse the shared wrappers in rtl/, whatever the RTL folder
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "$project_root/rtl"}]
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lib_cache    $build_dir/lib
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+
+set site       asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Liberty of one corner (SS or FF) and flavor (L, SL, R), unpacked once
+# because ABC reads no compressed Liberty
+proc liberty_files {corner flavor {groups {AO INVBUF OA SEQ SIMPLE}}} {
+  set vt [dict get {L LVT SL SLVT R RVT} $flavor]
+  file mkdir $::lib_cache
+  set files {}
+  foreach group $groups {
+    set source [lindex [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] 0]
+    set target $::lib_cache/[file rootname [file tail $source]]
+    if {[file extension $source] ne ".gz"} {
+      set target $::lib_cache/[file tail $source]
+    }
+    if {![file exists $target]} {
+      if {[file extension $source] eq ".gz"} {
+        exec gzip -dc $source > $target.part
+      } else {
+        file copy -force $source $target.part
+      }
+      file rename -force $target.part $target
+    }
+    lappend files $target
+  }
+  return $files
+}
+
+# LVT is the main flavor and SLVT serves repair. Only the RVT sequential
+# library is read, for the instantiated clock gate.
+proc corner_libraries {corner} {
+  return [concat \
+    [liberty_files $corner L] \
+    [liberty_files $corner SL] \
+    [liberty_files $corner R SEQ]]
+}
+
+proc read_timing_libraries {corner} {
+  source $::platform_dir/liberty_suppressions.tcl
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
+}
+
+# The top reads the placed tile's abstract, one Liberty file a corner
+set tile_build_dir [expr {[info exists ::env(TILE_BUILD_DIR)] ? $::env(TILE_BUILD_DIR) : "$project_root/build/sched_tile"}]
+
+proc read_block_libraries {corner} {
+  if {$::level eq "sched_top"} {
+    read_liberty $::tile_build_dir/sched_tile_[string tolower $corner].lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design by level
+# ----------------------------------------------------------------------------
+
+set shared_rtl [list \
+  $project_root/rtl/sched_pkg.sv \
+  $project_root/rtl/clock_gate.sv \
+  $project_root/rtl/reset_sync.sv]
+
+set tile_rtl [concat $shared_rtl [lsort [glob -nocomplain $rtl_dir/tile_*.sv]] $rtl_dir/sched_tile.sv]
+
+# The top reads the tile as a black box of its own ports
+if {$level eq "sched_tile"} {
+  set rtl_files $tile_rtl
+  set blackbox_rtl {}
+} else {
+  set rtl_files [concat $shared_rtl [lsort [glob -nocomplain $rtl_dir/top_*.sv]] $rtl_dir/sched_top.sv]
+  set blackbox_rtl [list sched_tile $tile_rtl]
+}
+
+set sdc_files [list \
+  $project_root/constraints/$level.sdc \
+  $project_root/constraints/${level}_scan.sdc]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period_ps 1000
+set synth_dont_use  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set tie_low         {TIELOx1_ASAP7_75t_L L}
+set tie_high        {TIEHIx1_ASAP7_75t_L H}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set target_utilization 0.52
+
+# Taps, scan flops and timing repair added 26% to the synthesized area of
+# the first placed tile, against 15% expected, so the outline allows 27%.
+set growth_allowance   0.27
+set tile_aspect        [expr {145.0 / 57.0}]
+set core_margin        1.08
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set tap_cell             TAPCELL_ASAP7_75t_L
+set tap_halo             {2 2}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set supply_pin_layer [dict get {sched_tile M6 sched_top M9} $level]
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set min_routing_layer M2
+set max_routing_layer  [dict get {sched_tile M6 sched_top M7} $level]
+set place_density      0.62
+set repair_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* ICG* SDFL*}
+set setup_margin_ps    0
+set slvt_share_limit   0.35
