@@ -45,6 +45,7 @@ module sched_tile
   localparam int WAKE_TAGS  = 1 + TILES + CMPL_TAGS;
   localparam int RANK_WIDTH = $clog2(4 * ENTRIES - 3);
   localparam int TAGS       = 1 << TAG_W;
+  localparam int GROUP      = 1 << (TAG_W / 2);
 
   // ==========================================================================
   // Reset and wakeup tags
@@ -106,22 +107,26 @@ module sched_tile
   logic [1:0][COUNT_W-1:0]   pick_count;
   logic [1:0]                pick_held;
   logic [1:0][1:0]           pick_hold_src;
+  logic [1:0][GROUP-1:0]     pick_hold_high;
+  logic [1:0][GROUP-1:0]     pick_hold_low;
 
   tile_pick u_pick (
-    .clk           (clk),
-    .reset         (reset),
-    .tile_id       (tile_id),
-    .grp_valid     (grp_valid),
-    .grp_tile      (grp_tile),
-    .grp_op        (grp_op),
-    .grp_count     (grp_count),
-    .grp_held      (grp_held),
-    .grp_hold_src  (grp_hold_src),
-    .pick_valid    (pick_valid),
-    .pick_op       (pick_op),
-    .pick_count    (pick_count),
-    .pick_held     (pick_held),
-    .pick_hold_src (pick_hold_src)
+    .clk              (clk),
+    .reset            (reset),
+    .tile_id          (tile_id),
+    .grp_valid        (grp_valid),
+    .grp_tile         (grp_tile),
+    .grp_op           (grp_op),
+    .grp_count        (grp_count),
+    .grp_held         (grp_held),
+    .grp_hold_src     (grp_hold_src),
+    .pick_valid       (pick_valid),
+    .pick_op          (pick_op),
+    .pick_count       (pick_count),
+    .pick_held        (pick_held),
+    .pick_hold_src    (pick_hold_src),
+    .pick_hold_high   (pick_hold_high),
+    .pick_hold_low    (pick_hold_low)
   );
 
   // ==========================================================================
@@ -131,9 +136,10 @@ module sched_tile
   logic [1:0][2:0]            arrival_ready;
   logic [1:0][COUNT_W-1:0]    arrival_count;
   logic [1:0]                 arrival_held;
+  logic [1:0]                 arrival_release;
   logic [1:0][1:0]            arrival_target;
-  logic [1:0]                 arrival_released;
   logic [1:0][RANK_WIDTH-1:0] arrival_rank;
+  logic [1:0][RANK_WIDTH-1:0] arrival_rank_less;
 
   for (genvar a = 0; a < 2; a++) begin : g_arrival
     tile_arrival #(
@@ -144,13 +150,15 @@ module sched_tile
       .count        (pick_count[a]),
       .held         (pick_held[a]),
       .hold_src     (pick_hold_src[a]),
+      .hold_high    (pick_hold_high[a]),
+      .hold_low     (pick_hold_low[a]),
       .ready_table  (ready_table),
       .wake_valid   (wake_valid),
       .wake_tag     (wake_tag),
       .ready        (arrival_ready[a]),
       .count_out    (arrival_count[a]),
       .held_out     (arrival_held[a]),
-      .released     (arrival_released[a]),
+      .wake_release (arrival_release[a]),
       .target       (arrival_target[a])
     );
   end
@@ -165,10 +173,9 @@ module sched_tile
   logic [ENTRIES-1:0][2:0]                 seg_ready_now;
 
   // Arrival ranks
-  logic [RANK_WIDTH-1:0]                   occupancy;
-  logic                                    selected;
-  logic [ENTRIES-1:0]                      request;
-  logic [3:0][ENTRIES-1:0][RANK_WIDTH-1:0] seg_rank_next;
+  logic [RANK_WIDTH-1:0]                occupancy;
+  logic [ENTRIES-1:0]                   request;
+  logic [3:0][ENTRIES-1:0][ENTRIES-1:0] seg_younger;
 
   always_comb begin
     occupancy = '0;
@@ -179,9 +186,12 @@ module sched_tile
     end
   end
 
-  assign selected        = |request;
-  assign arrival_rank[0] = selected ? occupancy - 1'b1 : occupancy;
-  assign arrival_rank[1] = selected ? occupancy : occupancy + 1'b1;
+  // Arrivals take n + a here and lose one in the segment when an op is
+  // selected, like every other rank, to keep the select off this adder.
+  assign arrival_rank[0]      = occupancy;
+  assign arrival_rank[1]      = occupancy + 1'b1;
+  assign arrival_rank_less[0] = occupancy - 1'b1;
+  assign arrival_rank_less[1] = occupancy;
 
   // ==========================================================================
   // Crossing and placement
@@ -193,6 +203,8 @@ module sched_tile
   logic [3:1][ENTRIES-1:0]         cross_leave;
   logic [3:1][1:0][PAYLOAD_W-1:0]  cross_op;
   logic [3:1][1:0][RANK_WIDTH-1:0] cross_rank;
+  logic [3:1][1:0][RANK_WIDTH-1:0] cross_rank_less;
+  logic [3:1][1:0][ENTRIES-1:0]    cross_younger;
   // Count fields of boundary 1 go unused because segment 0 keeps ready bits.
   // verilator lint_off UNUSEDSIGNAL
   logic [3:1][1:0][COUNT_W-1:0]    cross_count;
@@ -212,13 +224,15 @@ module sched_tile
       .rank             (seg_rank[s]),
       .op               (seg_op[s]),
       .hold_src         (seg_hold_src[s]),
-      .rank_next        (seg_rank_next[s]),
+      .younger          (seg_younger[s]),
       .go               (cross_go[s]),
       .candidate_valid  (candidate_valid[s]),
       .candidate_oldest (candidate_oldest[s]),
       .leave            (cross_leave[s]),
       .cross_op         (cross_op[s]),
       .cross_rank       (cross_rank[s]),
+      .cross_rank_less  (cross_rank_less[s]),
+      .cross_younger    (cross_younger[s]),
       .cross_count      (cross_count[s]),
       .cross_hold_src   (cross_hold_src[s])
     );
@@ -226,7 +240,8 @@ module sched_tile
 
   // Ready bits for segment 0
   for (genvar c = 0; c < 2; c++) begin : g_cross_ready
-    logic [2:0] seen;
+    logic [2:0] table_bit;
+    logic [2:0] hit;
 
     tile_source_check #(
       .WAKE_TAGS (WAKE_TAGS)
@@ -235,10 +250,11 @@ module sched_tile
       .ready_table (ready_table),
       .wake_valid  (wake_valid),
       .wake_tag    (wake_tag),
-      .seen        (seen)
+      .table_bit   (table_bit),
+      .hit         (hit)
     );
 
-    assign cross_ready[c] = ~cross_op[1][c][F_SRC_VALID +: 3] | seen;
+    assign cross_ready[c] = ~cross_op[1][c][F_SRC_VALID +: 3] | table_bit | hit;
   end
 
   logic [3:0][ENTRIES-1:0] free;
@@ -259,53 +275,21 @@ module sched_tile
     end
   end
 
-  // Placement is worked out for each release outcome of the two arrivals
-  // and chosen at the end, because the release waits on the wakeup match.
-  logic [3:0][3:0][ENTRIES-1:0] case_arrival0;
-  logic [3:0][3:0][ENTRIES-1:0] case_arrival1;
-  logic [3:0][2:0][ENTRIES-1:0] case_cross0;
-  logic [3:0][2:0][ENTRIES-1:0] case_cross1;
-  logic [3:0][3:1][1:0]         case_go;
-
-  for (genvar r = 0; r < 4; r++) begin : g_case
-    logic [1:0][1:0] target;
-
-    assign target[0] = r[0] ? 2'd0 : arrival_target[0];
-    assign target[1] = r[1] ? 2'd0 : arrival_target[1];
-
-    tile_place #(
-      .ENTRIES (ENTRIES)
-    ) u_place (
-      .arrival_valid    (pick_valid),
-      .arrival_target   (target),
-      .free             (free),
-      .kept_free        (kept_free),
-      .candidate_valid  (candidate_valid),
-      .candidate_oldest (candidate_oldest),
-      .write_arrival0   (case_arrival0[r]),
-      .write_arrival1   (case_arrival1[r]),
-      .write_cross0     (case_cross0[r]),
-      .write_cross1     (case_cross1[r]),
-      .cross_go         (case_go[r])
-    );
-  end
-
-  always_comb begin
-    write_arrival0 = '0;
-    write_arrival1 = '0;
-    write_cross0   = '0;
-    write_cross1   = '0;
-    cross_go       = '0;
-    for (int r = 0; r < 4; r++) begin
-      if (arrival_released == 2'(r)) begin
-        write_arrival0 = write_arrival0 | case_arrival0[r];
-        write_arrival1 = write_arrival1 | case_arrival1[r];
-        write_cross0   = write_cross0   | case_cross0[r];
-        write_cross1   = write_cross1   | case_cross1[r];
-        cross_go       = cross_go       | case_go[r];
-      end
-    end
-  end
+  tile_place #(
+    .ENTRIES (ENTRIES)
+  ) u_place (
+    .arrival_valid    (pick_valid),
+    .arrival_target   (arrival_target),
+    .free             (free),
+    .kept_free        (kept_free),
+    .candidate_valid  (candidate_valid),
+    .candidate_oldest (candidate_oldest),
+    .write_arrival0   (write_arrival0),
+    .write_arrival1   (write_arrival1),
+    .write_cross0     (write_cross0),
+    .write_cross1     (write_cross1),
+    .cross_go         (cross_go)
+  );
 
   // ==========================================================================
   // Segments
@@ -318,8 +302,7 @@ module sched_tile
     ) u_rank_step (
       .rank         (seg_rank[k]),
       .request_rank (seg_rank[0]),
-      .request      (request),
-      .rank_next    (seg_rank_next[k])
+      .younger      (seg_younger[k])
     );
   end
 
@@ -330,27 +313,31 @@ module sched_tile
     .RANK_WIDTH (RANK_WIDTH),
     .WAKE_TAGS  (WAKE_TAGS)
   ) u_segment0 (
-    .clk            (clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .wake_valid     (wake_valid),
-    .wake_tag       (wake_tag),
-    .rank_next      (seg_rank_next[0]),
-    .write_arrival0 (write_arrival0[0]),
-    .write_arrival1 (write_arrival1[0]),
-    .write_cross0   (write_cross0[0]),
-    .write_cross1   (write_cross1[0]),
-    .leave          (grant),
-    .arrival_op     (pick_op),
-    .arrival_rank   (arrival_rank),
-    .arrival_ready  (arrival_ready),
-    .cross_op       (cross_op[1]),
-    .cross_rank     (cross_rank[1]),
-    .cross_ready    (cross_ready),
-    .valid          (seg_valid[0]),
-    .rank           (seg_rank[0]),
-    .op             (seg_op[0]),
-    .ready_now      (seg_ready_now)
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .wake_valid        (wake_valid),
+    .wake_tag          (wake_tag),
+    .request           (request),
+    .younger           (seg_younger[0]),
+    .write_arrival0    (write_arrival0[0]),
+    .write_arrival1    (write_arrival1[0]),
+    .write_cross0      (write_cross0[0]),
+    .write_cross1      (write_cross1[0]),
+    .leave             (grant),
+    .arrival_op        (pick_op),
+    .arrival_rank      (arrival_rank),
+    .arrival_rank_less (arrival_rank_less),
+    .arrival_ready     (arrival_ready),
+    .cross_op          (cross_op[1]),
+    .cross_rank        (cross_rank[1]),
+    .cross_rank_less   (cross_rank_less[1]),
+    .cross_younger     (cross_younger[1]),
+    .cross_ready       (cross_ready),
+    .valid             (seg_valid[0]),
+    .rank              (seg_rank[0]),
+    .op                (seg_op[0]),
+    .ready_now         (seg_ready_now)
   );
 
   for (genvar k = 1; k < 4; k++) begin : g_segment
@@ -358,24 +345,30 @@ module sched_tile
     logic [ENTRIES-1:0]         write_cross1_k;
     logic [1:0][PAYLOAD_W-1:0]  cross_op_k;
     logic [1:0][RANK_WIDTH-1:0] cross_rank_k;
+    logic [1:0][RANK_WIDTH-1:0] cross_rank_less_k;
+    logic [1:0][ENTRIES-1:0]    cross_younger_k;
     logic [1:0][COUNT_W-1:0]    cross_count_k;
     logic [1:0][1:0]            cross_hold_src_k;
 
     // Segment 3 has no segment above it
     if (k < 3) begin : g_upper
-      assign write_cross0_k   = write_cross0[k];
-      assign write_cross1_k   = write_cross1[k];
-      assign cross_op_k       = cross_op[k+1];
-      assign cross_rank_k     = cross_rank[k+1];
-      assign cross_count_k    = cross_count[k+1];
-      assign cross_hold_src_k = cross_hold_src[k+1];
+      assign write_cross0_k    = write_cross0[k];
+      assign write_cross1_k    = write_cross1[k];
+      assign cross_op_k        = cross_op[k+1];
+      assign cross_rank_k      = cross_rank[k+1];
+      assign cross_rank_less_k = cross_rank_less[k+1];
+      assign cross_younger_k   = cross_younger[k+1];
+      assign cross_count_k     = cross_count[k+1];
+      assign cross_hold_src_k  = cross_hold_src[k+1];
     end else begin : g_top
-      assign write_cross0_k   = '0;
-      assign write_cross1_k   = '0;
-      assign cross_op_k       = '0;
-      assign cross_rank_k     = '0;
-      assign cross_count_k    = '0;
-      assign cross_hold_src_k = '0;
+      assign write_cross0_k    = '0;
+      assign write_cross1_k    = '0;
+      assign cross_op_k        = '0;
+      assign cross_rank_k      = '0;
+      assign cross_rank_less_k = '0;
+      assign cross_younger_k   = '0;
+      assign cross_count_k     = '0;
+      assign cross_hold_src_k  = '0;
     end
 
     tile_count_segment #(
@@ -383,32 +376,37 @@ module sched_tile
       .RANK_WIDTH (RANK_WIDTH),
       .WAKE_TAGS  (WAKE_TAGS)
     ) u_segment (
-      .clk              (clk),
-      .reset            (reset),
-      .scan_en          (scan_en),
-      .wake_valid       (wake_valid),
-      .wake_tag         (wake_tag),
-      .rank_next        (seg_rank_next[k]),
-      .write_arrival0   (write_arrival0[k]),
-      .write_arrival1   (write_arrival1[k]),
-      .write_cross0     (write_cross0_k),
-      .write_cross1     (write_cross1_k),
-      .leave            (cross_leave[k]),
-      .arrival_op       (pick_op),
-      .arrival_rank     (arrival_rank),
-      .arrival_count    (arrival_count),
-      .arrival_held     (arrival_held),
-      .arrival_hold_src (pick_hold_src),
-      .cross_op         (cross_op_k),
-      .cross_rank       (cross_rank_k),
-      .cross_count      (cross_count_k),
-      .cross_hold_src   (cross_hold_src_k),
-      .valid            (seg_valid[k]),
-      .rank             (seg_rank[k]),
-      .op               (seg_op[k]),
-      .count            (seg_count[k]),
-      .held             (seg_held[k]),
-      .hold_src         (seg_hold_src[k])
+      .clk               (clk),
+      .reset             (reset),
+      .scan_en           (scan_en),
+      .wake_valid        (wake_valid),
+      .wake_tag          (wake_tag),
+      .request           (request),
+      .younger           (seg_younger[k]),
+      .write_arrival0    (write_arrival0[k]),
+      .write_arrival1    (write_arrival1[k]),
+      .write_cross0      (write_cross0_k),
+      .write_cross1      (write_cross1_k),
+      .leave             (cross_leave[k]),
+      .arrival_op        (pick_op),
+      .arrival_rank      (arrival_rank),
+      .arrival_rank_less (arrival_rank_less),
+      .arrival_count     (arrival_count),
+      .arrival_held      (arrival_held),
+      .arrival_release   (arrival_release),
+      .arrival_hold_src  (pick_hold_src),
+      .cross_op          (cross_op_k),
+      .cross_rank        (cross_rank_k),
+      .cross_rank_less   (cross_rank_less_k),
+      .cross_younger     (cross_younger_k),
+      .cross_count       (cross_count_k),
+      .cross_hold_src    (cross_hold_src_k),
+      .valid             (seg_valid[k]),
+      .rank              (seg_rank[k]),
+      .op                (seg_op[k]),
+      .count             (seg_count[k]),
+      .held              (seg_held[k]),
+      .hold_src          (seg_hold_src[k])
     );
   end
 

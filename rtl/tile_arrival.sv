@@ -12,18 +12,25 @@ module tile_arrival
   input  logic [COUNT_W-1:0]              count,
   input  logic                            held,
   input  logic [1:0]                      hold_src,
+  input  logic [(1 << (TAG_W / 2))-1:0]   hold_high,
+  input  logic [(1 << (TAG_W / 2))-1:0]   hold_low,
   input  logic [(1 << TAG_W)-1:0]         ready_table,
   input  logic [WAKE_TAGS-1:0]            wake_valid,
   input  logic [WAKE_TAGS-1:0][TAG_W-1:0] wake_tag,
   output logic [2:0]                      ready,
   output logic [COUNT_W-1:0]              count_out,
   output logic                            held_out,
-  output logic                            released,
+  output logic                            wake_release,
   output logic [1:0]                      target
 );
 
-  logic [2:0] seen;
-  logic       hold_seen;
+  localparam int GROUP = 1 << (TAG_W / 2);
+
+  logic [2:0] table_bit;
+  logic [2:0] hit;
+  logic       hold_ready;
+  logic       hold_hit;
+  logic       released;
   logic [1:0] segment;
 
   tile_source_check #(
@@ -33,30 +40,49 @@ module tile_arrival
     .ready_table (ready_table),
     .wake_valid  (wake_valid),
     .wake_tag    (wake_tag),
-    .seen        (seen)
+    .table_bit   (table_bit),
+    .hit         (hit)
   );
 
-  assign ready = ~source_valid | seen;
+  assign ready = ~source_valid | table_bit | hit;
 
-  // Hold check
+  // Hold source bit of the ready table
+  always_comb begin
+    hold_ready = 1'b0;
+    for (int n = 0; n < GROUP; n++) begin
+      hold_ready = hold_ready | (hold_high[n] & (|(ready_table[GROUP*n +: GROUP] & hold_low)));
+    end
+  end
+
+  // Hold source match
   always_comb begin
     case (hold_src)
-      2'd0:    hold_seen = seen[0];
-      2'd1:    hold_seen = seen[1];
-      2'd2:    hold_seen = seen[2];
-      default: hold_seen = 1'b0;
+      2'd1:    hold_hit = hit[1];
+      2'd2:    hold_hit = hit[2];
+      default: hold_hit = hit[0];
     endcase
   end
 
-  assign released  = held && hold_seen;
-  assign count_out = released ? '0 : count;
-  assign held_out  = held && !released;
+  // Target segment
+  // Only the ready-table bit releases the op here. A wakeup match in the
+  // same cycle clears the stored held bit and count but leaves the target
+  // alone, because the wakeup tags arrive too late for placement.
+  assign released = held && hold_ready;
+  assign segment  = (count >= COUNT_W'(6)) ? 2'd3 : count[2:1];
 
-  // Target segment while still held
-  // A released op always targets segment 0. The target is given for the
-  // unreleased case only, so placement can start before the late wakeup
-  // match has settled.
-  assign segment = (count >= COUNT_W'(6)) ? 2'd3 : count[2:1];
-  assign target  = (held && segment == 2'd0) ? 2'd1 : segment;
+  always_comb begin
+    if (released) begin
+      target = 2'd0;
+    end else if (held && segment == 2'd0) begin
+      target = 2'd1;
+    end else begin
+      target = segment;
+    end
+  end
+
+  // Stored count and held bit
+  assign held_out     = held && !hold_ready;
+  assign count_out    = released ? '0 : count;
+  assign wake_release = held_out && hold_hit;
 
 endmodule

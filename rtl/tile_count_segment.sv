@@ -22,7 +22,8 @@ module tile_count_segment
   input  logic                               scan_en,
   input  logic [WAKE_TAGS-1:0]               wake_valid,
   input  logic [WAKE_TAGS-1:0][TAG_W-1:0]    wake_tag,
-  input  logic [ENTRIES-1:0][RANK_WIDTH-1:0] rank_next,
+  input  logic [ENTRIES-1:0]                 request,
+  input  logic [ENTRIES-1:0][ENTRIES-1:0]    younger,
 
   // Writes
   input  logic [ENTRIES-1:0]         write_arrival0,
@@ -32,11 +33,15 @@ module tile_count_segment
   input  logic [ENTRIES-1:0]         leave,
   input  logic [1:0][PAYLOAD_W-1:0]  arrival_op,
   input  logic [1:0][RANK_WIDTH-1:0] arrival_rank,
+  input  logic [1:0][RANK_WIDTH-1:0] arrival_rank_less,
   input  logic [1:0][COUNT_W-1:0]    arrival_count,
   input  logic [1:0]                 arrival_held,
+  input  logic [1:0]                 arrival_release,
   input  logic [1:0][1:0]            arrival_hold_src,
   input  logic [1:0][PAYLOAD_W-1:0]  cross_op,
   input  logic [1:0][RANK_WIDTH-1:0] cross_rank,
+  input  logic [1:0][RANK_WIDTH-1:0] cross_rank_less,
+  input  logic [1:0][ENTRIES-1:0]    cross_younger,
   input  logic [1:0][COUNT_W-1:0]    cross_count,
   input  logic [1:0][1:0]            cross_hold_src,
 
@@ -66,7 +71,14 @@ module tile_count_segment
     logic [TAG_W-1:0]      hold_tag;
     logic                  hold_hit;
     logic [PAYLOAD_W-1:0]  op_next;
+    logic [RANK_WIDTH-1:0] rank_base;
+    logic [RANK_WIDTH-1:0] rank_less;
+    logic [ENTRIES-1:0]    step_mask;
+    logic                  rank_step;
     logic [RANK_WIDTH-1:0] rank_written;
+    logic [COUNT_W-1:0]    count_base;
+    logic                  held_base;
+    logic                  release_now;
     logic [COUNT_W-1:0]    count_next;
     logic                  held_next;
     logic [1:0]            hold_src_next;
@@ -90,6 +102,10 @@ module tile_count_segment
     );
 
     // Next state
+    // Writes into one entry are exclusive, so plain AND-OR selects are used.
+    // The rank loses one when a requester of segment 0 is older than the op
+    // written. The requests arrive late, so they meet a ready-made mask in
+    // the last gate.
     always_comb begin
       op_next = ({PAYLOAD_W{write_arrival0[e]}} & arrival_op[0])
               | ({PAYLOAD_W{write_arrival1[e]}} & arrival_op[1])
@@ -97,37 +113,55 @@ module tile_count_segment
               | ({PAYLOAD_W{write_cross1[e]}}   & cross_op[1])
               | ({PAYLOAD_W{!write[e]}}         & op[e]);
 
+      rank_base = ({RANK_WIDTH{write_arrival0[e]}} & arrival_rank[0])
+                | ({RANK_WIDTH{write_arrival1[e]}} & arrival_rank[1])
+                | ({RANK_WIDTH{write_cross0[e]}}   & cross_rank[0])
+                | ({RANK_WIDTH{write_cross1[e]}}   & cross_rank[1])
+                | ({RANK_WIDTH{!write[e]}}         & rank[e]);
+
+      rank_less = ({RANK_WIDTH{write_arrival0[e]}} & arrival_rank_less[0])
+                | ({RANK_WIDTH{write_arrival1[e]}} & arrival_rank_less[1])
+                | ({RANK_WIDTH{write_cross0[e]}}   & cross_rank_less[0])
+                | ({RANK_WIDTH{write_cross1[e]}}   & cross_rank_less[1])
+                | ({RANK_WIDTH{!write[e]}}         & (rank[e] - 1'b1));
+
+      step_mask = ({ENTRIES{write_arrival0[e] | write_arrival1[e]}})
+                | ({ENTRIES{write_cross0[e]}} & cross_younger[0])
+                | ({ENTRIES{write_cross1[e]}} & cross_younger[1])
+                | ({ENTRIES{!write[e]}}       & younger[e]);
+
+      rank_step = |(request & step_mask);
+
+      rank_written = rank_step ? rank_less : rank_base;
+
       if (write_arrival0[e]) begin
-        rank_written  = arrival_rank[0];
-        count_next    = arrival_count[0];
-        held_next     = arrival_held[0];
+        count_base    = arrival_count[0];
+        held_base     = arrival_held[0];
         hold_src_next = arrival_hold_src[0];
       end else if (write_arrival1[e]) begin
-        rank_written  = arrival_rank[1];
-        count_next    = arrival_count[1];
-        held_next     = arrival_held[1];
+        count_base    = arrival_count[1];
+        held_base     = arrival_held[1];
         hold_src_next = arrival_hold_src[1];
       end else if (write_cross0[e]) begin
-        rank_written  = cross_rank[0];
-        count_next    = cross_count[0];
-        held_next     = 1'b0;
+        count_base    = cross_count[0];
+        held_base     = 1'b0;
         hold_src_next = cross_hold_src[0];
       end else if (write_cross1[e]) begin
-        rank_written  = cross_rank[1];
-        count_next    = cross_count[1];
-        held_next     = 1'b0;
+        count_base    = cross_count[1];
+        held_base     = 1'b0;
         hold_src_next = cross_hold_src[1];
       end else begin
-        rank_written  = rank_next[e];
+        count_base    = (held[e] || count[e] == '0) ? count[e] : count[e] - 1'b1;
+        held_base     = held[e];
         hold_src_next = hold_src[e];
-        if (held[e]) begin
-          count_next = hold_hit ? '0 : count[e];
-          held_next  = !hold_hit;
-        end else begin
-          count_next = (count[e] == '0) ? '0 : count[e] - 1'b1;
-          held_next  = 1'b0;
-        end
       end
+
+      // Wakeup release, applied last because the match is late
+      release_now = (!write[e] && held[e] && hold_hit)
+                 || (write_arrival0[e] && arrival_release[0])
+                 || (write_arrival1[e] && arrival_release[1]);
+      count_next  = release_now ? '0 : count_base;
+      held_next   = held_base && !release_now;
     end
 
     always_ff @(posedge gated_clk) begin

@@ -15,7 +15,7 @@ module tile_cross
   input  logic [ENTRIES-1:0]                 held,
   input  logic [ENTRIES-1:0][COUNT_W-1:0]    count,
   input  logic [ENTRIES-1:0][RANK_WIDTH-1:0] rank,
-  input  logic [ENTRIES-1:0][RANK_WIDTH-1:0] rank_next,
+  input  logic [ENTRIES-1:0][ENTRIES-1:0]    younger,
   input  logic [ENTRIES-1:0][PAYLOAD_W-1:0]  op,
   input  logic [ENTRIES-1:0][1:0]            hold_src,
   input  logic [1:0]                         go,
@@ -24,12 +24,13 @@ module tile_cross
   output logic [ENTRIES-1:0]                 leave,
   output logic [1:0][PAYLOAD_W-1:0]          cross_op,
   output logic [1:0][RANK_WIDTH-1:0]         cross_rank,
+  output logic [1:0][RANK_WIDTH-1:0]         cross_rank_less,
+  output logic [1:0][ENTRIES-1:0]            cross_younger,
   output logic [1:0][COUNT_W-1:0]            cross_count,
   output logic [1:0][1:0]                    cross_hold_src
 );
 
   logic [ENTRIES-1:0]              eligible;
-  logic [ENTRIES-1:0]              rest;
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
   logic [1:0][ENTRIES-1:0]         candidate;
 
@@ -44,13 +45,21 @@ module tile_cross
   end
 
   // Two oldest eligible
+  // The second is the entry with exactly one older eligible entry, which is
+  // found beside the first instead of after it.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      candidate[0][e] = eligible[e] && !(|(eligible & older[e]));
-    end
-    rest = eligible & ~candidate[0];
-    for (int e = 0; e < ENTRIES; e++) begin
-      candidate[1][e] = rest[e] && !(|(rest & older[e]));
+      logic [ENTRIES-1:0] ahead;
+      logic               several;
+      ahead   = eligible & older[e];
+      several = 1'b0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        for (int k = j + 1; k < ENTRIES; k++) begin
+          several = several | (ahead[j] & ahead[k]);
+        end
+      end
+      candidate[0][e] = eligible[e] && !(|ahead);
+      candidate[1][e] = eligible[e] && (|ahead) && !several;
     end
   end
 
@@ -63,15 +72,19 @@ module tile_cross
     logic [COUNT_W-1:0] count_now;
 
     always_comb begin
-      cross_op[c]       = '0;
-      cross_rank[c]     = '0;
-      count_now         = '0;
-      cross_hold_src[c] = '0;
+      cross_op[c]        = '0;
+      cross_rank[c]      = '0;
+      cross_rank_less[c] = '0;
+      cross_younger[c]   = '0;
+      count_now          = '0;
+      cross_hold_src[c]  = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        cross_op[c]       = cross_op[c]       | ({PAYLOAD_W{candidate[c][e]}} & op[e]);
-        cross_rank[c]     = cross_rank[c]     | ({RANK_WIDTH{candidate[c][e]}} & rank_next[e]);
-        count_now         = count_now         | ({COUNT_W{candidate[c][e]}} & count[e]);
-        cross_hold_src[c] = cross_hold_src[c] | ({2{candidate[c][e]}} & hold_src[e]);
+        cross_op[c]        = cross_op[c]        | ({PAYLOAD_W{candidate[c][e]}} & op[e]);
+        cross_rank[c]      = cross_rank[c]      | ({RANK_WIDTH{candidate[c][e]}} & rank[e]);
+        cross_rank_less[c] = cross_rank_less[c] | ({RANK_WIDTH{candidate[c][e]}} & (rank[e] - 1'b1));
+        cross_younger[c]   = cross_younger[c]   | ({ENTRIES{candidate[c][e]}} & younger[e]);
+        count_now          = count_now          | ({COUNT_W{candidate[c][e]}} & count[e]);
+        cross_hold_src[c]  = cross_hold_src[c]  | ({2{candidate[c][e]}} & hold_src[e]);
       end
     end
 

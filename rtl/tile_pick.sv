@@ -5,21 +5,26 @@
 module tile_pick
   import sched_pkg::*;
 (
-  input  logic                            clk,
-  input  logic                            reset,
-  input  logic [2:0]                      tile_id,
-  input  logic [SLOTS-1:0]                grp_valid,
-  input  logic [SLOTS-1:0][2:0]           grp_tile,
-  input  logic [SLOTS-1:0][PAYLOAD_W-1:0] grp_op,
-  input  logic [SLOTS-1:0][COUNT_W-1:0]   grp_count,
-  input  logic [SLOTS-1:0]                grp_held,
-  input  logic [SLOTS-1:0][1:0]           grp_hold_src,
-  output logic [1:0]                      pick_valid,
-  output logic [1:0][PAYLOAD_W-1:0]       pick_op,
-  output logic [1:0][COUNT_W-1:0]         pick_count,
-  output logic [1:0]                      pick_held,
-  output logic [1:0][1:0]                 pick_hold_src
+  input  logic                               clk,
+  input  logic                               reset,
+  input  logic [2:0]                         tile_id,
+  input  logic [SLOTS-1:0]                   grp_valid,
+  input  logic [SLOTS-1:0][2:0]              grp_tile,
+  input  logic [SLOTS-1:0][PAYLOAD_W-1:0]    grp_op,
+  input  logic [SLOTS-1:0][COUNT_W-1:0]      grp_count,
+  input  logic [SLOTS-1:0]                   grp_held,
+  input  logic [SLOTS-1:0][1:0]              grp_hold_src,
+  output logic [1:0]                         pick_valid,
+  output logic [1:0][PAYLOAD_W-1:0]          pick_op,
+  output logic [1:0][COUNT_W-1:0]            pick_count,
+  output logic [1:0]                         pick_held,
+  output logic [1:0][1:0]                    pick_hold_src,
+  output logic [1:0][(1 << (TAG_W / 2))-1:0] pick_hold_high,
+  output logic [1:0][(1 << (TAG_W / 2))-1:0] pick_hold_low
 );
+
+  localparam int HALF  = TAG_W / 2;
+  localparam int GROUP = 1 << HALF;
 
   logic [SLOTS-1:0]      mine;
   logic [SLOTS-1:0]      older_none;
@@ -43,28 +48,57 @@ module tile_pick
     take[1] = mine & older_one;
   end
 
+  // Hold source tag, decoded per slot
+  logic [SLOTS-1:0][GROUP-1:0] slot_high;
+  logic [SLOTS-1:0][GROUP-1:0] slot_low;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [TAG_W-1:0] hold_tag;
+      case (grp_hold_src[i])
+        2'd1:    hold_tag = grp_op[i][F_SRC1 +: TAG_W];
+        2'd2:    hold_tag = grp_op[i][F_SRC2 +: TAG_W];
+        default: hold_tag = grp_op[i][F_SRC0 +: TAG_W];
+      endcase
+      for (int n = 0; n < GROUP; n++) begin
+        slot_high[i][n] = hold_tag[TAG_W-1:HALF] == HALF'(n);
+        slot_low[i][n]  = hold_tag[HALF-1:0] == HALF'(n);
+      end
+    end
+  end
+
   // Pick register
   for (genvar a = 0; a < 2; a++) begin : g_arrival
     logic [PAYLOAD_W-1:0] op_next;
     logic [COUNT_W-1:0]   count_next;
     logic                 held_next;
     logic [1:0]           hold_src_next;
+    logic [GROUP-1:0]     high_next;
+    logic [GROUP-1:0]     low_next;
 
     always_comb begin
-      op_next       = '0;
-      count_next    = '0;
-      held_next     = 1'b0;
-      hold_src_next = '0;
+      op_next         = '0;
+      count_next      = '0;
+      held_next       = 1'b0;
+      hold_src_next   = '0;
+      high_next       = '0;
+      low_next        = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        op_next       = op_next       | ({PAYLOAD_W{take[a][i]}} & grp_op[i]);
-        count_next    = count_next    | ({COUNT_W{take[a][i]}} & grp_count[i]);
-        held_next     = held_next     | (take[a][i] & grp_held[i]);
-        hold_src_next = hold_src_next | ({2{take[a][i]}} & grp_hold_src[i]);
+        op_next         = op_next         | ({PAYLOAD_W{take[a][i]}} & grp_op[i]);
+        count_next      = count_next      | ({COUNT_W{take[a][i]}} & grp_count[i]);
+        held_next       = held_next       | (take[a][i] & grp_held[i]);
+        hold_src_next   = hold_src_next   | ({2{take[a][i]}} & grp_hold_src[i]);
+        high_next       = high_next       | ({GROUP{take[a][i]}} & slot_high[i]);
+        low_next        = low_next        | ({GROUP{take[a][i]}} & slot_low[i]);
       end
     end
 
+    // The hold tag is kept decoded, so the entry cycle reads the ready
+    // table without a decoder in front.
     always_ff @(posedge clk) begin
-      pick_op[a] <= op_next;
+      pick_op[a]        <= op_next;
+      pick_hold_high[a] <= high_next;
+      pick_hold_low[a]  <= low_next;
     end
 
     always_ff @(posedge clk) begin

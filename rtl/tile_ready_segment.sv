@@ -19,7 +19,8 @@ module tile_ready_segment
   input  logic                               scan_en,
   input  logic [WAKE_TAGS-1:0]               wake_valid,
   input  logic [WAKE_TAGS-1:0][TAG_W-1:0]    wake_tag,
-  input  logic [ENTRIES-1:0][RANK_WIDTH-1:0] rank_next,
+  input  logic [ENTRIES-1:0]                 request,
+  input  logic [ENTRIES-1:0][ENTRIES-1:0]    younger,
 
   // Writes
   input  logic [ENTRIES-1:0]         write_arrival0,
@@ -29,9 +30,12 @@ module tile_ready_segment
   input  logic [ENTRIES-1:0]         leave,
   input  logic [1:0][PAYLOAD_W-1:0]  arrival_op,
   input  logic [1:0][RANK_WIDTH-1:0] arrival_rank,
+  input  logic [1:0][RANK_WIDTH-1:0] arrival_rank_less,
   input  logic [1:0][2:0]            arrival_ready,
   input  logic [1:0][PAYLOAD_W-1:0]  cross_op,
   input  logic [1:0][RANK_WIDTH-1:0] cross_rank,
+  input  logic [1:0][RANK_WIDTH-1:0] cross_rank_less,
+  input  logic [1:0][ENTRIES-1:0]    cross_younger,
   input  logic [1:0][2:0]            cross_ready,
 
   // Entries
@@ -58,6 +62,10 @@ module tile_ready_segment
     logic [2:0]            ready;
     logic [2:0]            hit;
     logic [PAYLOAD_W-1:0]  op_next;
+    logic [RANK_WIDTH-1:0] rank_base;
+    logic [RANK_WIDTH-1:0] rank_less;
+    logic [ENTRIES-1:0]    step_mask;
+    logic                  rank_step;
     logic [RANK_WIDTH-1:0] rank_written;
     logic [2:0]            ready_next;
 
@@ -83,22 +91,32 @@ module tile_ready_segment
               | ({PAYLOAD_W{write_cross1[e]}}   & cross_op[1])
               | ({PAYLOAD_W{!write[e]}}         & op[e]);
 
-      if (write_arrival0[e]) begin
-        rank_written = arrival_rank[0];
-        ready_next = arrival_ready[0];
-      end else if (write_arrival1[e]) begin
-        rank_written = arrival_rank[1];
-        ready_next = arrival_ready[1];
-      end else if (write_cross0[e]) begin
-        rank_written = cross_rank[0];
-        ready_next = cross_ready[0];
-      end else if (write_cross1[e]) begin
-        rank_written = cross_rank[1];
-        ready_next = cross_ready[1];
-      end else begin
-        rank_written = rank_next[e];
-        ready_next = ready_now[e];
-      end
+      rank_base = ({RANK_WIDTH{write_arrival0[e]}} & arrival_rank[0])
+                | ({RANK_WIDTH{write_arrival1[e]}} & arrival_rank[1])
+                | ({RANK_WIDTH{write_cross0[e]}}   & cross_rank[0])
+                | ({RANK_WIDTH{write_cross1[e]}}   & cross_rank[1])
+                | ({RANK_WIDTH{!write[e]}}         & rank[e]);
+
+      rank_less = ({RANK_WIDTH{write_arrival0[e]}} & arrival_rank_less[0])
+                | ({RANK_WIDTH{write_arrival1[e]}} & arrival_rank_less[1])
+                | ({RANK_WIDTH{write_cross0[e]}}   & cross_rank_less[0])
+                | ({RANK_WIDTH{write_cross1[e]}}   & cross_rank_less[1])
+                | ({RANK_WIDTH{!write[e]}}         & (rank[e] - 1'b1));
+
+      step_mask = ({ENTRIES{write_arrival0[e] | write_arrival1[e]}})
+                | ({ENTRIES{write_cross0[e]}} & cross_younger[0])
+                | ({ENTRIES{write_cross1[e]}} & cross_younger[1])
+                | ({ENTRIES{!write[e]}}       & younger[e]);
+
+      rank_step = |(request & step_mask);
+
+      rank_written = rank_step ? rank_less : rank_base;
+
+      ready_next = ({3{write_arrival0[e]}} & arrival_ready[0])
+                 | ({3{write_arrival1[e]}} & arrival_ready[1])
+                 | ({3{write_cross0[e]}}   & cross_ready[0])
+                 | ({3{write_cross1[e]}}   & cross_ready[1])
+                 | ({3{!write[e]}}         & ready_now[e]);
     end
 
     always_ff @(posedge gated_clk) begin

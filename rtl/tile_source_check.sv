@@ -11,14 +11,12 @@ module tile_source_check
   input  logic [(1 << TAG_W)-1:0]         ready_table,
   input  logic [WAKE_TAGS-1:0]            wake_valid,
   input  logic [WAKE_TAGS-1:0][TAG_W-1:0] wake_tag,
-  output logic [2:0]                      seen
+  output logic [2:0]                      table_bit,
+  output logic [2:0]                      hit
 );
 
   localparam int HALF  = TAG_W / 2;
   localparam int GROUP = 1 << HALF;
-
-  logic [2:0] table_bit;
-  logic [2:0] hit;
 
   for (genvar k = 0; k < 3; k++) begin : g_source
     logic [GROUP-1:0] high;
@@ -47,7 +45,5 @@ module tile_source_check
       .hit        (hit[k])
     );
   end
-
-  assign seen = table_bit | hit;
 
 endmodule
