@@ -10,7 +10,8 @@ had only the requirements and the plan, and they worked concrete cases
 through it, each looking for one class of fault: ordinary operation,
 limits and mode changes, and budgets. Their findings are R1 to R18. A second
 review of the plan followed, and its findings S1 to S5 are resolved in this
-design.
+design. Findings made later, while the specification was verified, are V1
+onwards.
 
 Bench runs are named by their plusargs. Flow runs and sign-off checks are
 named by what they measure, and those that have not produced a result yet
@@ -242,3 +243,14 @@ fix in this design or the reason for none, and the run that covers it.
        the pool grows from 40 to 48 credits.
      - ``+test=group_chain``, placed timing of the count and steer stages
        (not yet run)
+   * - V1
+     - With credits counted per op, 48 groups of one op can be in flight, and
+       while the steer stage is blocked every group behind it reaches a
+       steering queue of two groups, which overflows and loses groups.
+       Found while writing the reference model.
+     - serious
+     - A group holds eight credits whatever its size, so at most six groups
+       are in flight, and the steering queue has five places (interface
+       specification, 4.1; microarchitecture specification, 2).
+     - ``+test=admission``, ``+test=control``, ``+test=random``; the model
+       fails a run on a queue overflow

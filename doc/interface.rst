@@ -157,7 +157,7 @@ A group's 8 credits are freed in the cycle in which its last op leaves the
 steering stage, and are shown on ``disp_credit`` in the next cycle.
 ``disp_credit`` is a flip-flop output and shows 0 or 8. Counting groups
 rather than ops bounds the number of groups in flight, which the steering
-queue of two groups relies on.
+queue of five groups relies on.
 
 The credit loop is six cycles long for a sender that registers
 ``disp_credit`` and uses a returned credit two cycles after the cycle in

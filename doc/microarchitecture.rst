@@ -38,10 +38,11 @@ Cycle Stage                                                            Level
 
 The input, resolve and count stages never stall. A group that cannot be
 placed in full waits in the steer stage, and the groups behind it wait in
-the steering queue of two groups, in order. A group holds eight credits
-whatever its size, so the 48-credit pool admits at most six groups: one
-in each of the input, resolve, count and steer stages and two in the
-queue, which therefore never overflows.
+the steering queue of five groups, in order. A group holds eight credits
+whatever its size, so the 48-credit pool admits at most six groups. While
+the steer stage is blocked the stages ahead of it keep moving, so all five
+other groups can reach the queue, which therefore has five places and
+never overflows.
 
 3 Top level
 ===========

@@ -84,7 +84,7 @@ them (section 6.4).
 Unit                   Level Function                                         Planned
 ====================== ===== ================================================ =======
 dispatch receiver      top   input register, 48-credit pool, ``disp_credit``, 7,000
-                             steering queue of two groups
+                             steering queue of five groups
 depth scoreboard       top   256 entries of count and held bit, 24 reads and  16,000
                              8 writes per cycle, cleared by wakeup tags
 resolve, count, steer  top   producer match, counts and held bits, affinity,  4,500
@@ -155,7 +155,7 @@ to 3 and crosses one segment per cycle after its release. It is selected
 crossing finds room.
 
 A group that cannot be placed in full waits in the steer stage, and up to
-two groups wait behind it in the steering queue. The stages ahead of the
+five groups wait behind it in the steering queue. The stages ahead of the
 steer stage never stall.
 
 4 Clocks, resets and modes
@@ -244,10 +244,10 @@ cycle 6. The loop is six cycles, and one group of eight ops per cycle
 needs 6 x 8 = 48 credits.
 
 A group holds eight credits whatever its size, so at most six groups are
-in flight. They fill the buffering ahead of the tiles exactly: one group
-in each of the input, resolve, count and steer stages and two in the
-steering queue, which therefore cannot overflow. With credits per op, 48
-groups of one op could be in flight.
+in flight. The input, resolve and count stages never stall, so while the
+steer stage is blocked the other five groups all reach the steering queue,
+which has five places and cannot overflow. With credits per op, 48 groups
+of one op could be in flight.
 
 6.3 Entries and admission limit
 -------------------------------

@@ -41,7 +41,8 @@ module sched_model
   // Types and helpers
   // ==========================================================================
 
-  localparam int KEPT = ENTRIES - 1;
+  localparam int KEPT        = ENTRIES - 1;
+  localparam int QUEUE_DEPTH = 5;
 
   typedef struct packed {
     logic         valid;
@@ -126,8 +127,7 @@ module sched_model
   slot_t [7:0]  st_group;
   logic [7:0]   st_remain;
   logic [2:0]   st_pref_tile [8];
-  // Unbounded because two groups overflow once six full groups meet a stalled steer stage
-  slot_t [7:0]  queue [$];
+  slot_t [7:0]  queue [$:QUEUE_DEPTH-1];
   int           queue_max = 0;
   logic [2:0]   last_tile [8];
 
@@ -197,6 +197,10 @@ module sched_model
   logic         bvalid_q, rvalid_q;
   logic [1:0]   bresp_q, rresp_q;
   logic [31:0]  rdata_q;
+
+  // Loop bound and coverage
+  int           tile_total = TILES;
+  int           entry_wakeups = 0;
 
   // Model consistency
   logic         model_error;
@@ -398,7 +402,7 @@ module sched_model
         automatic logic         h = pick_held[t][a];
         automatic logic [7:0]   hold_tag = op_src(p, int'(pick_hsrc[t][a]));
         automatic int           target, chosen, slot;
-        if (h && (ready_table[t][hold_tag] || match[hold_tag])) begin
+        if (h && ready_table[t][hold_tag]) begin
           h = 1'b0;
           c = '0;
         end
@@ -424,6 +428,13 @@ module sched_model
           nxt[chosen][slot].held = h;
           nxt[chosen][slot].hold_src = pick_hsrc[t][a];
           nxt[chosen][slot].ready = (chosen == 0) ? ready_bits(p, ready_table[t], match) : 3'b000;
+
+          // A same-cycle wakeup of the hold source releases the stored op but not the segment choice
+          if (h && match[hold_tag]) begin
+            entry_wakeups++;
+            nxt[chosen][slot].held = 1'b0;
+            nxt[chosen][slot].count = '0;
+          end
           if (chosen == 0) begin
             nxt[chosen][slot].count = '0;
             nxt[chosen][slot].held = 1'b0;
@@ -538,7 +549,6 @@ module sched_model
     automatic logic [7:0]   tile_wake_valid;
     automatic logic [7:0]   tile_wake_tag [8];
     automatic logic [7:0]   tile_issue_valid;
-    automatic int           placed_count = 0;
     automatic logic [7:0]   placed = '0;
     automatic logic [2:0]   place_tile [8];
     automatic logic [7:0]   by_second = '0;
@@ -547,6 +557,7 @@ module sched_model
     automatic logic [3:0]   dcnt [8];
     automatic logic         dheld [8];
     automatic logic         all_placed;
+    automatic logic         group_done;
     automatic logic         group_enters = 1'b0;
 
     // Wakeup tags at the distribution register
@@ -562,8 +573,8 @@ module sched_model
       place_tile[t] = '0;
     end
 
-    // Tiles
-    for (int t = 0; t < 8; t++) tile_step(t, global_match);
+    // Tiles, with a variable bound so that Verilator keeps one copy of the tile cycle
+    for (int t = 0; t < tile_total; t++) tile_step(t, global_match);
     if (tile_rst) reset_tiles();
 
     // ------------------------------------------------------------------------
@@ -628,7 +639,6 @@ module sched_model
         if (st_busy && st_remain[i]) begin
           if (!has_tile[i]) break;
           placed[i] = 1'b1;
-          placed_count++;
         end
       end
     end
@@ -791,6 +801,7 @@ module sched_model
         for (int i = 0; i < 8; i++) if (placed[i] && by_second[i]) advance++;
         rotate = 3'(int'(rotate) + advance);
       end
+      group_done = st_busy && st_remain != 0 && (st_remain & ~placed) == 0;
       st_remain = st_remain & ~placed;
       all_placed = !st_busy || st_remain == 0;
 
@@ -806,7 +817,12 @@ module sched_model
           st_busy = 1'b0;
         end
       end else if (count_any) begin
-        queue.push_back(count_out);
+        if (queue.size() >= QUEUE_DEPTH) begin
+          flag($sformatf("steering queue overflow, a group leaves the count stage with %0d groups queued",
+                         queue.size()));
+        end else begin
+          queue.push_back(count_out);
+        end
       end
       if (queue.size() > queue_max) queue_max = queue.size();
       if (group_enters) begin
@@ -819,7 +835,7 @@ module sched_model
 
       // Credits
       if (since_reset >= 4'd6 && since_reset <= 4'd11) credit_reg = 4'd8;
-      else credit_reg = 4'(placed_count);
+      else credit_reg = group_done ? 4'(SLOTS) : 4'd0;
       if (since_reset != 4'd15) since_reset = since_reset + 4'd1;
 
       // Previous group values for the next count stage

@@ -13,6 +13,8 @@ module sched_tb;
   localparam int MUL   = 1;
   localparam int LOAD  = 2;
   localparam int STORE = 3;
+  localparam int NEVER = 1 << 30;
+  localparam int READY_LIMIT = 8;
 
   // ==========================================================================
   // Clocks, pins and instances
@@ -153,6 +155,8 @@ module sched_tb;
   // ==========================================================================
 
   string        test_name;
+  int           seed = 1;
+  int           limit_cycles = 12000;
   longint       rng = 64'h9E37_79B9_7F4A_7C15;
   bit           compare_on = 1'b0;
 
@@ -173,6 +177,8 @@ module sched_tb;
   int           op_max_lat [MAXOP];
   int           op_exact_lat [MAXOP];
   int           op_pending_readers [MAXOP];
+  int           op_slot [MAXOP];
+  int           op_group [MAXOP];
 
   // Renamer
   int           tag_owner [256];
@@ -194,11 +200,10 @@ module sched_tb;
   longint       recv_total = 0;
   longint       sent_total = 0;
   longint       recv_cum [16];
-  int           stall_cycles = 0;
-  int           group_sizes [$];
-  longint       returned_ops = 0;
-  // Three groups fit the steer stage and its queue, so the block never has to drop one
-  int           group_cap = 3;
+  int           groups_sent = 0;
+  int           group_limit = CREDITS / SLOTS;
+  int           group_inflight [$];
+  int           group_back [MAXOP];
 
   // Completions
   int           cm_id [$];
@@ -220,7 +225,13 @@ module sched_tb;
   longint       win_sent = 0;
   int           win_gaps = 0;
   int           win_cmpl_cycles = 0;
-  int           win_wake_cycles = 0;
+
+  // Ready-op latency
+  int           latency_next = 0;
+  int           latency_count = 0;
+  int           latency_worst = 0;
+  int           latency_worst_op = -1;
+  int           recent_ops [$];
 
   // ==========================================================================
   // Utilities
@@ -244,15 +255,6 @@ module sched_tb;
     failed = 1'b1;
     $finish;
   endfunction
-
-  task automatic tick();
-    @(posedge clk);
-    #0.1;
-  endtask
-
-  task automatic ticks(input int n);
-    repeat (n) tick();
-  endtask
 
   function automatic bit is_long(input int cls);
     return cls == MUL || cls == LOAD;
@@ -333,1097 +335,1179 @@ module sched_tb;
   endfunction
 
   // ==========================================================================
-  // Op creation
+  // Sender, monitor and tests
   // ==========================================================================
 
-  function automatic int mk_op(input int cls, input int lat = 0, input int d0 = NONE,
-                               input int d1 = NONE, input int d2 = NONE, input bit has_dest = 1'b1);
-    int           id = next_id;
-    int           deps [3];
-    logic [111:0] w;
-    if (id >= MAXOP) fail("op table full");
-    next_id++;
-    deps[0] = d0;
-    deps[1] = d1;
-    deps[2] = d2;
-    w = {8'(lat), 32'(rand32()), 10'(rand_int(0, 1023)), 24'(id), 2'(cls), 36'd0};
-    w[103:72] = rand32();
-    op_word[id] = w;
-    op_class[id] = cls;
-    op_has_dest[id] = has_dest;
-    op_epoch[id] = epoch;
-    op_state[id] = 0;
-    op_disp[id] = -1;
-    op_issue[id] = -1;
-    op_tile[id] = -1;
-    op_cmpl[id] = -1;
-    op_cmpl_delay[id] = rand_int(cmpl_min, cmpl_max);
-    op_max_lat[id] = 0;
-    op_exact_lat[id] = 0;
-    op_pending_readers[id] = 0;
-    for (int s = 0; s < 3; s++) begin
-      int p = deps[s];
-      op_dep[id][s] = p;
-      op_prod[id][s] = -1;
-      if (p >= 0) begin
-        if (!op_has_dest[p] || op_epoch[p] != epoch) fail($sformatf("bench reads op %0d without a live value", p));
-        if (op_state[p] == 0) begin
-          op_pending_readers[p]++;
+  // The bench code sits in a class because Verilator compiles each class method
+  // once, where it would inline every task into one huge coroutine.
+  class bench;
+
+    // ------------------------------------------------------------------------
+    // Dispatch and completion drive
+    // ------------------------------------------------------------------------
+
+    static function void dispatch(input int id, input int n);
+      logic [111:0] w = op_word[id];
+      for (int s = 0; s < 3; s++) begin
+        int p = op_dep[id][s];
+        int r = -1;
+        if (p == READY) begin
+          r = ready_tag(n);
+          if (r < 0) fail("no ready tag");
+          tag_readers[r]++;
+        end else if (p >= 0) begin
+          if (op_state[p] == 0) fail($sformatf("op %0d dispatched before its producer %0d", id, p));
+          r = int'(op_word[p][7:0]);
+        end
+        if (r >= 0) begin
+          w[8 + 8*s +: 8] = 8'(r);
+          w[F_SRC_VALID + s] = 1'b1;
+          op_prod[id][s] = tag_owner[r];
+          add_reader(r, id);
         end else begin
-          if (tag_owner[op_word[p][7:0]] != p) fail($sformatf("bench reads op %0d after its tag was reused", p));
-          tag_readers[op_word[p][7:0]]++;
+          w[8 + 8*s +: 8] = 8'(rand_int(0, 255));
+          w[F_SRC_VALID + s] = 1'b0;
         end
       end
-    end
-    return id;
-  endfunction
-
-  // An op whose value can still be read
-  function automatic bit live(input int p);
-    if (p < 0 || op_epoch[p] != epoch || !op_has_dest[p]) return 1'b0;
-    return op_state[p] == 0 || tag_owner[op_word[p][7:0]] == p;
-  endfunction
-
-  function automatic void gb_clear();
-    for (int i = 0; i < 8; i++) gb[i] = -1;
-  endfunction
-
-  function automatic void gb_push();
-    for (int i = 0; i < 8; i++) grp_fifo.push_back(gb[i]);
-    gb_clear();
-  endfunction
-
-  function automatic void release_cmpl(input int id, input int delay);
-    op_cmpl_delay[id] = delay;
-    if (op_state[id] == 2 && op_cmpl[id] < 0) begin
-      cm_id.push_back(id);
-      cm_due.push_back(cyc + delay);
-    end
-  endfunction
-
-  // ==========================================================================
-  // Dispatch and completion drive
-  // ==========================================================================
-
-  function automatic void dispatch(input int id, input int n);
-    logic [111:0] w = op_word[id];
-    for (int s = 0; s < 3; s++) begin
-      int p = op_dep[id][s];
-      int r = -1;
-      if (p == READY) begin
-        r = ready_tag(n);
-        if (r < 0) fail("no ready tag");
-        tag_readers[r]++;
-      end else if (p >= 0) begin
-        if (op_state[p] == 0) fail($sformatf("op %0d dispatched before its producer %0d", id, p));
-        r = int'(op_word[p][7:0]);
-      end
-      if (r >= 0) begin
-        w[8 + 8*s +: 8] = 8'(r);
-        w[F_SRC_VALID + s] = 1'b1;
-        op_prod[id][s] = tag_owner[r];
-        add_reader(r, id);
+      if (op_has_dest[id]) begin
+        int r = alloc_tag(n);
+        if (r < 0) fail("renamer has no free tag");
+        check_reuse(r, n);
+        tag_owner[r] = id;
+        tag_done[r] = 1'b0;
+        tag_readers[r] = op_pending_readers[id];
+        tag_reader_head[r] = -1;
+        w[7:0] = 8'(r);
+        w[F_DEST_VALID] = 1'b1;
       end else begin
-        w[8 + 8*s +: 8] = 8'(rand_int(0, 255));
-        w[F_SRC_VALID + s] = 1'b0;
+        w[7:0] = 8'(rand_int(0, 255));
+        w[F_DEST_VALID] = 1'b0;
       end
-    end
-    if (op_has_dest[id]) begin
-      int r = alloc_tag(n);
-      if (r < 0) fail("renamer has no free tag");
-      check_reuse(r, n);
-      tag_owner[r] = id;
-      tag_done[r] = 1'b0;
-      tag_readers[r] = op_pending_readers[id];
-      tag_reader_head[r] = -1;
-      w[7:0] = 8'(r);
-      w[F_DEST_VALID] = 1'b1;
-    end else begin
-      w[7:0] = 8'(rand_int(0, 255));
-      w[F_DEST_VALID] = 1'b0;
-    end
-    op_word[id] = w;
-    op_state[id] = 1;
-    op_disp[id] = n;
-  endfunction
+      op_word[id] = w;
+      op_state[id] = 1;
+      op_disp[id] = n;
+    endfunction
 
-  task automatic drive_step();
-    automatic int           n = cyc;
-    automatic logic [7:0]   valid = '0;
-    automatic logic [895:0] ops;
-    automatic longint       avail = 0;
-    automatic logic [3:0]   cv = '0;
-    automatic logic [31:0]  ct;
+    static task drive_step();
+      automatic int           n = cyc;
+      automatic logic [7:0]   valid = '0;
+      automatic logic [895:0] ops;
+      automatic longint       avail = 0;
+      automatic longint       shown = 0;
+      automatic logic [3:0]   cv = '0;
+      automatic logic [31:0]  ct;
 
-    for (int i = 0; i < 28; i++) ops[32*i +: 32] = rand32();
+      for (int i = 0; i < 28; i++) ops[32*i +: 32] = rand32();
 
-    // Sender
-    if (n > sender_release && n - use_delay >= sender_release)
-      avail = recv_cum[(n - use_delay) % 16] - sent_total;
-    if (n > sender_release && grp_fifo.size() >= 8 && group_sizes.size() < group_cap) begin
-      automatic longint need = 0;
-      automatic int tags = 0;
-      for (int i = 0; i < 8; i++) begin
-        automatic int id = grp_fifo[i];
-        if (id >= 0) begin
-          need++;
-          if (op_has_dest[id]) tags++;
-          for (int s = 0; s < 3; s++) if (op_dep[id][s] == READY) tags++;
-        end
-      end
-      if (need <= avail && free_tags(n) >= tags) begin
+      // Sender, eight credits per group whatever its size
+      if (n > sender_release && n - use_delay >= sender_release)
+        avail = recv_cum[(n - use_delay) % 16] - sent_total;
+      if (n - 2 >= sender_release)
+        shown = recv_cum[(n - 2) % 16] - sent_total;
+      if (n > sender_release && grp_fifo.size() >= 8 && group_inflight.size() < group_limit) begin
+        automatic int count = 0;
+        automatic int tags = 0;
         for (int i = 0; i < 8; i++) begin
-          automatic int id = grp_fifo.pop_front();
+          automatic int id = grp_fifo[i];
           if (id >= 0) begin
-            dispatch(id, n);
-            valid[i] = 1'b1;
-            ops[112*i +: 112] = op_word[id];
+            count++;
+            if (op_has_dest[id]) tags++;
+            for (int s = 0; s < 3; s++) if (op_dep[id][s] == READY) tags++;
           end
         end
-        sent_total += need;
-        sent_ops += need;
-        group_sizes.push_back(int'(need));
-        if (win_on) win_sent += need;
+        if ((count == 0 || avail >= longint'(SLOTS)) && free_tags(n) >= tags) begin
+          for (int i = 0; i < 8; i++) begin
+            automatic int id = grp_fifo.pop_front();
+            if (id >= 0) begin
+              dispatch(id, n);
+              op_slot[id] = i;
+              op_group[id] = groups_sent;
+              valid[i] = 1'b1;
+              ops[112*i +: 112] = op_word[id];
+            end
+          end
+          if (count > 0) begin
+            sent_total += longint'(SLOTS);
+            group_back[groups_sent] = -1;
+            group_inflight.push_back(groups_sent);
+            groups_sent++;
+          end
+          sent_ops += longint'(count);
+          if (win_on) win_sent += longint'(count);
+        end
+      end
+
+      // Interface specification 4.1, credits shown at least two cycles before the send
+      if (valid != '0 && shown < longint'(SLOTS))
+        fail($sformatf("CHECK credits: group sent with %0d credits shown two cycles before", shown));
+      disp_valid = valid;
+      disp_op = ops;
+
+      // Completion tags, four lanes in a random order
+      ct = rand32();
+      for (int lane0 = rand_int(0, 3), k = 0; k < 4; k++) begin
+        automatic int lane = (lane0 + k) % 4;
+        automatic int best = -1;
+        for (int j = 0; j < cm_id.size(); j++)
+          if (cm_due[j] <= n && (best < 0 || cm_due[j] < cm_due[best])) best = j;
+        if (best >= 0) begin
+          automatic int id = cm_id[best];
+          automatic int r = int'(op_word[id][7:0]);
+          cm_id.delete(best);
+          cm_due.delete(best);
+          cv[lane] = 1'b1;
+          ct[8*lane +: 8] = 8'(r);
+          op_cmpl[id] = n;
+          if (op_epoch[id] == epoch && tag_owner[r] == id) begin
+            tag_done[r] = 1'b1;
+            tag_wake[r] = n;
+          end
+        end
+      end
+      cmpl_valid = cv;
+      cmpl_tag = ct;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Output checks
+    // ------------------------------------------------------------------------
+
+    static function void compare(input string port, input logic [831:0] expected,
+                                    input logic [831:0] actual);
+      if (expected !== actual)
+        fail($sformatf("port %s expected %0h actual %0h", port, expected, actual));
+    endfunction
+
+    static function void on_issue(input int k, input logic [103:0] payload, input int x);
+      int id = int'(payload[61:38]);
+      if (id >= next_id) fail($sformatf("port %0d issued an unknown op %0h", k, payload));
+      if (op_epoch[id] != epoch) begin
+        if (x > flush_until) fail($sformatf("op %0d from before the core reset issued on port %0d", id, k));
+        return;
+      end
+      if (op_state[id] == 2) fail($sformatf("op %0d issued twice (cycles %0d and %0d)", id, op_issue[id], x));
+      if (op_state[id] != 1) fail($sformatf("op %0d issued before it was dispatched", id));
+      if (payload !== op_word[id][103:0]) fail($sformatf("op %0d payload changed on port %0d", id, k));
+      op_state[id] = 2;
+      op_issue[id] = x;
+      op_tile[id] = k;
+      issued_total++;
+
+      // Producer wakeups
+      for (int s = 0; s < 3; s++) begin
+        int p = op_prod[id][s];
+        if (p >= 0 && op_epoch[p] == epoch) begin
+          if (is_long(op_class[p])) begin
+            if (op_cmpl[p] < 0 || x < op_cmpl[p] + 2)
+              fail($sformatf("op %0d issued on port %0d before the completion of op %0d (tag cycle %0d)",
+                             id, k, p, op_cmpl[p]));
+          end else begin
+            if (op_state[p] != 2 || x < op_issue[p] + ((op_tile[p] == k) ? 1 : 2))
+              fail($sformatf("op %0d issued on port %0d too early after op %0d (cycle %0d, port %0d)",
+                             id, k, p, op_issue[p], op_tile[p]));
+          end
+        end
+      end
+
+      // Latency
+      if (op_exact_lat[id] > 0 && x - op_disp[id] != op_exact_lat[id])
+        fail($sformatf("CHECK latency: op %0d issued %0d cycles after dispatch, expected %0d",
+                       id, x - op_disp[id], op_exact_lat[id]));
+      if (op_max_lat[id] > 0 && x - op_disp[id] > op_max_lat[id])
+        fail($sformatf("CHECK R2: ready op %0d issued %0d cycles after dispatch, limit %0d",
+                       id, x - op_disp[id], op_max_lat[id]));
+
+      // Renamer bookkeeping
+      for (int s = 0; s < 3; s++)
+        if (payload[F_SRC_VALID + s]) tag_readers[payload[8 + 8*s +: 8]]--;
+      if (payload[F_DEST_VALID]) begin
+        if (!is_long(op_class[id])) begin
+          tag_done[payload[7:0]] = 1'b1;
+          tag_wake[payload[7:0]] = x;
+        end else if (op_cmpl_delay[id] >= 0) begin
+          cm_id.push_back(id);
+          cm_due.push_back(x + ((op_cmpl_delay[id] < 1) ? 1 : op_cmpl_delay[id]));
+        end
+      end
+    endfunction
+
+    // Names the ops behind an issue mismatch before the failure line
+    static function void describe_issue();
+      for (int k = 0; k < 8; k++) begin
+        int model_id = int'(ref_issue_op[104*k + 38 +: 24]);
+        int dut_id = int'(dut_issue_op[104*k + 38 +: 24]);
+        if (ref_issue_valid[k] && model_id < next_id && (!dut_issue_valid[k] || dut_id != model_id))
+          begin
+            $display("port %0d: model issues op %0d (dispatched %0d, class %0d, word %h)", k, model_id,
+                     op_disp[model_id], op_class[model_id], op_word[model_id]);
+            for (int s = 0; s < 3; s++) begin
+              int p = op_prod[model_id][s];
+              if (p >= 0)
+                $display("  source %0d: op %0d class %0d dispatched %0d issued %0d on port %0d, completion %0d",
+                         s, p, op_class[p], op_disp[p], op_issue[p], op_tile[p], op_cmpl[p]);
+            end
+          end
+        if (dut_issue_valid[k] && dut_id < next_id && (!ref_issue_valid[k] || dut_id != model_id))
+          $display("port %0d: RTL issues op %0d (dispatched %0d, class %0d)", k, dut_id, op_disp[dut_id],
+                   op_class[dut_id]);
+      end
+    endfunction
+
+    static task check_step();
+      automatic int n = cyc;
+
+      if (u_model.model_error) fail($sformatf("model: %s", u_model.model_error_text));
+      if (compare_on) begin
+        compare("disp_credit", 832'(ref_credit), 832'(dut_credit));
+        if (ref_issue_valid !== dut_issue_valid || ref_issue_op !== dut_issue_op) describe_issue();
+        compare("issue_valid", 832'(ref_issue_valid), 832'(dut_issue_valid));
+        compare("issue_op", ref_issue_op, dut_issue_op);
+        compare("s_axi_awready", 832'(ref_awready), 832'(awready));
+        compare("s_axi_wready", 832'(ref_wready), 832'(wready));
+        compare("s_axi_bvalid", 832'(ref_bvalid), 832'(bvalid));
+        compare("s_axi_bresp", 832'(ref_bresp), 832'(bresp));
+        compare("s_axi_arready", 832'(ref_arready), 832'(arready));
+        compare("s_axi_rvalid", 832'(ref_rvalid), 832'(rvalid));
+        compare($sformatf("s_axi_rdata (read 0x%03h)", u_axi.rd_cur_addr), 832'(ref_rdata), 832'(rdata));
+        compare($sformatf("s_axi_rresp (read 0x%03h)", u_axi.rd_cur_addr), 832'(ref_rresp), 832'(rresp));
+        compare("scan_out", 832'(0), 832'(dut_scan_out));
+        if (dut_credit > 4'd8) fail($sformatf("disp_credit %0d above 8", dut_credit));
+        for (int k = 0; k < 8; k++)
+          if (!dut_issue_valid[k] && dut_issue_op[104*k +: 104] != '0)
+            fail($sformatf("issue_op %0d not zero while idle", k));
+      end
+
+      // Credits counted by the sender
+      if (n < sender_release) begin
+        recv_total = 0;
+        sent_total = 0;
+        group_inflight.delete();
       end else begin
-        stall_cycles++;
+        recv_total += longint'(dut_credit);
       end
-    end
-    if (longint'($countones(valid)) > avail) fail("CHECK credits: sender exceeded its credits");
-    disp_valid = valid;
-    disp_op = ops;
+      recv_cum[n % 16] = recv_total;
 
-    // Completion tags, four lanes in a random order
-    ct = rand32();
-    for (int lane0 = rand_int(0, 3), k = 0; k < 4; k++) begin
-      automatic int lane = (lane0 + k) % 4;
-      automatic int best = -1;
-      for (int j = 0; j < cm_id.size(); j++)
-        if (cm_due[j] <= n && (best < 0 || cm_due[j] < cm_due[best])) best = j;
-      if (best >= 0) begin
-        automatic int id = cm_id[best];
-        automatic int r = int'(op_word[id][7:0]);
-        cm_id.delete(best);
-        cm_due.delete(best);
-        cv[lane] = 1'b1;
-        ct[8*lane +: 8] = 8'(r);
-        op_cmpl[id] = n;
-        if (op_epoch[id] == epoch && tag_owner[r] == id) begin
-          tag_done[r] = 1'b1;
-          tag_wake[r] = n;
-        end
+      // Groups leave steering in order, so every return past the initial pool belongs to the oldest group
+      if (n >= sender_release && dut_credit != 4'd0 && recv_total > longint'(CREDITS)) begin
+        if (group_inflight.size() == 0) fail("CHECK credits: credits returned with no group in flight");
+        group_back[group_inflight.pop_front()] = n;
       end
-    end
-    cmpl_valid = cv;
-    cmpl_tag = ct;
-  endtask
 
-  // ==========================================================================
-  // Output checks
-  // ==========================================================================
+      // Issued ops
+      for (int k = 0; k < 8; k++)
+        if (dut_issue_valid[k]) on_issue(k, dut_issue_op[104*k +: 104], n);
 
-  function automatic void compare(input string port, input logic [831:0] expected,
-                                  input logic [831:0] actual);
-    if (expected !== actual)
-      fail($sformatf("port %s expected %0h actual %0h", port, expected, actual));
-  endfunction
-
-  function automatic void on_issue(input int k, input logic [103:0] payload, input int x);
-    int id = int'(payload[61:38]);
-    if (id >= next_id) fail($sformatf("port %0d issued an unknown op %0h", k, payload));
-    if (op_epoch[id] != epoch) begin
-      if (x > flush_until) fail($sformatf("op %0d from before the core reset issued on port %0d", id, k));
-      return;
-    end
-    if (op_state[id] == 2) fail($sformatf("op %0d issued twice (cycles %0d and %0d)", id, op_issue[id], x));
-    if (op_state[id] != 1) fail($sformatf("op %0d issued before it was dispatched", id));
-    if (payload !== op_word[id][103:0]) fail($sformatf("op %0d payload changed on port %0d", id, k));
-    op_state[id] = 2;
-    op_issue[id] = x;
-    op_tile[id] = k;
-    issued_total++;
-
-    // Producer wakeups
-    for (int s = 0; s < 3; s++) begin
-      int p = op_prod[id][s];
-      if (p >= 0 && op_epoch[p] == epoch) begin
-        if (is_long(op_class[p])) begin
-          if (op_cmpl[p] < 0 || x < op_cmpl[p] + 2)
-            fail($sformatf("op %0d issued on port %0d before the completion of op %0d (tag cycle %0d)",
-                           id, k, p, op_cmpl[p]));
-        end else begin
-          if (op_state[p] != 2 || x < op_issue[p] + ((op_tile[p] == k) ? 1 : 2))
-            fail($sformatf("op %0d issued on port %0d too early after op %0d (cycle %0d, port %0d)",
-                           id, k, p, op_issue[p], op_tile[p]));
-        end
+      if (win_on) begin
+        win_cycles++;
+        win_issued += $countones(dut_issue_valid);
+        if (dut_issue_valid != 8'hFF) win_gaps++;
+        if (cmpl_valid != 4'h0) win_cmpl_cycles++;
       end
-    end
+    endtask
 
-    // Latency
-    if (op_exact_lat[id] > 0 && x - op_disp[id] != op_exact_lat[id])
-      fail($sformatf("CHECK latency: op %0d issued %0d cycles after dispatch, expected %0d",
-                     id, x - op_disp[id], op_exact_lat[id]));
-    if (op_max_lat[id] > 0 && x - op_disp[id] > op_max_lat[id])
-      fail($sformatf("CHECK R2: ready op %0d issued %0d cycles after dispatch, limit %0d",
-                     id, x - op_disp[id], op_max_lat[id]));
+    static task tick();
+      @(posedge clk);
+      #0.1;
+    endtask
 
-    // Renamer bookkeeping
-    for (int s = 0; s < 3; s++)
-      if (payload[F_SRC_VALID + s]) tag_readers[payload[8 + 8*s +: 8]]--;
-    if (payload[F_DEST_VALID]) begin
-      if (!is_long(op_class[id])) begin
-        tag_done[payload[7:0]] = 1'b1;
-        tag_wake[payload[7:0]] = x;
-      end else if (op_cmpl_delay[id] >= 0) begin
-        cm_id.push_back(id);
-        cm_due.push_back(x + ((op_cmpl_delay[id] < 1) ? 1 : op_cmpl_delay[id]));
-      end
-    end
-  endfunction
+    static task ticks(input int n);
+      repeat (n) tick();
+    endtask
 
-  // Names the ops behind an issue mismatch before the failure line
-  function automatic void describe_issue();
-    for (int k = 0; k < 8; k++) begin
-      int model_id = int'(ref_issue_op[104*k + 38 +: 24]);
-      int dut_id = int'(dut_issue_op[104*k + 38 +: 24]);
-      if (ref_issue_valid[k] && model_id < next_id && (!dut_issue_valid[k] || dut_id != model_id))
-        begin
-          $display("port %0d: model issues op %0d (dispatched %0d, class %0d, word %h)", k, model_id,
-                   op_disp[model_id], op_class[model_id], op_word[model_id]);
-          for (int s = 0; s < 3; s++) begin
-            int p = op_prod[model_id][s];
-            if (p >= 0)
-              $display("  source %0d: op %0d class %0d dispatched %0d issued %0d on port %0d, completion %0d",
-                       s, p, op_class[p], op_disp[p], op_issue[p], op_tile[p], op_cmpl[p]);
+    // ------------------------------------------------------------------------
+    // Op creation
+    // ------------------------------------------------------------------------
+
+    static function int mk_op(input int cls, input int lat = 0, input int d0 = NONE,
+                                 input int d1 = NONE, input int d2 = NONE, input bit has_dest = 1'b1);
+      int           id = next_id;
+      int           deps [3];
+      logic [111:0] w;
+      if (id >= MAXOP) fail("op table full");
+      next_id++;
+      deps[0] = d0;
+      deps[1] = d1;
+      deps[2] = d2;
+      w = {8'(lat), 32'(rand32()), 10'(rand_int(0, 1023)), 24'(id), 2'(cls), 36'd0};
+      w[103:72] = rand32();
+      op_word[id] = w;
+      op_class[id] = cls;
+      op_has_dest[id] = has_dest;
+      op_epoch[id] = epoch;
+      op_state[id] = 0;
+      op_disp[id] = -1;
+      op_issue[id] = -1;
+      op_tile[id] = -1;
+      op_cmpl[id] = -1;
+      op_cmpl_delay[id] = rand_int(cmpl_min, cmpl_max);
+      op_max_lat[id] = 0;
+      op_exact_lat[id] = 0;
+      op_pending_readers[id] = 0;
+      for (int s = 0; s < 3; s++) begin
+        int p = deps[s];
+        op_dep[id][s] = p;
+        op_prod[id][s] = -1;
+        if (p >= 0) begin
+          if (!op_has_dest[p] || op_epoch[p] != epoch) fail($sformatf("bench reads op %0d without a live value", p));
+          if (op_state[p] == 0) begin
+            op_pending_readers[p]++;
+          end else begin
+            if (tag_owner[op_word[p][7:0]] != p) fail($sformatf("bench reads op %0d after its tag was reused", p));
+            tag_readers[op_word[p][7:0]]++;
           end
         end
-      if (dut_issue_valid[k] && dut_id < next_id && (!ref_issue_valid[k] || dut_id != model_id))
-        $display("port %0d: RTL issues op %0d (dispatched %0d, class %0d)", k, dut_id, op_disp[dut_id],
-                 op_class[dut_id]);
-    end
-  endfunction
+      end
+      return id;
+    endfunction
 
-  task automatic check_step();
-    automatic int n = cyc;
+    // An op whose value can still be read
+    static function bit live(input int p);
+      if (p < 0 || op_epoch[p] != epoch || !op_has_dest[p]) return 1'b0;
+      return op_state[p] == 0 || tag_owner[op_word[p][7:0]] == p;
+    endfunction
 
-    if (u_model.model_error) fail($sformatf("model: %s", u_model.model_error_text));
-    if (compare_on) begin
-      compare("disp_credit", 832'(ref_credit), 832'(dut_credit));
-      if (ref_issue_valid !== dut_issue_valid || ref_issue_op !== dut_issue_op) describe_issue();
-      compare("issue_valid", 832'(ref_issue_valid), 832'(dut_issue_valid));
-      compare("issue_op", ref_issue_op, dut_issue_op);
-      compare("s_axi_awready", 832'(ref_awready), 832'(awready));
-      compare("s_axi_wready", 832'(ref_wready), 832'(wready));
-      compare("s_axi_bvalid", 832'(ref_bvalid), 832'(bvalid));
-      compare("s_axi_bresp", 832'(ref_bresp), 832'(bresp));
-      compare("s_axi_arready", 832'(ref_arready), 832'(arready));
-      compare("s_axi_rvalid", 832'(ref_rvalid), 832'(rvalid));
-      compare($sformatf("s_axi_rdata (read 0x%03h)", u_axi.rd_cur_addr), 832'(ref_rdata), 832'(rdata));
-      compare($sformatf("s_axi_rresp (read 0x%03h)", u_axi.rd_cur_addr), 832'(ref_rresp), 832'(rresp));
-      compare("scan_out", 832'(0), 832'(dut_scan_out));
-      if (dut_credit > 4'd8) fail($sformatf("disp_credit %0d above 8", dut_credit));
-      for (int k = 0; k < 8; k++)
-        if (!dut_issue_valid[k] && dut_issue_op[104*k +: 104] != '0)
-          fail($sformatf("issue_op %0d not zero while idle", k));
-    end
+    static function void gb_clear();
+      for (int i = 0; i < 8; i++) gb[i] = -1;
+    endfunction
 
-    // Credits counted by the sender
-    if (n < sender_release) begin
-      recv_total = 0;
-      sent_total = 0;
-      returned_ops = 0;
-      group_sizes.delete();
-    end else begin
-      recv_total += longint'(dut_credit);
-    end
-    recv_cum[n % 16] = recv_total;
+    static function void gb_push();
+      for (int i = 0; i < 8; i++) grp_fifo.push_back(gb[i]);
+      gb_clear();
+    endfunction
 
-    // Groups still inside the block, retired once all their credits are back
-    while (group_sizes.size() > 0 && recv_total - longint'(CREDITS) - returned_ops >= longint'(group_sizes[0]))
-      returned_ops += longint'(group_sizes.pop_front());
+    static function void release_cmpl(input int id, input int delay);
+      op_cmpl_delay[id] = delay;
+      if (op_state[id] == 2 && op_cmpl[id] < 0) begin
+        cm_id.push_back(id);
+        cm_due.push_back(cyc + delay);
+      end
+    endfunction
 
-    // Issued ops
-    for (int k = 0; k < 8; k++)
-      if (dut_issue_valid[k]) on_issue(k, dut_issue_op[104*k +: 104], n);
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
 
-    if (win_on) begin
-      win_cycles++;
-      win_issued += $countones(dut_issue_valid);
-      if (dut_issue_valid != 8'hFF) win_gaps++;
-      if (cmpl_valid != 4'h0) win_cmpl_cycles++;
-    end
-  endtask
+    static function void flush_bench();
+      grp_fifo.delete();
+      cm_id.delete();
+      cm_due.delete();
+      renamer_reset();
+    endfunction
+
+    // Holds rst_n low for length cycles; the sender leaves its reset extra cycles after the block
+    static task core_reset(input int length = 16, input int extra = 0, input int release_phase = -1);
+      rst_n = 1'b0;
+      epoch++;
+      flush_until = cyc + 3;
+      sender_release = 1 << 30;
+      flush_bench();
+      ticks(length);
+      while (release_phase >= 0 && int'(axi_clk) != release_phase) tick();
+      rst_n = 1'b1;
+      core_release = cyc + 1;
+      sender_release = core_release + extra;
+    endtask
+
+    static task axi_reset(input int length = 16, input int release_phase = -1);
+      axi_rst_n = 1'b0;
+      u_axi.flush();
+      ticks(length);
+      while (release_phase >= 0 && int'(axi_clk) != release_phase) tick();
+      axi_rst_n = 1'b1;
+    endtask
+
+    static task both_reset(input int release_phase);
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      u_axi.flush();
+      epoch++;
+      flush_until = cyc + 3;
+      sender_release = 1 << 30;
+      flush_bench();
+      ticks(16);
+      while (int'(axi_clk) != release_phase) tick();
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      core_release = cyc + 1;
+      sender_release = core_release;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Common sequences
+    // ------------------------------------------------------------------------
+
+    static task axi_wait();
+      while (!u_axi.idle()) tick();
+      ticks(2);
+    endtask
+
+    static task axi_write(input logic [11:0] addr, input logic [31:0] data);
+      u_axi.write(addr, data);
+      axi_wait();
+    endtask
+
+    static task wait_sent();
+      while (grp_fifo.size() > 0) tick();
+    endtask
+
+    static task wait_issued(input int id);
+      while (op_state[id] != 2) tick();
+    endtask
+
+    static function int outstanding();
+      int count = 0;
+      for (int id = 0; id < next_id; id++)
+        if (op_epoch[id] == epoch && op_state[id] != 2) count++;
+      return count;
+    endfunction
+
+    // Every op of the current epoch must issue and every credit come back
+    static task drain(input int limit = 3000);
+      int start = cyc;
+      for (int id = 0; id < next_id; id++)
+        if (op_epoch[id] == epoch && is_long(op_class[id]) && op_cmpl_delay[id] < 0)
+          release_cmpl(id, rand_int(1, 8));
+      while (grp_fifo.size() > 0 || outstanding() > 0) begin
+        if (cyc - start > limit) begin
+          for (int id = 0; id < next_id; id++)
+            if (op_epoch[id] == epoch && op_state[id] != 2)
+              fail($sformatf("drain: op %0d (state %0d, dispatched %0d) never issued", id, op_state[id], op_disp[id]));
+          fail("drain: ops left in the sender");
+        end
+        ticks(10);
+      end
+      ticks(30);
+      if (recv_total - sent_total != longint'(CREDITS))
+        fail($sformatf("CHECK credits: sender holds %0d credits after drain, expected %0d",
+                       recv_total - sent_total, CREDITS));
+      $display("CHECK drain: %0d ops issued, %0d credits back at the sender", issued_total, CREDITS);
+      check_ready_latency();
+    endtask
+
+    static function int wake_cycle(input int p);
+      if (is_long(op_class[p])) return (op_cmpl[p] < 0) ? NEVER : op_cmpl[p];
+      return (op_state[p] == 2) ? op_issue[p] : NEVER;
+    endfunction
+
+    // Ready ops whose group left steering at once and whose tile had room and at most one older
+    // ready op must issue within 8 cycles of dispatch. Checked after a drain, when every older op
+    // of the tile has issued.
+    static function void check_ready_latency();
+      for (int id = latency_next; id < next_id; id++) begin
+        automatic int d = op_disp[id];
+        automatic int x = op_issue[id];
+        automatic int k = op_tile[id];
+        automatic int waiting = 0;
+        automatic int ahead = 0;
+        automatic bit covered;
+
+        if (op_epoch[id] != epoch || op_state[id] != 2) continue;
+        covered = group_back[op_group[id]] == d + 4;
+        for (int s = 0; s < 3; s++)
+          if (op_prod[id][s] >= 0 && op_epoch[op_prod[id][s]] == epoch && wake_cycle(op_prod[id][s]) > d - 2)
+            covered = 1'b0;
+        if (!covered) continue;
+
+        // Older ops of the same tile
+        for (int y = 0; y < next_id; y++)
+          if (op_epoch[y] == epoch && op_state[y] == 2 && op_tile[y] == k &&
+              (op_disp[y] < d || (op_disp[y] == d && op_slot[y] < op_slot[id]))) begin
+            if (op_issue[y] > d + 5) waiting++;
+            if (op_issue[y] > d + 6 && op_issue[y] < x) ahead++;
+          end
+        if (waiting >= ENTRIES - 1 || ahead > 1) continue;
+
+        latency_count++;
+        if (x - d > latency_worst) begin
+          latency_worst = x - d;
+          latency_worst_op = id;
+        end
+        if (x - d > READY_LIMIT)
+          fail($sformatf("CHECK ready latency: op %0d dispatched %0d issued %0d on port %0d, limit %0d",
+                         id, d, x, k, READY_LIMIT));
+      end
+      latency_next = next_id;
+    endfunction
+
+    static function int pick_live(input int recent [$]);
+      for (int k = 0; k < 6; k++) begin
+        int p;
+        if (recent.size() == 0) return READY;
+        p = recent[rand_int(0, recent.size() - 1)];
+        if (live(p)) return p;
+      end
+      return READY;
+    endfunction
+
+    // Random traffic: mixed classes, in-group, previous-group and older dependences
+    static task random_traffic(input int groups, input int density = 6, input int long_pct = 25);
+      for (int g = 0; g < groups; g++) begin
+        while (grp_fifo.size() >= 24) tick();
+        gb_clear();
+        for (int i = 0; i < 8; i++) begin
+          if (rand_int(0, 7) < density) begin
+            automatic int cls = (rand_int(0, 99) < long_pct) ? rand_int(1, 2) : (rand_int(0, 3) == 0 ? STORE : INT);
+            automatic int lat = (rand_int(0, 7) == 0) ? rand_int(16, 255) : rand_int(0, 15);
+            automatic int deps [3];
+            for (int s = 0; s < 3; s++) begin
+              automatic int roll = rand_int(0, 9);
+              deps[s] = (roll < 3) ? NONE : (roll < 5) ? READY : pick_live(recent_ops);
+            end
+            gb[i] = mk_op(cls, lat, deps[0], deps[1], deps[2], rand_int(0, 5) != 0);
+            if (op_has_dest[gb[i]]) begin
+              recent_ops.push_back(gb[i]);
+              if (recent_ops.size() > 24) void'(recent_ops.pop_front());
+            end
+          end
+        end
+        gb_push();
+        if (rand_int(0, 9) == 0) ticks(rand_int(1, 12));
+      end
+    endtask
+
+    static task random_axi(input int accesses);
+      logic [11:0] addrs [16] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018,
+                                  12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h001, 12'h006,
+                                  12'h030, 12'hFFC};
+      for (int k = 0; k < accesses; k++) begin
+        while (u_axi.wr_addr_q.size() + u_axi.rd_addr_q.size() > 1) tick();
+        case (rand_int(0, 5))
+          0: u_axi.read(addrs[rand_int(0, 15)]);
+          1: begin
+            automatic logic [11:0] a = addrs[rand_int(0, 15)];
+            automatic logic [31:0] d = rand32();
+            if (a == 12'h000) d[7:0] = d[7:0] & 8'h7F;
+            if (a == 12'h004 && d[4:0] < 5'd4) d[4:0] = 5'd4 + {3'd0, d[1:0]};
+            u_axi.write(a, d, 4'(rand_int(0, 15)));
+          end
+          2: begin
+            automatic logic [11:0] a = addrs[rand_int(0, 3)];
+            u_axi.write(a, (a == 12'h000) ? {24'd0, 8'(rand_int(0, 127))} : 32'(rand_int(2, 31)), 4'hF);
+            u_axi.read(a);
+          end
+          3: for (int t = 0; t < 8; t++) u_axi.read(12'h010 + 12'(4*t));
+          default: u_axi.read(addrs[rand_int(0, 11)]);
+        endcase
+        if (rand_int(0, 3) == 0) ticks(rand_int(1, 10));
+      end
+    endtask
+
+    static task restore_registers();
+      u_axi.write(12'h000, 32'h0);
+      u_axi.write(12'h004, 32'd21);
+      u_axi.write(12'h008, 32'd4);
+      axi_wait();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tests
+    // ------------------------------------------------------------------------
+
+    static task test_workload();
+      int setup_load [8];
+      int chain [3][8];
+      int occ_min = 99, occ_max = 0;
+      int start_cycle;
+
+      // Every tile: one load whose tag is held back and 15 ops waiting on it
+      gb_clear();
+      for (int i = 0; i < 8; i++) begin
+        setup_load[i] = mk_op(LOAD, 15);
+        op_cmpl_delay[setup_load[i]] = -1;
+        gb[i] = setup_load[i];
+      end
+      gb_push();
+      for (int g = 0; g < 15; g++) begin
+        for (int i = 0; i < 8; i++) gb[i] = mk_op(STORE, 0, setup_load[(i + g) % 8], NONE, NONE, 1'b0);
+        gb_push();
+      end
+      wait_sent();
+      for (int i = 0; i < 8; i++) wait_issued(setup_load[i]);
+      ticks(12);
+
+      // Chain storm: slot k of a group reads slot k of the group three back
+      for (int g = 0; g < 1300; g++) begin
+        while (grp_fifo.size() >= 16) tick();
+        gb_clear();
+        for (int k = 0; k < 4; k++)
+          gb[k] = mk_op(INT, 0, (g >= 3) ? chain[g % 3][k] : READY, READY);
+        for (int k = 4; k < 8; k++) begin
+          gb[k] = mk_op((k == 5) ? MUL : LOAD, rand_int(4, 15), (g >= 3) ? chain[g % 3][k - 4] : READY);
+          op_cmpl_delay[gb[k]] = rand_int(4, 9);
+        end
+        for (int k = 0; k < 4; k++) chain[g % 3][k] = gb[k];
+        gb_push();
+
+        if (g == 100) begin
+          win_on = 1'b1;
+          start_cycle = cyc;
+        end
+        if (win_on && u_axi.idle())
+          for (int t = 0; t < 8; t++) u_axi.read(12'h010 + 12'(4*t));
+        while (u_axi.log_addr.size() > 0) begin
+          automatic int v = int'(u_axi.log_data.pop_front());
+          void'(u_axi.log_addr.pop_front());
+          void'(u_axi.log_resp.pop_front());
+          if (win_on) begin
+            if (v < occ_min) occ_min = v;
+            if (v > occ_max) occ_max = v;
+          end
+        end
+        if (win_on && cyc - start_cycle >= 1000) win_on = 1'b0;
+      end
+      win_on = 1'b0;
+
+      $display("CHECK R3 credit loop: %0d ops sent in %0d cycles with a registering sender", win_sent, win_cycles);
+      $display("CHECK workload: %0d cycles without all eight ports issuing, completion tags in %0d of %0d cycles",
+               win_gaps, win_cmpl_cycles, win_cycles);
+      $display("CHECK workload: occupancy reads between %0d and %0d", occ_min, occ_max);
+      $display("FIGURE issue_rate %0.1f", real'(win_issued) / real'(win_cycles));
+      if (win_cycles < 1000) fail("workload window too short");
+      if (occ_min < ADMISSION - 1) fail($sformatf("workload tiles not full, occupancy %0d", occ_min));
+      if (win_sent != 8 * win_cycles) fail("R3 sender did not sustain eight ops per cycle");
+      drain();
+    endtask
+
+    static task test_mixed();
+      int x, y, p, c, burst_last;
+      int chain [6];
+      int loads [8];
+
+      // Ready op into an idle block
+      gb_clear();
+      x = mk_op(INT, 0, READY);
+      op_exact_lat[x] = 7;
+      gb[3] = x;
+      gb_push();
+      wait_issued(x);
+      $display("CHECK latency: ready op issued %0d cycles after dispatch (limit 8)", op_issue[x] - op_disp[x]);
+      ticks(10);
+
+      // R5: single-cycle chain in tile 0 behind a burst of ready ops
+      axi_write(12'h000, 32'hFE);
+      for (int g = 0; g < 6; g++) begin
+        gb_clear();
+        gb[0] = mk_op(INT, 0, READY);
+        gb[1] = mk_op(INT, 0, READY);
+        burst_last = gb[1];
+        gb_push();
+      end
+      for (int i = 0; i < 6; i++) begin
+        gb_clear();
+        chain[i] = mk_op(INT, 0, (i == 0) ? burst_last : chain[i-1]);
+        gb[0] = chain[i];
+        gb_push();
+      end
+      wait_issued(chain[5]);
+      for (int i = 1; i < 6; i++)
+        if (op_issue[chain[i]] != op_issue[chain[i-1]] + 1 || op_tile[chain[i]] != op_tile[chain[0]])
+          fail($sformatf("R5 chain op %0d issued in cycle %0d port %0d after cycle %0d port %0d", i,
+                         op_issue[chain[i]], op_tile[chain[i]], op_issue[chain[i-1]], op_tile[chain[i-1]]));
+      $display("CHECK R5 chain: cycles %0d to %0d consecutive on port %0d", op_issue[chain[0]],
+               op_issue[chain[5]], op_tile[chain[0]]);
+
+      // R16: dependent in tile 3 of a producer in tile 2
+      axi_write(12'h000, 32'hFB);
+      for (int g = 0; g < 8; g++) begin
+        gb_clear();
+        gb[0] = mk_op(INT, 0, READY);
+        gb[1] = mk_op(INT, 0, READY);
+        gb_push();
+      end
+      gb_clear();
+      p = mk_op(INT, 0, READY);
+      gb[0] = p;
+      gb_push();
+      wait_sent();
+      axi_write(12'h000, 32'hF7);
+      gb_clear();
+      c = mk_op(INT, 0, p);
+      gb[0] = c;
+      gb_push();
+      wait_issued(c);
+      if (op_tile[p] != 2 || op_tile[c] != 3 || op_issue[c] != op_issue[p] + 2)
+        fail($sformatf("R16 dependent issued in cycle %0d port %0d, producer cycle %0d port %0d",
+                       op_issue[c], op_tile[c], op_issue[p], op_tile[p]));
+      $display("CHECK R16 cross-tile: producer cycle %0d port 2, dependent cycle %0d port 3", op_issue[p], op_issue[c]);
+      axi_write(12'h000, 32'h00);
+
+      // Same-group and next-group dependences
+      for (int g = 0; g < 20; g++) begin
+        gb_clear();
+        gb[0] = mk_op(INT, 0, READY);
+        gb[1] = mk_op(INT, 0, gb[0]);
+        gb[2] = mk_op(LOAD, 3, gb[1]);
+        gb[3] = mk_op(INT, 0, gb[2], gb[0]);
+        gb[5] = mk_op(MUL, 5, READY, gb[1]);
+        gb[6] = mk_op(STORE, 0, gb[5], gb[3], gb[1], 1'b0);
+        gb[7] = mk_op(INT, 0, gb[0], gb[1]);
+        y = gb[7];
+        gb_push();
+        gb_clear();
+        gb[2] = mk_op(INT, 0, y);
+        gb[4] = mk_op(INT, 0, y, gb[2]);
+        gb_push();
+      end
+      wait_sent();
+      ticks(60);
+
+      // R2: long completion delays with ready ops behind them
+      gb_clear();
+      for (int i = 0; i < 8; i++) begin
+        loads[i] = mk_op((i % 2 != 0) ? MUL : LOAD, 15);
+        op_cmpl_delay[loads[i]] = 300 + 10*i;
+        gb[i] = loads[i];
+      end
+      gb_push();
+      for (int g = 0; g < 3; g++) begin
+        gb_clear();
+        for (int i = 0; i < 8; i++) begin
+          gb[i] = mk_op(INT, 0, (g == 0) ? loads[i] : chain[i % 6]);
+          chain[i % 6] = gb[i];
+        end
+        gb_push();
+      end
+      for (int k = 0; k < 60; k++) begin
+        gb_clear();
+        x = mk_op(INT, 0, READY);
+        op_max_lat[x] = 8;
+        gb[rand_int(0, 7)] = x;
+        gb_push();
+        ticks(3);
+      end
+      wait_sent();
+      $display("CHECK R2: 60 ready ops issued within 8 cycles behind loads waiting 300 cycles");
+      drain();
+    endtask
+
+    static task test_admission();
+      int load, occ;
+      int older [$];
+
+      // R1: tile 3 alone, two ops per group, all waiting on one load
+      axi_write(12'h000, 32'hF7);
+      gb_clear();
+      load = mk_op(LOAD, 9);
+      op_cmpl_delay[load] = -1;
+      gb[0] = load;
+      gb_push();
+      for (int g = 0; g < 30; g++) begin
+        gb_clear();
+        gb[1] = mk_op(INT, 0, load);
+        gb[6] = mk_op(STORE, 0, load, READY, NONE, 1'b0);
+        gb_push();
+      end
+      ticks(80);
+      u_axi.read(12'h01C);
+      axi_wait();
+      occ = int'(u_axi.log_data[$]);
+      if (occ != ADMISSION) fail($sformatf("R1 occupancy of tile 3 is %0d at the limit", occ));
+      if (recv_total - sent_total >= longint'(SLOTS) || grp_fifo.size() == 0)
+        fail("R1 sender not stalled on credits behind the full tile");
+      $display("CHECK R1 admission: tile 3 holds %0d, sender stalled with %0d groups in flight",
+               occ, group_inflight.size());
+      $display("CHECK R1 admission: model steering queue reached %0d of %0d groups", u_model.queue_max,
+               u_model.QUEUE_DEPTH);
+      release_cmpl(load, 1);
+      wait_sent();
+
+      // Ready ops streaming through a tile that sits at the limit
+      gb_clear();
+      load = mk_op(LOAD, 12);
+      op_cmpl_delay[load] = -1;
+      gb[0] = load;
+      gb_push();
+      for (int g = 0; g < 10; g++) begin
+        gb_clear();
+        gb[2] = mk_op(INT, 0, load);
+        gb[3] = mk_op(INT, 0, gb[2]);
+        gb_push();
+      end
+      for (int g = 0; g < 80; g++) begin
+        gb_clear();
+        gb[4] = mk_op(INT, 0, READY);
+        gb[7] = mk_op(INT, 0, READY);
+        gb_push();
+      end
+      wait_sent();
+      ticks(40);
+      release_cmpl(load, 1);
+      drain();
+      axi_write(12'h000, 32'h00);
+      $display("CHECK R1 admission: all ops of the full tile issued");
+    endtask
+
+    static task test_control();
+      longint credit_mark;
+      fork
+        random_traffic(400);
+        begin
+          ticks(100);
+          axi_write(12'h000, 32'h01);
+          ticks(40);
+          axi_write(12'h000, 32'h81);
+          ticks(40);
+          axi_write(12'h008, 32'd0);
+          ticks(40);
+          axi_write(12'h008, 32'd31);
+          ticks(40);
+          axi_write(12'h004, 32'd8);
+          ticks(40);
+          axi_write(12'h004, 32'd30);
+          u_axi.read(12'h004);
+          ticks(40);
+          axi_write(12'h000, 32'hFF);
+          ticks(6);
+          credit_mark = recv_total;
+          ticks(100);
+          if (recv_total != credit_mark) fail("ops placed with every tile disabled");
+          if (grp_fifo.size() == 0) fail("no traffic waiting while every tile was disabled");
+          $display("CHECK control: no op placed in 100 cycles with every tile disabled");
+          axi_write(12'h000, 32'h00);
+          ticks(40);
+          axi_write(12'h004, 32'd0);
+          ticks(30);
+          axi_write(12'h004, 32'd1);
+          ticks(30);
+          axi_write(12'h004, 32'd21);
+          axi_write(12'h008, 32'd1);
+          ticks(40);
+          axi_write(12'h000, 32'h5A);
+          ticks(40);
+          restore_registers();
+        end
+      join
+      drain();
+    endtask
+
+    static task occupancy_burst();
+      for (int t = 0; t < 8; t++) u_axi.read(12'h010 + 12'(4*t));
+    endtask
+
+    static task test_resets();
+      int load, waiter, errors, seen;
+      int old_ops [$];
+
+      // Core reset alone, release in each axi_clk phase, occupancy read across it
+      for (int phase = 0; phase < 2; phase++) begin
+        random_traffic(40);
+        ticks(rand_int(5, 40));
+        errors = u_axi.slverr_count;
+        fork
+          core_reset(16, 0, phase);
+          begin
+            ticks(4);
+            repeat (3) occupancy_burst();
+          end
+        join
+        occupancy_burst();
+        axi_wait();
+        seen = 0;
+        while (u_axi.log_addr.size() > 0) begin
+          void'(u_axi.log_addr.pop_front());
+          if (u_axi.log_resp.pop_front() == 2'b00 && u_axi.log_data.pop_front() != 0)
+            fail("R7 occupancy not zero after the core reset");
+          seen++;
+        end
+        if (u_axi.slverr_count == errors) fail("R7 no SLVERR during the core reset");
+        $display("CHECK R7 occupancy: %0d SLVERR during the core reset, zero after (release phase %0d)",
+                 u_axi.slverr_count - errors, phase);
+        ticks(14);
+      end
+
+      // AXI reset alone in mid-traffic, then an access right after it
+      for (int phase = 0; phase < 2; phase++) begin
+        fork
+          random_traffic(60);
+          begin
+            ticks(30);
+            u_axi.write(12'h008, 32'd7);
+            axi_wait();
+            axi_reset(16, phase);
+            u_axi.read(12'h008);
+            u_axi.write(12'h004, 32'd19);
+            axi_wait();
+            if (u_axi.log_data[$] != 32'd4) fail("LEAVE_THRESHOLD not back to 4 after the AXI reset");
+            $display("CHECK R9 AXI reset: registers back to reset values, release phase %0d", phase);
+          end
+        join
+        restore_registers();
+        drain();
+      end
+
+      // Both resets together from mid-traffic
+      for (int phase = 0; phase < 2; phase++) begin
+        random_traffic(50);
+        ticks(rand_int(3, 20));
+        u_axi.write(12'h000, 32'h3);
+        u_axi.read(12'h000);
+        ticks(rand_int(0, 3));
+        both_reset(phase);
+        u_axi.read(12'h000);
+        u_axi.read(12'h010);
+        axi_wait();
+        $display("CHECK R9 both resets: release phase %0d", phase);
+        ticks(14);
+      end
+
+      // R8: read response held across a core reset
+      u_axi.rready_delay = 30;
+      u_axi.read(12'h004);
+      ticks(6);
+      core_reset(16);
+      axi_wait();
+      u_axi.rready_delay = 0;
+      if (u_axi.log_resp[$] != 2'b00 || u_axi.log_data[$] != 32'd21) fail("R8 read response lost in the core reset");
+      $display("CHECK R8: read response held across the core reset");
+      ticks(14);
+
+      // R10: entries in segment zero waiting on a completion tag at the reset
+      gb_clear();
+      gb[0] = mk_op(LOAD, 2);
+      gb[1] = mk_op(LOAD, 2);
+      op_cmpl_delay[gb[0]] = 3;
+      op_cmpl_delay[gb[1]] = -1;
+      load = gb[1];
+      for (int i = 2; i < 8; i++) begin
+        gb[i] = mk_op(INT, 0, gb[0], load);
+        old_ops.push_back(gb[i]);
+      end
+      gb_push();
+      ticks(40);
+      for (int i = 0; i < old_ops.size(); i++)
+        if (op_state[old_ops[i]] == 2) fail("R10 waiting op issued before the reset");
+      core_reset(16, 8);
+      ticks(2);
+      cm_id.push_back(load);
+      cm_due.push_back(cyc);
+      op_epoch[load] = epoch;
+      op_class[load] = STORE;
+      ticks(60);
+      $display("CHECK R10: %0d waiting ops did not issue after the reset and their completion tag",
+               old_ops.size());
+
+      // R11: sender leaves its reset eight cycles after the block
+      random_traffic(60);
+      drain();
+      core_reset(16, 8);
+      ticks(20);
+      random_traffic(60);
+      drain();
+      $display("CHECK R11: sender released 8 cycles after the block, all 48 credits received");
+    endtask
+
+    static task test_cmpl_race();
+      int load, consumer, q;
+
+      for (int variant = 0; variant < 2; variant++) begin
+        for (int offset = -7; offset <= 2; offset++) begin
+          gb_clear();
+          load = mk_op(LOAD, 6);
+          op_cmpl_delay[load] = -1;
+          gb[rand_int(0, 7)] = load;
+          gb_push();
+          wait_issued(load);
+          q = cyc + 12;
+          cm_id.push_back(load);
+          cm_due.push_back(q);
+          op_cmpl_delay[load] = 0;
+          if (variant == 0) begin
+            while (cyc < q + offset) tick();
+            gb_clear();
+            consumer = mk_op(INT, 0, load, READY);
+            gb[rand_int(0, 7)] = consumer;
+            gb_push();
+          end else begin
+            // The consumer waits in the steering queue while the tag passes
+            while (cyc < q - 9) tick();
+            u_axi.write(12'h004, 32'd0);
+            axi_wait();
+            for (int g = 0; g < 2; g++) begin
+              gb_clear();
+              gb[0] = mk_op(INT, 0, READY);
+              gb_push();
+            end
+            gb_clear();
+            consumer = mk_op(INT, 0, load);
+            gb[5] = consumer;
+            gb_push();
+            while (cyc < q + 3 + offset) tick();
+            u_axi.write(12'h004, 32'd21);
+          end
+          wait_issued(consumer);
+          ticks(5);
+        end
+      end
+      if (u_model.entry_wakeups == 0) fail("case 1 no held op met its wakeup in its entry cycle");
+      $display("CHECK case 1: consumers issued after completion tags that passed before tile entry");
+      $display("CHECK case 1: %0d held ops entered a tile in the cycle of their wakeup", u_model.entry_wakeups);
+      drain();
+    endtask
+
+    static task test_old_op();
+      int load, old, younger;
+      axi_write(12'h000, 32'hDF);
+      gb_clear();
+      load = mk_op(LOAD, 4);
+      op_cmpl_delay[load] = -1;
+      gb[0] = load;
+      gb_push();
+      gb_clear();
+      old = mk_op(INT, 0, load);
+      gb[0] = old;
+      gb[1] = mk_op(STORE, 0, old, NONE, NONE, 1'b0);
+      gb_push();
+      younger = 0;
+      for (int g = 0; g < 90; g++) begin
+        gb_clear();
+        gb[rand_int(0, 3)] = mk_op(INT, 0, READY);
+        gb[rand_int(4, 7)] = mk_op(STORE, 0, READY, READY, NONE, 1'b0);
+        gb_push();
+        younger += 2;
+        if (rand_int(0, 3) == 0) ticks(2);
+      end
+      wait_sent();
+      ticks(40);
+      if (op_state[old] == 2) fail("case 2 old op issued before its load completed");
+      release_cmpl(load, 1);
+      wait_issued(old);
+      $display("CHECK case 2: old op issued after %0d younger ops passed through tile 5", younger);
+      axi_write(12'h000, 32'h00);
+      drain();
+    endtask
+
+    static task test_tag_reuse();
+      int wrong, producer;
+      alloc_recent = 1;
+      for (int k = 0; k < 40; k++) begin
+        gb_clear();
+        wrong = mk_op((k % 3 == 0) ? INT : LOAD, 8);
+        op_cmpl_delay[wrong] = rand_int(1, 12);
+        gb[rand_int(0, 7)] = wrong;
+        gb_push();
+        for (int g = 0; g < 12; g++) begin
+          while (grp_fifo.size() >= 16) tick();
+          gb_clear();
+          producer = mk_op((g % 2 != 0) ? LOAD : MUL, 15);
+          op_cmpl_delay[producer] = rand_int(20, 80);
+          gb[0] = producer;
+          gb[1] = mk_op(INT, 0, producer);
+          gb[2] = mk_op(INT, 0, READY);
+          gb_push();
+          gb_clear();
+          gb[3] = mk_op(STORE, 0, producer, NONE, NONE, 1'b0);
+          gb_push();
+        end
+      end
+      drain();
+      if (reuse_next_cycle == 0) fail("R4 no tag was reused one cycle after its final wakeup");
+      $display("CHECK R4: %0d tags reused one cycle after their final wakeup, renamer rule held", reuse_next_cycle);
+    endtask
+
+    static task test_group_chain();
+      int prev_tail;
+      for (int g = 0; g < 24; g++) begin
+        gb_clear();
+        for (int i = 0; i < 8; i++) begin
+          automatic int cls = (g % 4 == 3 && i == 3) ? MUL : INT;
+          automatic int dep = (i > 0) ? gb[i-1] : ((g % 2 == 1) ? prev_tail : READY);
+          gb[i] = mk_op(cls, 5, dep);
+        end
+        prev_tail = gb[7];
+        gb_push();
+        if (g % 6 == 5) begin
+          wait_sent();
+          ticks(30);
+        end
+      end
+      wait_sent();
+      ticks(60);
+      $display("CHECK case 5: eight dependent ops per group compared with the model");
+      drain();
+    endtask
+
+    static task test_random(input int seed);
+      if (seed % 3 == 2) use_delay = 3;
+      cmpl_max = 12 + 12 * (seed % 4);
+      fork
+        random_traffic(500, rand_int(3, 8), 10 + 5 * (seed % 4));
+        begin
+          u_axi.bready_delay = seed % 3;
+          u_axi.rready_delay = (seed + 1) % 3;
+          random_axi(150);
+          restore_registers();
+        end
+      join
+      drain();
+      $display("CHECK random seed %0d: %0d ops, %0d AXI writes, %0d AXI reads", seed, issued_total,
+               u_axi.writes_done, u_axi.reads_done);
+    endtask
+
+    static task run();
+      gb_clear();
+
+      // Both resets from power-up
+      ticks(12);
+      compare_on = 1'b1;
+      ticks(8);
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      core_release = cyc + 1;
+      sender_release = core_release;
+      ticks(30);
+
+      case (test_name)
+        "workload":    test_workload();
+        "mixed":       test_mixed();
+        "admission":   test_admission();
+        "control":     test_control();
+        "resets":      test_resets();
+        "cmpl_race":   test_cmpl_race();
+        "old_op":      test_old_op();
+        "tag_reuse":   test_tag_reuse();
+        "group_chain": test_group_chain();
+        "random":      test_random(seed);
+        default:       fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      axi_wait();
+      ticks(10);
+      if (latency_count == 0) fail("CHECK ready latency: no ready op was measured");
+      $display("CHECK ready latency: %0d ready ops, largest dispatch to issue %0d cycles (op %0d, limit %0d)",
+               latency_count, latency_worst, latency_worst_op, READY_LIMIT);
+    endtask
+
+  endclass
 
   always begin
     @(negedge clk);
-    drive_step();
+    bench::drive_step();
     #0.25;
-    check_step();
+    bench::check_step();
   end
-
-  // ==========================================================================
-  // Resets
-  // ==========================================================================
-
-  function automatic void flush_bench();
-    grp_fifo.delete();
-    cm_id.delete();
-    cm_due.delete();
-    renamer_reset();
-  endfunction
-
-  // Holds rst_n low for length cycles; the sender leaves its reset extra cycles after the block
-  task automatic core_reset(input int length = 16, input int extra = 0, input int release_phase = -1);
-    rst_n = 1'b0;
-    epoch++;
-    flush_until = cyc + 3;
-    sender_release = 1 << 30;
-    flush_bench();
-    ticks(length);
-    while (release_phase >= 0 && int'(axi_clk) != release_phase) tick();
-    rst_n = 1'b1;
-    core_release = cyc + 1;
-    sender_release = core_release + extra;
-  endtask
-
-  task automatic axi_reset(input int length = 16, input int release_phase = -1);
-    axi_rst_n = 1'b0;
-    u_axi.flush();
-    ticks(length);
-    while (release_phase >= 0 && int'(axi_clk) != release_phase) tick();
-    axi_rst_n = 1'b1;
-  endtask
-
-  task automatic both_reset(input int release_phase);
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    u_axi.flush();
-    epoch++;
-    flush_until = cyc + 3;
-    sender_release = 1 << 30;
-    flush_bench();
-    ticks(16);
-    while (int'(axi_clk) != release_phase) tick();
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    core_release = cyc + 1;
-    sender_release = core_release;
-  endtask
-
-  // ==========================================================================
-  // Common sequences
-  // ==========================================================================
-
-  task automatic axi_wait();
-    while (!u_axi.idle()) tick();
-    ticks(2);
-  endtask
-
-  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data);
-    u_axi.write(addr, data);
-    axi_wait();
-  endtask
-
-  task automatic wait_sent();
-    while (grp_fifo.size() > 0) tick();
-  endtask
-
-  task automatic wait_issued(input int id);
-    while (op_state[id] != 2) tick();
-  endtask
-
-  function automatic int outstanding();
-    int count = 0;
-    for (int id = 0; id < next_id; id++)
-      if (op_epoch[id] == epoch && op_state[id] != 2) count++;
-    return count;
-  endfunction
-
-  // Every op of the current epoch must issue and every credit come back
-  task automatic drain(input int limit = 3000);
-    int start = cyc;
-    for (int id = 0; id < next_id; id++)
-      if (op_epoch[id] == epoch && is_long(op_class[id]) && op_cmpl_delay[id] < 0)
-        release_cmpl(id, rand_int(1, 8));
-    while (grp_fifo.size() > 0 || outstanding() > 0) begin
-      if (cyc - start > limit) begin
-        for (int id = 0; id < next_id; id++)
-          if (op_epoch[id] == epoch && op_state[id] != 2)
-            fail($sformatf("drain: op %0d (state %0d, dispatched %0d) never issued", id, op_state[id], op_disp[id]));
-        fail("drain: ops left in the sender");
-      end
-      ticks(10);
-    end
-    ticks(30);
-    if (recv_total - sent_total != longint'(CREDITS))
-      fail($sformatf("CHECK credits: sender holds %0d credits after drain, expected %0d",
-                     recv_total - sent_total, CREDITS));
-    $display("CHECK drain: %0d ops issued, %0d credits back at the sender", issued_total, CREDITS);
-  endtask
-
-  function automatic int pick_live(input int recent [$]);
-    for (int k = 0; k < 6; k++) begin
-      int p;
-      if (recent.size() == 0) return READY;
-      p = recent[rand_int(0, recent.size() - 1)];
-      if (live(p)) return p;
-    end
-    return READY;
-  endfunction
-
-  // Random traffic: mixed classes, in-group, previous-group and older dependences
-  int recent_ops [$];
-
-  task automatic random_traffic(input int groups, input int density = 6, input int long_pct = 25);
-    for (int g = 0; g < groups; g++) begin
-      while (grp_fifo.size() >= 24) tick();
-      gb_clear();
-      for (int i = 0; i < 8; i++) begin
-        if (rand_int(0, 7) < density) begin
-          automatic int cls = (rand_int(0, 99) < long_pct) ? rand_int(1, 2) : (rand_int(0, 3) == 0 ? STORE : INT);
-          automatic int lat = (rand_int(0, 7) == 0) ? rand_int(16, 255) : rand_int(0, 15);
-          automatic int deps [3];
-          for (int s = 0; s < 3; s++) begin
-            automatic int roll = rand_int(0, 9);
-            deps[s] = (roll < 3) ? NONE : (roll < 5) ? READY : pick_live(recent_ops);
-          end
-          gb[i] = mk_op(cls, lat, deps[0], deps[1], deps[2], rand_int(0, 5) != 0);
-          if (op_has_dest[gb[i]]) begin
-            recent_ops.push_back(gb[i]);
-            if (recent_ops.size() > 24) void'(recent_ops.pop_front());
-          end
-        end
-      end
-      gb_push();
-      if (rand_int(0, 9) == 0) ticks(rand_int(1, 12));
-    end
-  endtask
-
-  task automatic random_axi(input int accesses);
-    logic [11:0] addrs [16] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018,
-                                12'h01C, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h001, 12'h006,
-                                12'h030, 12'hFFC};
-    for (int k = 0; k < accesses; k++) begin
-      while (u_axi.wr_addr_q.size() + u_axi.rd_addr_q.size() > 1) tick();
-      case (rand_int(0, 5))
-        0: u_axi.read(addrs[rand_int(0, 15)]);
-        1: begin
-          automatic logic [11:0] a = addrs[rand_int(0, 15)];
-          automatic logic [31:0] d = rand32();
-          if (a == 12'h000) d[7:0] = d[7:0] & 8'h7F;
-          if (a == 12'h004 && d[4:0] < 5'd4) d[4:0] = 5'd4 + {3'd0, d[1:0]};
-          u_axi.write(a, d, 4'(rand_int(0, 15)));
-        end
-        2: begin
-          automatic logic [11:0] a = addrs[rand_int(0, 3)];
-          u_axi.write(a, (a == 12'h000) ? {24'd0, 8'(rand_int(0, 127))} : 32'(rand_int(2, 31)), 4'hF);
-          u_axi.read(a);
-        end
-        3: for (int t = 0; t < 8; t++) u_axi.read(12'h010 + 12'(4*t));
-        default: u_axi.read(addrs[rand_int(0, 11)]);
-      endcase
-      if (rand_int(0, 3) == 0) ticks(rand_int(1, 10));
-    end
-  endtask
-
-  task automatic restore_registers();
-    u_axi.write(12'h000, 32'h0);
-    u_axi.write(12'h004, 32'd21);
-    u_axi.write(12'h008, 32'd4);
-    axi_wait();
-  endtask
-
-  // ==========================================================================
-  // Tests
-  // ==========================================================================
-
-  task automatic test_workload();
-    int setup_load [8];
-    int chain [3][8];
-    int occ_min = 99, occ_max = 0;
-    int start_cycle;
-
-    // Every tile: one load whose tag is held back and 15 ops waiting on it
-    group_cap = 6;
-    gb_clear();
-    for (int i = 0; i < 8; i++) begin
-      setup_load[i] = mk_op(LOAD, 15);
-      op_cmpl_delay[setup_load[i]] = -1;
-      gb[i] = setup_load[i];
-    end
-    gb_push();
-    for (int g = 0; g < 15; g++) begin
-      for (int i = 0; i < 8; i++) gb[i] = mk_op(STORE, 0, setup_load[(i + g) % 8], NONE, NONE, 1'b0);
-      gb_push();
-    end
-    wait_sent();
-    for (int i = 0; i < 8; i++) wait_issued(setup_load[i]);
-    ticks(12);
-
-    // Chain storm: slot k of a group reads slot k of the group three back
-    for (int g = 0; g < 1300; g++) begin
-      while (grp_fifo.size() >= 16) tick();
-      gb_clear();
-      for (int k = 0; k < 4; k++)
-        gb[k] = mk_op(INT, 0, (g >= 3) ? chain[g % 3][k] : READY, READY);
-      for (int k = 4; k < 8; k++) begin
-        gb[k] = mk_op((k == 5) ? MUL : LOAD, rand_int(4, 15), (g >= 3) ? chain[g % 3][k - 4] : READY);
-        op_cmpl_delay[gb[k]] = rand_int(4, 9);
-      end
-      for (int k = 0; k < 4; k++) chain[g % 3][k] = gb[k];
-      gb_push();
-
-      if (g == 100) begin
-        win_on = 1'b1;
-        start_cycle = cyc;
-      end
-      if (win_on && u_axi.idle())
-        for (int t = 0; t < 8; t++) u_axi.read(12'h010 + 12'(4*t));
-      while (u_axi.log_addr.size() > 0) begin
-        automatic int v = int'(u_axi.log_data.pop_front());
-        void'(u_axi.log_addr.pop_front());
-        void'(u_axi.log_resp.pop_front());
-        if (win_on) begin
-          if (v < occ_min) occ_min = v;
-          if (v > occ_max) occ_max = v;
-        end
-      end
-      if (win_on && cyc - start_cycle >= 1000) win_on = 1'b0;
-    end
-    win_on = 1'b0;
-
-    $display("CHECK R3 credit loop: %0d ops sent in %0d cycles with a registering sender", win_sent, win_cycles);
-    $display("CHECK workload: %0d cycles without all eight ports issuing, completion tags in %0d of %0d cycles",
-             win_gaps, win_cmpl_cycles, win_cycles);
-    $display("CHECK workload: occupancy reads between %0d and %0d", occ_min, occ_max);
-    $display("FIGURE issue_rate %0.1f", real'(win_issued) / real'(win_cycles));
-    if (win_cycles < 1000) fail("workload window too short");
-    if (occ_min < ADMISSION - 1) fail($sformatf("workload tiles not full, occupancy %0d", occ_min));
-    if (win_sent != 8 * win_cycles) fail("R3 sender did not sustain eight ops per cycle");
-    drain();
-  endtask
-
-  task automatic test_mixed();
-    int x, y, p, c, burst_last;
-    int chain [6];
-    int loads [8];
-    group_cap = 6;
-
-    // Ready op into an idle block
-    gb_clear();
-    x = mk_op(INT, 0, READY);
-    op_exact_lat[x] = 7;
-    gb[3] = x;
-    gb_push();
-    wait_issued(x);
-    $display("CHECK latency: ready op issued %0d cycles after dispatch (limit 8)", op_issue[x] - op_disp[x]);
-    ticks(10);
-
-    // R5: single-cycle chain in tile 0 behind a burst of ready ops
-    axi_write(12'h000, 32'hFE);
-    for (int g = 0; g < 6; g++) begin
-      gb_clear();
-      gb[0] = mk_op(INT, 0, READY);
-      gb[1] = mk_op(INT, 0, READY);
-      burst_last = gb[1];
-      gb_push();
-    end
-    for (int i = 0; i < 6; i++) begin
-      gb_clear();
-      chain[i] = mk_op(INT, 0, (i == 0) ? burst_last : chain[i-1]);
-      gb[0] = chain[i];
-      gb_push();
-    end
-    wait_issued(chain[5]);
-    for (int i = 1; i < 6; i++)
-      if (op_issue[chain[i]] != op_issue[chain[i-1]] + 1 || op_tile[chain[i]] != op_tile[chain[0]])
-        fail($sformatf("R5 chain op %0d issued in cycle %0d port %0d after cycle %0d port %0d", i,
-                       op_issue[chain[i]], op_tile[chain[i]], op_issue[chain[i-1]], op_tile[chain[i-1]]));
-    $display("CHECK R5 chain: cycles %0d to %0d consecutive on port %0d", op_issue[chain[0]],
-             op_issue[chain[5]], op_tile[chain[0]]);
-
-    // R16: dependent in tile 3 of a producer in tile 2
-    axi_write(12'h000, 32'hFB);
-    for (int g = 0; g < 8; g++) begin
-      gb_clear();
-      gb[0] = mk_op(INT, 0, READY);
-      gb[1] = mk_op(INT, 0, READY);
-      gb_push();
-    end
-    gb_clear();
-    p = mk_op(INT, 0, READY);
-    gb[0] = p;
-    gb_push();
-    wait_sent();
-    axi_write(12'h000, 32'hF7);
-    gb_clear();
-    c = mk_op(INT, 0, p);
-    gb[0] = c;
-    gb_push();
-    wait_issued(c);
-    if (op_tile[p] != 2 || op_tile[c] != 3 || op_issue[c] != op_issue[p] + 2)
-      fail($sformatf("R16 dependent issued in cycle %0d port %0d, producer cycle %0d port %0d",
-                     op_issue[c], op_tile[c], op_issue[p], op_tile[p]));
-    $display("CHECK R16 cross-tile: producer cycle %0d port 2, dependent cycle %0d port 3", op_issue[p], op_issue[c]);
-    axi_write(12'h000, 32'h00);
-
-    // Same-group and next-group dependences
-    for (int g = 0; g < 20; g++) begin
-      gb_clear();
-      gb[0] = mk_op(INT, 0, READY);
-      gb[1] = mk_op(INT, 0, gb[0]);
-      gb[2] = mk_op(LOAD, 3, gb[1]);
-      gb[3] = mk_op(INT, 0, gb[2], gb[0]);
-      gb[5] = mk_op(MUL, 5, READY, gb[1]);
-      gb[6] = mk_op(STORE, 0, gb[5], gb[3], gb[1], 1'b0);
-      gb[7] = mk_op(INT, 0, gb[0], gb[1]);
-      y = gb[7];
-      gb_push();
-      gb_clear();
-      gb[2] = mk_op(INT, 0, y);
-      gb[4] = mk_op(INT, 0, y, gb[2]);
-      gb_push();
-    end
-    wait_sent();
-    ticks(60);
-
-    // R2: long completion delays with ready ops behind them
-    gb_clear();
-    for (int i = 0; i < 8; i++) begin
-      loads[i] = mk_op((i % 2 != 0) ? MUL : LOAD, 15);
-      op_cmpl_delay[loads[i]] = 300 + 10*i;
-      gb[i] = loads[i];
-    end
-    gb_push();
-    for (int g = 0; g < 3; g++) begin
-      gb_clear();
-      for (int i = 0; i < 8; i++) begin
-        gb[i] = mk_op(INT, 0, (g == 0) ? loads[i] : chain[i % 6]);
-        chain[i % 6] = gb[i];
-      end
-      gb_push();
-    end
-    for (int k = 0; k < 60; k++) begin
-      gb_clear();
-      x = mk_op(INT, 0, READY);
-      op_max_lat[x] = 8;
-      gb[rand_int(0, 7)] = x;
-      gb_push();
-      ticks(3);
-    end
-    wait_sent();
-    $display("CHECK R2: 60 ready ops issued within 8 cycles behind loads waiting 300 cycles");
-    drain();
-  endtask
-
-  task automatic test_admission();
-    int load, occ;
-    int older [$];
-
-    // R1: tile 3 alone, two ops per cycle, all waiting on one load, no limit on groups
-    axi_write(12'h000, 32'hF7);
-    group_cap = 64;
-    gb_clear();
-    load = mk_op(LOAD, 9);
-    op_cmpl_delay[load] = -1;
-    gb[0] = load;
-    gb_push();
-    for (int g = 0; g < 30; g++) begin
-      gb_clear();
-      gb[1] = mk_op(INT, 0, load);
-      gb[6] = mk_op(STORE, 0, load, READY, NONE, 1'b0);
-      gb_push();
-    end
-    ticks(80);
-    u_axi.read(12'h01C);
-    axi_wait();
-    occ = int'(u_axi.log_data[$]);
-    if (occ != ADMISSION) fail($sformatf("R1 occupancy of tile 3 is %0d at the limit", occ));
-    $display("CHECK R1 admission: tile 3 holds %0d with %0d ops still queued", occ, outstanding());
-    $display("CHECK R1 admission: model steering queue reached %0d groups", u_model.queue_max);
-    release_cmpl(load, 1);
-    wait_sent();
-    group_cap = 3;
-
-    // Ready ops streaming through a tile that sits at the limit
-    gb_clear();
-    load = mk_op(LOAD, 12);
-    op_cmpl_delay[load] = -1;
-    gb[0] = load;
-    gb_push();
-    for (int g = 0; g < 10; g++) begin
-      gb_clear();
-      gb[2] = mk_op(INT, 0, load);
-      gb[3] = mk_op(INT, 0, gb[2]);
-      gb_push();
-    end
-    for (int g = 0; g < 80; g++) begin
-      gb_clear();
-      gb[4] = mk_op(INT, 0, READY);
-      gb[7] = mk_op(INT, 0, READY);
-      gb_push();
-    end
-    wait_sent();
-    ticks(40);
-    release_cmpl(load, 1);
-    drain();
-    axi_write(12'h000, 32'h00);
-    $display("CHECK R1 admission: all ops of the full tile issued");
-  endtask
-
-  task automatic test_control();
-    longint credit_mark;
-    fork
-      random_traffic(400);
-      begin
-        ticks(100);
-        axi_write(12'h000, 32'h01);
-        ticks(40);
-        axi_write(12'h000, 32'h81);
-        ticks(40);
-        axi_write(12'h008, 32'd0);
-        ticks(40);
-        axi_write(12'h008, 32'd31);
-        ticks(40);
-        axi_write(12'h004, 32'd8);
-        ticks(40);
-        axi_write(12'h004, 32'd30);
-        u_axi.read(12'h004);
-        ticks(40);
-        axi_write(12'h000, 32'hFF);
-        ticks(6);
-        credit_mark = recv_total;
-        ticks(100);
-        if (recv_total != credit_mark) fail("ops placed with every tile disabled");
-        if (grp_fifo.size() == 0) fail("no traffic waiting while every tile was disabled");
-        $display("CHECK control: no op placed in 100 cycles with every tile disabled");
-        axi_write(12'h000, 32'h00);
-        ticks(40);
-        axi_write(12'h004, 32'd0);
-        ticks(30);
-        axi_write(12'h004, 32'd1);
-        ticks(30);
-        axi_write(12'h004, 32'd21);
-        axi_write(12'h008, 32'd1);
-        ticks(40);
-        axi_write(12'h000, 32'h5A);
-        ticks(40);
-        restore_registers();
-      end
-    join
-    drain();
-  endtask
-
-  task automatic occupancy_burst();
-    for (int t = 0; t < 8; t++) u_axi.read(12'h010 + 12'(4*t));
-  endtask
-
-  task automatic test_resets();
-    int load, waiter, errors, seen;
-    int old_ops [$];
-
-    // Core reset alone, release in each axi_clk phase, occupancy read across it
-    for (int phase = 0; phase < 2; phase++) begin
-      random_traffic(40);
-      ticks(rand_int(5, 40));
-      errors = u_axi.slverr_count;
-      fork
-        core_reset(16, 0, phase);
-        begin
-          ticks(4);
-          repeat (3) occupancy_burst();
-        end
-      join
-      occupancy_burst();
-      axi_wait();
-      seen = 0;
-      while (u_axi.log_addr.size() > 0) begin
-        void'(u_axi.log_addr.pop_front());
-        if (u_axi.log_resp.pop_front() == 2'b00 && u_axi.log_data.pop_front() != 0)
-          fail("R7 occupancy not zero after the core reset");
-        seen++;
-      end
-      if (u_axi.slverr_count == errors) fail("R7 no SLVERR during the core reset");
-      $display("CHECK R7 occupancy: %0d SLVERR during the core reset, zero after (release phase %0d)",
-               u_axi.slverr_count - errors, phase);
-      ticks(14);
-    end
-
-    // AXI reset alone in mid-traffic, then an access right after it
-    for (int phase = 0; phase < 2; phase++) begin
-      fork
-        random_traffic(60);
-        begin
-          ticks(30);
-          u_axi.write(12'h008, 32'd7);
-          axi_wait();
-          axi_reset(16, phase);
-          u_axi.read(12'h008);
-          u_axi.write(12'h004, 32'd19);
-          axi_wait();
-          if (u_axi.log_data[$] != 32'd4) fail("LEAVE_THRESHOLD not back to 4 after the AXI reset");
-          $display("CHECK R9 AXI reset: registers back to reset values, release phase %0d", phase);
-        end
-      join
-      restore_registers();
-      drain();
-    end
-
-    // Both resets together from mid-traffic
-    for (int phase = 0; phase < 2; phase++) begin
-      random_traffic(50);
-      ticks(rand_int(3, 20));
-      u_axi.write(12'h000, 32'h3);
-      u_axi.read(12'h000);
-      ticks(rand_int(0, 3));
-      both_reset(phase);
-      u_axi.read(12'h000);
-      u_axi.read(12'h010);
-      axi_wait();
-      $display("CHECK R9 both resets: release phase %0d", phase);
-      ticks(14);
-    end
-
-    // R8: read response held across a core reset
-    u_axi.rready_delay = 30;
-    u_axi.read(12'h004);
-    ticks(6);
-    core_reset(16);
-    axi_wait();
-    u_axi.rready_delay = 0;
-    if (u_axi.log_resp[$] != 2'b00 || u_axi.log_data[$] != 32'd21) fail("R8 read response lost in the core reset");
-    $display("CHECK R8: read response held across the core reset");
-    ticks(14);
-
-    // R10: entries in segment zero waiting on a completion tag at the reset
-    gb_clear();
-    gb[0] = mk_op(LOAD, 2);
-    gb[1] = mk_op(LOAD, 2);
-    op_cmpl_delay[gb[0]] = 3;
-    op_cmpl_delay[gb[1]] = -1;
-    load = gb[1];
-    for (int i = 2; i < 8; i++) begin
-      gb[i] = mk_op(INT, 0, gb[0], load);
-      old_ops.push_back(gb[i]);
-    end
-    gb_push();
-    ticks(40);
-    for (int i = 0; i < old_ops.size(); i++)
-      if (op_state[old_ops[i]] == 2) fail("R10 waiting op issued before the reset");
-    core_reset(16, 8);
-    ticks(2);
-    cm_id.push_back(load);
-    cm_due.push_back(cyc);
-    op_epoch[load] = epoch;
-    op_class[load] = STORE;
-    ticks(60);
-    $display("CHECK R10: %0d waiting ops did not issue after the reset and their completion tag",
-             old_ops.size());
-
-    // R11: sender leaves its reset eight cycles after the block
-    random_traffic(60);
-    drain();
-    core_reset(16, 8);
-    ticks(20);
-    random_traffic(60);
-    drain();
-    $display("CHECK R11: sender released 8 cycles after the block, all 48 credits received");
-  endtask
-
-  task automatic test_cmpl_race();
-    int load, consumer, q;
-
-    for (int variant = 0; variant < 2; variant++) begin
-      for (int offset = -7; offset <= 2; offset++) begin
-        gb_clear();
-        load = mk_op(LOAD, 6);
-        op_cmpl_delay[load] = -1;
-        gb[rand_int(0, 7)] = load;
-        gb_push();
-        wait_issued(load);
-        q = cyc + 12;
-        cm_id.push_back(load);
-        cm_due.push_back(q);
-        op_cmpl_delay[load] = 0;
-        if (variant == 0) begin
-          while (cyc < q + offset) tick();
-          gb_clear();
-          consumer = mk_op(INT, 0, load, READY);
-          gb[rand_int(0, 7)] = consumer;
-          gb_push();
-        end else begin
-          // The consumer waits in the steering queue while the tag passes
-          while (cyc < q - 9) tick();
-          u_axi.write(12'h004, 32'd0);
-          axi_wait();
-          for (int g = 0; g < 2; g++) begin
-            gb_clear();
-            gb[0] = mk_op(INT, 0, READY);
-            gb_push();
-          end
-          gb_clear();
-          consumer = mk_op(INT, 0, load);
-          gb[5] = consumer;
-          gb_push();
-          while (cyc < q + 3 + offset) tick();
-          u_axi.write(12'h004, 32'd21);
-        end
-        wait_issued(consumer);
-        ticks(5);
-      end
-    end
-    $display("CHECK case 1: consumers issued after completion tags that passed before tile entry");
-    drain();
-  endtask
-
-  task automatic test_old_op();
-    int load, old, younger;
-    axi_write(12'h000, 32'hDF);
-    gb_clear();
-    load = mk_op(LOAD, 4);
-    op_cmpl_delay[load] = -1;
-    gb[0] = load;
-    gb_push();
-    gb_clear();
-    old = mk_op(INT, 0, load);
-    gb[0] = old;
-    gb[1] = mk_op(STORE, 0, old, NONE, NONE, 1'b0);
-    gb_push();
-    younger = 0;
-    for (int g = 0; g < 90; g++) begin
-      gb_clear();
-      gb[rand_int(0, 3)] = mk_op(INT, 0, READY);
-      gb[rand_int(4, 7)] = mk_op(STORE, 0, READY, READY, NONE, 1'b0);
-      gb_push();
-      younger += 2;
-      if (rand_int(0, 3) == 0) ticks(2);
-    end
-    wait_sent();
-    ticks(40);
-    if (op_state[old] == 2) fail("case 2 old op issued before its load completed");
-    release_cmpl(load, 1);
-    wait_issued(old);
-    $display("CHECK case 2: old op issued after %0d younger ops passed through tile 5", younger);
-    axi_write(12'h000, 32'h00);
-    drain();
-  endtask
-
-  task automatic test_tag_reuse();
-    int wrong, producer;
-    alloc_recent = 1;
-    for (int k = 0; k < 40; k++) begin
-      gb_clear();
-      wrong = mk_op((k % 3 == 0) ? INT : LOAD, 8);
-      op_cmpl_delay[wrong] = rand_int(1, 12);
-      gb[rand_int(0, 7)] = wrong;
-      gb_push();
-      for (int g = 0; g < 12; g++) begin
-        while (grp_fifo.size() >= 16) tick();
-        gb_clear();
-        producer = mk_op((g % 2 != 0) ? LOAD : MUL, 15);
-        op_cmpl_delay[producer] = rand_int(20, 80);
-        gb[0] = producer;
-        gb[1] = mk_op(INT, 0, producer);
-        gb[2] = mk_op(INT, 0, READY);
-        gb_push();
-        gb_clear();
-        gb[3] = mk_op(STORE, 0, producer, NONE, NONE, 1'b0);
-        gb_push();
-      end
-    end
-    drain();
-    if (reuse_next_cycle == 0) fail("R4 no tag was reused one cycle after its final wakeup");
-    $display("CHECK R4: %0d tags reused one cycle after their final wakeup, renamer rule held", reuse_next_cycle);
-  endtask
-
-  task automatic test_group_chain();
-    int prev_tail;
-    for (int g = 0; g < 24; g++) begin
-      gb_clear();
-      for (int i = 0; i < 8; i++) begin
-        automatic int cls = (g % 4 == 3 && i == 3) ? MUL : INT;
-        automatic int dep = (i > 0) ? gb[i-1] : ((g % 2 == 1) ? prev_tail : READY);
-        gb[i] = mk_op(cls, 5, dep);
-      end
-      prev_tail = gb[7];
-      gb_push();
-      if (g % 6 == 5) begin
-        wait_sent();
-        ticks(30);
-      end
-    end
-    wait_sent();
-    ticks(60);
-    $display("CHECK case 5: eight dependent ops per group compared with the model");
-    drain();
-  endtask
-
-  task automatic test_random(input int seed);
-    if (seed % 3 == 2) use_delay = 1;
-    cmpl_max = 12 + 12 * (seed % 4);
-    fork
-      random_traffic(500, rand_int(3, 8), 10 + 5 * (seed % 4));
-      begin
-        u_axi.bready_delay = seed % 3;
-        u_axi.rready_delay = (seed + 1) % 3;
-        random_axi(150);
-        restore_registers();
-      end
-    join
-    drain();
-    $display("CHECK random seed %0d: %0d ops, %0d AXI writes, %0d AXI reads", seed, issued_total,
-             u_axi.writes_done, u_axi.reads_done);
-  endtask
 
   // ==========================================================================
   // Run control
   // ==========================================================================
 
-  int seed = 1;
-  int limit_cycles = 12000;
-
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("group_limit=%d", group_limit));
     rng ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
     for (int k = 0; k < 8; k++) void'(rand_int(0, 1));
     renamer_reset();
-    gb_clear();
 
     fork
       begin
         repeat (limit_cycles) @(posedge clk);
         fail($sformatf("watchdog after %0d cycles in test %s (%0d ops outstanding, %0d queued, %0d free tags, %0d credits, %0d groups in flight)",
-                       limit_cycles, test_name, outstanding(), grp_fifo.size() / 8, free_tags(cyc),
-                       recv_total - sent_total, group_sizes.size()));
+                       limit_cycles, test_name, bench::outstanding(), grp_fifo.size() / 8, free_tags(cyc),
+                       recv_total - sent_total, group_inflight.size()));
       end
     join_none
 
-    // Both resets from power-up
-    ticks(12);
-    compare_on = 1'b1;
-    ticks(8);
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    core_release = cyc + 1;
-    sender_release = core_release;
-    ticks(30);
-
-    case (test_name)
-      "workload":    test_workload();
-      "mixed":       test_mixed();
-      "admission":   test_admission();
-      "control":     test_control();
-      "resets":      test_resets();
-      "cmpl_race":   test_cmpl_race();
-      "old_op":      test_old_op();
-      "tag_reuse":   test_tag_reuse();
-      "group_chain": test_group_chain();
-      "random":      test_random(seed);
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    axi_wait();
-    ticks(10);
+    bench::run();
     $display("BENCH PASS");
     $finish;
   end
