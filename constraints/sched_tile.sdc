@@ -71,9 +71,14 @@ if {!([info exists ::abstract_view] && $::abstract_view)} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set south_inputs [get_ports {rst_in tile_id* grp_* wake_*}]
+set south_inputs [get_ports {rst_in tile_id* grp_*}]
 set_input_delay {*}$outside -max 400 $south_inputs
 set_input_delay {*}$outside -min 0   $south_inputs
+
+# Each tile has its own copy of the distribution register beside its south edge
+set wake_inputs [get_ports wake_*]
+set_input_delay {*}$outside -max 150 $wake_inputs
+set_input_delay {*}$outside -min 0   $wake_inputs
 
 # ----------------------------------------------------------------------------
 # Issue outputs
@@ -84,5 +89,5 @@ set_output_delay {*}$outside -max 780 $issue_outputs
 set_output_delay {*}$outside -min 0   $issue_outputs
 
 set wake_outputs [get_ports issue_wake_*]
-set_output_delay {*}$outside -max 300 $wake_outputs
+set_output_delay {*}$outside -max 420 $wake_outputs
 set_output_delay {*}$outside -min 0   $wake_outputs

@@ -105,9 +105,14 @@ outside delay is (117 + 350 x 0.75) x 1.05 = 399 ps, rounded to 400 ps.
 ``rst_in`` and ``tile_id`` come from the same strip and take the same
 budget.
 
-``issue_wake_valid`` and ``issue_wake_tag`` go back over the same distance
-to the distribution register. The outside delay is (263 + 25) x 1.05 =
-302 ps, rounded to 300 ps.
+The distribution register has one copy beside the south edge of each
+tile, because the wakeup tags are compared and used by select in the cycle
+they arrive and cannot also afford the long wire. A ``wake_`` input
+crosses about 30 um from its copy, so its outside delay is (117 + 30 x
+0.75) x 1.05 = 146 ps, rounded to 150 ps. The long wire moves to the
+copies' inputs instead: ``issue_wake_valid`` and ``issue_wake_tag`` reach
+the farthest copy over up to 500 um, and their outside delay is
+(500 x 0.75 + 25) x 1.05 = 420 ps.
 
 ``issue_valid`` and ``issue_op`` go to the top's issue ports, which have
 an output budget of 500 ps. With up to 350 um of wire to the port, the
@@ -119,8 +124,9 @@ The budgets of ``sched_tile`` are listed below.
 ==================================================== ========== ==========
 Ports                                                Input max  Output max
 ==================================================== ========== ==========
-``rst_in``, ``tile_id``, ``grp_*``, ``wake_*``       400 ps
-``issue_wake_valid``, ``issue_wake_tag``                        300 ps
+``rst_in``, ``tile_id``, ``grp_*``                   400 ps
+``wake_*``                                           150 ps
+``issue_wake_valid``, ``issue_wake_tag``                        420 ps
 ``issue_valid``, ``issue_op``                                   780 ps
 ``scan_in`` (func, impl)                             400 ps
 ``scan_out`` (func, impl)                                       0 ps
@@ -128,9 +134,8 @@ Ports                                                Input max  Output max
 ``scan_en``, ``test_mode`` (impl)                    400 ps
 ==================================================== ========== ==========
 
-A tile input budget of 400 ps and the cross-tile wakeup leave 540 ps
-inside the tile from ``wake_`` to the issue register, after uncertainty
-and setup. The top's floorplan must keep every tile within 350 um of wire
+A ``wake_`` budget of 150 ps leaves about 790 ps inside the tile from
+``wake_`` to the issue register, after uncertainty and setup. The top's floorplan must keep every tile within 350 um of wire
 from the south strip for these budgets to hold.
 
 5 Exceptions
