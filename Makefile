@@ -16,7 +16,7 @@ OPENROAD ?= openroad -exit -no_splash -threads $(NUM_THREADS)
 
 B := $(BUILD_DIR)
 
-.PHONY: synth floorplan pdn place abstract check ci-flow clean-level FORCE
+.PHONY: synth floorplan pdn place abstract check ci-flow ci clean-level FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -146,6 +146,10 @@ check: $(B)/4_place.odb
 
 ci-flow:
 	$(MAKE) LEVEL=sched_tile place check
+
+# Checks of every landing
+ci:
+	bash tests/ci.sh
 
 clean-level:
 	rm -rf $(B)

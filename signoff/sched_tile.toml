@@ -28,3 +28,53 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# Port budgets, derived from the top's in the constraints specification
+[[timing.port]]
+name     = "wake_*"
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name     = "grp_*"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name     = "rst_in"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name     = "tile_id*"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "issue_wake_*"
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name      = "issue_op*"
+output_ns = [0.0, 0.78]
+
+[[timing.port]]
+name      = "issue_valid"
+output_ns = [0.0, 0.78]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 10

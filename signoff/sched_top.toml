@@ -54,3 +54,25 @@ scheme = "other"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the reset"
+
+# Drivers and loads at the block's ports
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 10
