@@ -159,7 +159,6 @@ module sched_top
 
   top_count u_count (
     .clk               (clk),
-    .rst               (core_reset),
     .cs_class          (cs_class),
     .cs_dest           (cs_dest),
     .cs_latency        (cs_latency),
@@ -205,9 +204,9 @@ module sched_top
   // Steer stage and broadcast
   // ==========================================================================
 
-  logic [TILES-1:0]                         tile_disable;
-  logic [4:0]                               full_threshold;
-  logic [4:0]                               leave_threshold;
+  logic [TILES-1:0]                         ctrl_disable;
+  logic [4:0]                               ctrl_full;
+  logic [4:0]                               ctrl_leave;
 
   logic [SLOTS-1:0]                         place_valid;
   logic [SLOTS-1:0][2:0]                    place_tile;
@@ -228,9 +227,9 @@ module sched_top
     .group_hold_src   (op_hold_src),
     .group_pref_valid (op_pref_valid),
     .group_pref_index (op_pref_index),
-    .tile_disable     (tile_disable),
-    .full_threshold   (full_threshold),
-    .leave_threshold  (leave_threshold),
+    .ctrl_disable     (ctrl_disable),
+    .ctrl_full        (ctrl_full),
+    .ctrl_leave       (ctrl_leave),
     .tile_issued      (tile_issued),
     .place_valid      (place_valid),
     .place_tile       (place_tile),
@@ -300,7 +299,6 @@ module sched_top
   // ==========================================================================
 
   top_ctrl u_ctrl (
-    .clk             (clk),
     .rst             (core_reset),
     .axi_clk         (axi_clk),
     .axi_rst         (axi_reset),
@@ -322,9 +320,9 @@ module sched_top
     .s_axi_rdata     (s_axi_rdata),
     .s_axi_rresp     (s_axi_rresp),
     .occupancy       (occupancy),
-    .tile_disable    (tile_disable),
-    .full_threshold  (full_threshold),
-    .leave_threshold (leave_threshold)
+    .ctrl_disable    (ctrl_disable),
+    .ctrl_full       (ctrl_full),
+    .ctrl_leave      (ctrl_leave)
   );
 
   // ==========================================================================

@@ -25,20 +25,19 @@ module top_broadcast
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grp_valid    <= '0;
-      grp_tile     <= '0;
-      grp_op       <= '0;
-      grp_count    <= '0;
-      grp_held     <= '0;
-      grp_hold_src <= '0;
+      grp_valid <= '0;
     end else begin
-      grp_valid    <= place_valid;
-      grp_tile     <= place_tile;
-      grp_op       <= place_payload;
-      grp_count    <= place_count;
-      grp_held     <= place_held;
-      grp_hold_src <= place_hold_src;
+      grp_valid <= place_valid;
     end
+  end
+
+  // Tiles read a slot only while its grp_valid bit is set
+  always_ff @(posedge clk) begin
+    grp_tile     <= place_tile;
+    grp_op       <= place_payload;
+    grp_count    <= place_count;
+    grp_held     <= place_held;
+    grp_hold_src <= place_hold_src;
   end
 
 endmodule

@@ -9,7 +9,6 @@ module top_count
   parameter int THERM_W = (1 << COUNT_W) - 1
 ) (
   input  logic                                       clk,
-  input  logic                                       rst,
 
   input  logic [SLOTS-1:0][1:0]                      cs_class,
   input  logic [SLOTS-1:0][TAG_W-1:0]                cs_dest,
@@ -77,7 +76,81 @@ module top_count
   logic [SLOTS-1:0]              prev_held_q;
 
   // ==========================================================================
-  // Count chain
+  // In-group links
+  // ==========================================================================
+
+  // The count chain is evaluated as paths rather than step by step. Path
+  // matrices come from the registered links only, so the counts themselves
+  // pass through just one shift and one wide OR.
+  logic [SLOTS-1:0]                        single;
+  logic [SLOTS-1:0][SLOTS-1:0]             link;
+  logic [SLOTS-1:0][SLOTS-1:0][SLOTS-1:0]  path;
+  logic [SLOTS-1:0][SLOTS-1:0]             reach;
+  logic [SLOTS-1:0][SLOTS-1:0]             root;
+
+  // Producers are always older, which keeps every matrix strictly lower
+  logic [SLOTS-1:0][SLOTS-1:0]             older;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      older[i] = (SLOTS'(1) << i) - SLOTS'(1);
+    end
+  end
+
+  function automatic logic [SLOTS-1:0][SLOTS-1:0] product(input logic [SLOTS-1:0][SLOTS-1:0] left,
+                                                          input logic [SLOTS-1:0][SLOTS-1:0] right);
+    logic [SLOTS-1:0][SLOTS-1:0] result;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        result[i][k] = 1'b0;
+        for (int j = 0; j < SLOTS; j++) begin
+          result[i][k] = result[i][k] | (left[i][j] & right[j][k]);
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [SLOTS-1:0][SLOTS-1:0] closure;
+
+    for (int i = 0; i < SLOTS; i++) begin
+      single[i] = (cs_class[i] != CLASS_MUL) && (cs_class[i] != CLASS_LOAD);
+      link[i]   = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        link[i] = link[i] | (cs_group_source[i][s] & older[i]);
+      end
+    end
+
+    // path[d][i][k]: op k reaches op i over exactly d links
+    for (int i = 0; i < SLOTS; i++) begin
+      path[0][i] = SLOTS'(1) << i;
+    end
+    path[1] = link;
+    path[2] = product(link, link);
+    path[3] = product(path[2], link);
+    path[4] = product(path[2], path[2]);
+    path[5] = product(path[4], link);
+    path[6] = product(path[4], path[2]);
+    path[7] = product(path[4], path[3]);
+
+    reach = '0;
+    for (int d = 0; d < SLOTS; d++) begin
+      reach = reach | path[d];
+    end
+
+    // Affinity roots by repeated squaring of the reflexive link matrix
+    for (int i = 0; i < SLOTS; i++) begin
+      closure[i] = (cs_affinity_group[i] & older[i]) | (SLOTS'(1) << i);
+    end
+    closure = product(closure, closure);
+    closure = product(closure, closure);
+    closure = product(closure, closure);
+    root    = closure;
+  end
+
+  // ==========================================================================
+  // Counts and holds
   // ==========================================================================
 
   logic [SLOTS-1:0][THERM_W-1:0] op_count_therm;
@@ -86,46 +159,43 @@ module top_count
   logic [SLOTS-1:0]              dest_held;
 
   always_comb begin
-    logic [SLOTS-1:0]              single;
-    logic [SLOTS-1:0][THERM_W-1:0] count;
-    logic [SLOTS-1:0]              held;
-    logic [SLOTS-1:0][SLOTS-1:0]   pref;
+    logic [SLOTS-1:0][THERM_W-1:0]              base_count;
+    logic [SLOTS-1:0][SOURCES-1:0]              base_source_held;
+    logic [SLOTS-1:0]                           base_held;
+    logic [SLOTS-1:0][THERM_W-1:0]              count;
+    logic [SLOTS-1:0]                           held;
 
-    held = '0;
+    // Values that do not come through an in-group single-cycle producer
+    for (int i = 0; i < SLOTS; i++) begin
+      base_count[i] = cs_fixed_count[i];
+      for (int s = 0; s < SOURCES; s++) begin
+        base_source_held[i][s] = cs_fixed_held[i][s];
+        for (int k = 0; k < SLOTS; k++) begin
+          base_count[i]          = base_count[i] | ({THERM_W{cs_prev_source[i][s][k]}} & prev_count_q[k]);
+          base_source_held[i][s] = base_source_held[i][s] | (cs_prev_source[i][s][k] & prev_held_q[k]);
+        end
+      end
+      base_held[i] = |base_source_held[i];
+    end
+
+    // Each link adds one to the count, so d links shift in d ones
+    for (int i = 0; i < SLOTS; i++) begin
+      count[i] = '0;
+      held[i]  = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        held[i] = held[i] | (reach[i][k] & base_held[k]);
+        for (int d = 0; d < SLOTS; d++) begin
+          count[i] = count[i] | ({THERM_W{path[d][i][k]}} & ((base_count[k] << d) | ((THERM_W'(1) << d) - THERM_W'(1))));
+        end
+      end
+    end
+
     for (int i = 0; i < SLOTS; i++) begin
       logic [SOURCES-1:0] source_held;
-      logic [SLOTS-1:0]   group_any;
-      logic [SLOTS-1:0]   prev_any;
 
-      single[i] = (cs_class[i] != CLASS_MUL) && (cs_class[i] != CLASS_LOAD);
-
-      group_any = '0;
-      prev_any  = '0;
       for (int s = 0; s < SOURCES; s++) begin
-        group_any = group_any | cs_group_source[i][s];
-        prev_any  = prev_any | cs_prev_source[i][s];
+        source_held[s] = base_source_held[i][s] | |(cs_group_source[i][s] & older[i] & held);
       end
-
-      // Count
-      count[i] = cs_fixed_count[i];
-      for (int k = 0; k < SLOTS; k++) begin
-        count[i] = count[i] | ({THERM_W{prev_any[k]}} & prev_count_q[k]);
-      end
-      for (int j = 0; j < i; j++) begin
-        count[i] = count[i] | ({THERM_W{group_any[j]}} & therm_inc(count[j][THERM_W-2:0]));
-      end
-
-      // Held and hold source
-      for (int s = 0; s < SOURCES; s++) begin
-        source_held[s] = cs_fixed_held[i][s];
-        for (int k = 0; k < SLOTS; k++) begin
-          source_held[s] = source_held[s] | (cs_prev_source[i][s][k] & prev_held_q[k]);
-        end
-        for (int j = 0; j < i; j++) begin
-          source_held[s] = source_held[s] | (cs_group_source[i][s][j] & held[j]);
-        end
-      end
-      held[i] = |source_held;
       if (source_held[0]) begin
         op_hold_src[i] = 2'd0;
       end else if (source_held[1]) begin
@@ -145,16 +215,15 @@ module top_count
         dest_held[i]  = 1'b1;
       end
 
-      // Preferred tile follows the in-group chain back to its root
-      pref[i] = cs_affinity_prev[i];
-      for (int j = 0; j < i; j++) begin
-        pref[i] = pref[i] | ({SLOTS{cs_affinity_group[i][j]}} & pref[j]);
+      // Preferred tile of the affinity root
+      op_pref[i] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        op_pref[i] = op_pref[i] | ({SLOTS{root[i][k]}} & cs_affinity_prev[k]);
       end
     end
 
     op_count_therm = count;
     op_held        = held;
-    op_pref        = pref;
   end
 
   // ==========================================================================
@@ -177,14 +246,10 @@ module top_count
     end
   end
 
+  // Read only through a previous-group match, which needs a valid op
   always_ff @(posedge clk) begin
-    if (rst) begin
-      prev_count_q <= '0;
-      prev_held_q  <= '0;
-    end else begin
-      prev_count_q <= dest_count;
-      prev_held_q  <= dest_held;
-    end
+    prev_count_q <= dest_count;
+    prev_held_q  <= dest_held;
   end
 
 endmodule

@@ -5,7 +5,6 @@
 module top_ctrl
   import sched_pkg::*;
 (
-  input  logic                         clk,
   input  logic                         rst,
   input  logic                         axi_clk,
   input  logic                         axi_rst,
@@ -29,9 +28,9 @@ module top_ctrl
   output logic [1:0]                   s_axi_rresp,
 
   input  logic [TILES-1:0][RANK_W-1:0] occupancy,
-  output logic [TILES-1:0]             tile_disable,
-  output logic [4:0]                   full_threshold,
-  output logic [4:0]                   leave_threshold
+  output logic [TILES-1:0]             ctrl_disable,
+  output logic [4:0]                   ctrl_full,
+  output logic [4:0]                   ctrl_leave
 );
 
   // ==========================================================================
@@ -202,20 +201,9 @@ module top_ctrl
     end
   end
 
-  // ==========================================================================
-  // Core-domain copies
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tile_disable    <= '0;
-      full_threshold  <= FULL_RESET;
-      leave_threshold <= LEAVE_RESET;
-    end else begin
-      tile_disable    <= disable_q;
-      full_threshold  <= full_q;
-      leave_threshold <= leave_q;
-    end
-  end
+  // The steer stage keeps the core-domain copies
+  assign ctrl_disable = disable_q;
+  assign ctrl_full    = full_q;
+  assign ctrl_leave   = leave_q;
 
 endmodule

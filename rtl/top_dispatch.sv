@@ -30,15 +30,17 @@ module top_dispatch
   // Input register
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_valid   <= '0;
-      in_payload <= '0;
-      in_latency <= '0;
+      in_valid <= '0;
     end else begin
-      in_valid   <= disp_valid;
-      in_latency <= latency;
-      for (int i = 0; i < SLOTS; i++) begin
-        in_payload[i] <= disp_op[OP_W*i +: PAYLOAD_W];
-      end
+      in_valid <= disp_valid;
+    end
+  end
+
+  // Op fields are read only under their valid bit, so they take no reset
+  always_ff @(posedge clk) begin
+    in_latency <= latency;
+    for (int i = 0; i < SLOTS; i++) begin
+      in_payload[i] <= disp_op[OP_W*i +: PAYLOAD_W];
     end
   end
 

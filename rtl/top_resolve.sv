@@ -164,28 +164,24 @@ module top_resolve
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cs_valid          <= '0;
-      cs_payload        <= '0;
-      cs_latency        <= '0;
-      cs_fixed_count    <= '0;
-      cs_fixed_held     <= '0;
-      cs_group_source   <= '0;
-      cs_prev_source    <= '0;
-      cs_affinity_group <= '0;
-      cs_affinity_prev  <= '0;
-      cs_write          <= '0;
+      cs_valid <= '0;
+      cs_write <= '0;
     end else begin
-      cs_valid          <= in_valid;
-      cs_payload        <= in_payload;
-      cs_latency        <= in_latency;
-      cs_fixed_count    <= fixed_count;
-      cs_fixed_held     <= fixed_held;
-      cs_group_source   <= group_source;
-      cs_prev_source    <= prev_source;
-      cs_affinity_group <= affinity_group;
-      cs_affinity_prev  <= affinity_prev;
-      cs_write          <= last_writer;
+      cs_valid <= in_valid;
+      cs_write <= last_writer;
     end
+  end
+
+  // Op data is qualified by cs_valid, so it takes no reset
+  always_ff @(posedge clk) begin
+    cs_payload        <= in_payload;
+    cs_latency        <= in_latency;
+    cs_fixed_count    <= fixed_count;
+    cs_fixed_held     <= fixed_held;
+    cs_group_source   <= group_source;
+    cs_prev_source    <= prev_source;
+    cs_affinity_group <= affinity_group;
+    cs_affinity_prev  <= affinity_prev;
   end
 
 endmodule

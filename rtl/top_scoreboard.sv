@@ -25,101 +25,150 @@ module top_scoreboard
   input  logic [CLEARS-1:0][TAG_W-1:0]    clear_tag
 );
 
-  localparam int TAGS  = 1 << TAG_W;
-  localparam int HALF  = TAG_W / 2;
-  localparam int GROUP = 1 << HALF;
+  localparam int HALF   = TAG_W / 2;
+  localparam int GROUP  = 1 << HALF;
+  localparam int DATA_W = COUNT_W + 1;
 
-  logic [TAGS-1:0][COUNT_W-1:0] count_q;
-  logic [TAGS-1:0]              held_q;
+  // Count and held bit of each tag, held in the top bit
+  logic [GROUP-1:0][GROUP-1:0][DATA_W-1:0] entry_q;
+
+  // ==========================================================================
+  // Write register
+  // ==========================================================================
+
+  // Writes from the count stage enter the array one cycle late to keep the
+  // in-group count chain off the array. Reads see the pending group through
+  // the bypass below, and the array update ages the pending values exactly
+  // as if they had been written a cycle earlier.
+  logic [WRITES-1:0]              pending_valid_q;
+  logic [WRITES-1:0][TAG_W-1:0]   pending_tag_q;
+  logic [WRITES-1:0][DATA_W-1:0]  pending_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid_q <= '0;
+    end else begin
+      pending_valid_q <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WRITES; w++) begin
+      pending_tag_q[w]  <= write_tag[w];
+      pending_data_q[w] <= {write_held[w], write_count[w]};
+    end
+  end
 
   // ==========================================================================
   // Read ports
   // ==========================================================================
 
-  // Each tag is split into two one-hot halves, so an entry is chosen by a
-  // two-level AND-OR instead of a deep mux tree.
+  // The lower tag half picks an entry inside each group of 16, and the upper
+  // half then picks the group, so each port decodes only 32 select lines.
   for (genvar p = 0; p < READS; p++) begin : g_read
-    logic [GROUP-1:0]                upper;
-    logic [GROUP-1:0]                lower;
-    logic [GROUP-1:0][COUNT_W-1:0]   group_count;
-    logic [GROUP-1:0]                group_held;
+    logic [GROUP-1:0]              upper;
+    logic [GROUP-1:0]              lower;
+    logic [GROUP-1:0][DATA_W-1:0]  group_data;
+    logic [DATA_W-1:0]             data;
 
     assign upper = GROUP'(1) << read_tag[p][TAG_W-1:HALF];
     assign lower = GROUP'(1) << read_tag[p][HALF-1:0];
 
-    for (genvar g = 0; g < GROUP; g++) begin : g_group
-      always_comb begin
-        group_count[g] = '0;
-        group_held[g]  = 1'b0;
+    always_comb begin
+      for (int g = 0; g < GROUP; g++) begin
+        group_data[g] = '0;
         for (int e = 0; e < GROUP; e++) begin
-          group_count[g] = group_count[g] | ({COUNT_W{lower[e]}} & count_q[GROUP*g+e]);
-          group_held[g]  = group_held[g] | (lower[e] & held_q[GROUP*g+e]);
+          group_data[g] = group_data[g] | ({DATA_W{lower[e]}} & entry_q[g][e]);
+        end
+      end
+      data = '0;
+      for (int g = 0; g < GROUP; g++) begin
+        data = data | ({DATA_W{upper[g]}} & group_data[g]);
+      end
+    end
+
+    // Bypass of the pending group, whose tags are distinct
+    logic [DATA_W-1:0] bypass_data;
+    logic              bypass_hit;
+
+    always_comb begin
+      bypass_hit  = 1'b0;
+      bypass_data = '0;
+      for (int w = 0; w < WRITES; w++) begin
+        if (pending_valid_q[w] && pending_tag_q[w] == read_tag[p]) begin
+          bypass_hit  = 1'b1;
+          bypass_data = bypass_data | pending_data_q[w];
         end
       end
     end
 
-    always_comb begin
-      read_count[p] = '0;
-      read_held[p]  = 1'b0;
-      for (int g = 0; g < GROUP; g++) begin
-        read_count[p] = read_count[p] | ({COUNT_W{upper[g]}} & group_count[g]);
-        read_held[p]  = read_held[p] | (upper[g] & group_held[g]);
-      end
-    end
+    assign read_count[p] = bypass_hit ? bypass_data[COUNT_W-1:0] : data[COUNT_W-1:0];
+    assign read_held[p]  = bypass_hit ? bypass_data[COUNT_W] : data[COUNT_W];
   end
 
   // ==========================================================================
   // Update
   // ==========================================================================
 
-  // Tag decode
-  logic [WRITES-1:0][TAGS-1:0] write_hit;
-  logic [CLEARS-1:0][TAGS-1:0] clear_hit;
+  // Half decodes, with the port valid folded into the upper half
+  logic [WRITES-1:0][GROUP-1:0]             write_upper;
+  logic [WRITES-1:0][GROUP-1:0]             write_lower;
+  logic [WRITES-1:0][GROUP-1:0][DATA_W-1:0] write_group_data;
+  logic [CLEARS-1:0][GROUP-1:0]             clear_upper;
+  logic [CLEARS-1:0][GROUP-1:0]             clear_lower;
 
   always_comb begin
     for (int w = 0; w < WRITES; w++) begin
-      write_hit[w] = write_valid[w] ? (TAGS'(1) << write_tag[w]) : '0;
+      write_upper[w] = pending_valid_q[w] ? (GROUP'(1) << pending_tag_q[w][TAG_W-1:HALF]) : '0;
+      write_lower[w] = GROUP'(1) << pending_tag_q[w][HALF-1:0];
+      for (int g = 0; g < GROUP; g++) begin
+        write_group_data[w][g] = {DATA_W{write_upper[w][g]}} & pending_data_q[w];
+      end
     end
     for (int c = 0; c < CLEARS; c++) begin
-      clear_hit[c] = clear_valid[c] ? (TAGS'(1) << clear_tag[c]) : '0;
+      clear_upper[c] = clear_valid[c] ? (GROUP'(1) << clear_tag[c][TAG_W-1:HALF]) : '0;
+      clear_lower[c] = GROUP'(1) << clear_tag[c][HALF-1:0];
     end
   end
 
-  // Write, then clear, then count down
-  for (genvar r = 0; r < TAGS; r++) begin : g_entry
-    logic               written;
-    logic               cleared;
-    logic [COUNT_W-1:0] new_count;
-    logic               new_held;
+  // Pending write, then clear, then count down
+  for (genvar g = 0; g < GROUP; g++) begin : g_group
+    for (genvar e = 0; e < GROUP; e++) begin : g_entry
+      logic              written;
+      logic              cleared;
+      logic [DATA_W-1:0] new_data;
+      logic [DATA_W-1:0] current;
+      logic [DATA_W-1:0] next_data;
 
-    // At most one writer per tag, so the write data is a plain AND-OR
-    always_comb begin
-      written   = 1'b0;
-      new_count = '0;
-      new_held  = 1'b0;
-      for (int w = 0; w < WRITES; w++) begin
-        written   = written | write_hit[w][r];
-        new_count = new_count | ({COUNT_W{write_hit[w][r]}} & write_count[w]);
-        new_held  = new_held | (write_hit[w][r] & write_held[w]);
-      end
-      cleared = 1'b0;
-      for (int c = 0; c < CLEARS; c++) begin
-        cleared = cleared | clear_hit[c][r];
-      end
-    end
+      // At most one writer per tag, so the write data is a plain AND-OR
+      always_comb begin
+        written  = 1'b0;
+        new_data = '0;
+        for (int w = 0; w < WRITES; w++) begin
+          written  = written | (write_upper[w][g] & write_lower[w][e]);
+          new_data = new_data | ({DATA_W{write_lower[w][e]}} & write_group_data[w][g]);
+        end
+        cleared = 1'b0;
+        for (int c = 0; c < CLEARS; c++) begin
+          cleared = cleared | (clear_upper[c][g] & clear_lower[c][e]);
+        end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        count_q[r] <= '0;
-        held_q[r]  <= 1'b0;
-      end else if (written) begin
-        count_q[r] <= new_count;
-        held_q[r]  <= new_held;
-      end else if (cleared) begin
-        count_q[r] <= '0;
-        held_q[r]  <= 1'b0;
-      end else if (count_q[r] != '0) begin
-        count_q[r] <= count_q[r] - COUNT_W'(1);
+        current = written ? new_data : entry_q[g][e];
+        if (cleared) begin
+          next_data = '0;
+        end else if (current[COUNT_W-1:0] != '0) begin
+          next_data = current - DATA_W'(1);
+        end else begin
+          next_data = current;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          entry_q[g][e] <= '0;
+        end else begin
+          entry_q[g][e] <= next_data;
+        end
       end
     end
   end

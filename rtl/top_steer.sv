@@ -16,9 +16,9 @@ module top_steer
   input  logic [SLOTS-1:0]                group_pref_valid,
   input  logic [SLOTS-1:0][2:0]           group_pref_index,
 
-  input  logic [TILES-1:0]                tile_disable,
-  input  logic [4:0]                      full_threshold,
-  input  logic [4:0]                      leave_threshold,
+  input  logic [TILES-1:0]                ctrl_disable,
+  input  logic [4:0]                      ctrl_full,
+  input  logic [4:0]                      ctrl_leave,
   input  logic [TILES-1:0]                tile_issued,
 
   output logic [SLOTS-1:0]                place_valid,
@@ -31,20 +31,21 @@ module top_steer
   output logic [TILES-1:0][RANK_W-1:0]    occupancy
 );
 
-  localparam int TILE_W  = 3;
-  localparam int PLACES  = 2 * TILES;
+  localparam int TILE_W = 3;
 
-  // Record of one op in the steer register and the queue
+  localparam logic [4:0] FULL_RESET  = 5'(ADMISSION);
+  localparam logic [4:0] LEAVE_RESET = 5'd4;
+
+  // Record of one op in the steer group and the queue
   localparam int R_COUNT      = PAYLOAD_W;
   localparam int R_HELD       = R_COUNT + COUNT_W;
   localparam int R_HOLD_SRC   = R_HELD + 1;
   localparam int R_PREF_VALID = R_HOLD_SRC + 2;
   localparam int R_PREF_INDEX = R_PREF_VALID + 1;
   localparam int RECORD_W     = R_PREF_INDEX + 3;
-  localparam int GROUP_W      = SLOTS * (RECORD_W + 1);
 
   // ==========================================================================
-  // Count-stage group and queue
+  // Group storage
   // ==========================================================================
 
   logic [SLOTS-1:0][RECORD_W-1:0] group_record;
@@ -57,81 +58,63 @@ module top_steer
   end
 
   logic                           all_placed;
-  logic                           queue_occupied;
-  logic [GROUP_W-1:0]             queue_head;
-  logic                           queue_push;
-  logic                           queue_pop;
-
-  // A group goes straight to the steer register only past an empty queue
-  assign queue_pop  = all_placed & queue_occupied;
-  assign queue_push = (|group_valid) & ~(all_placed & ~queue_occupied);
+  logic [SLOTS-1:0]               next_valid;
+  logic [SLOTS-1:0][RECORD_W-1:0] record;
 
   top_steer_queue #(
-    .WIDTH (GROUP_W)
+    .WIDTH (SLOTS * RECORD_W),
+    .SLOTS (SLOTS)
   ) u_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (queue_push),
-    .pop       (queue_pop),
-    .push_data ({group_valid, group_record}),
-    .occupied  (queue_occupied),
-    .head_data (queue_head)
+    .clk        (clk),
+    .rst        (rst),
+    .advance    (all_placed),
+    .push_valid (group_valid),
+    .push_data  (group_record),
+    .next_valid (next_valid),
+    .head_data  (record)
   );
-
-  logic [SLOTS-1:0]               next_valid;
-  logic [SLOTS-1:0][RECORD_W-1:0] next_record;
-
-  assign {next_valid, next_record} = queue_occupied ? queue_head : {group_valid, group_record};
-
-  // ==========================================================================
-  // Steer register and state
-  // ==========================================================================
-
-  logic [SLOTS-1:0]               remain_q;
-  logic [SLOTS-1:0][RECORD_W-1:0] record_q;
-  logic [TILES-1:0][RANK_W-1:0]   occupancy_q;
-  logic [TILE_W-1:0]              rotate_q;
-  logic [SLOTS-1:0][TILE_W-1:0]   prev_tile_q;
-  logic [SLOTS-1:0][TILE_W-1:0]   this_tile_q;
 
   logic [SLOTS-1:0]               pref_valid;
   logic [SLOTS-1:0][TILE_W-1:0]   pref_index;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      pref_valid[i]     = record_q[i][R_PREF_VALID];
-      pref_index[i]     = record_q[i][R_PREF_INDEX +: 3];
-      place_payload[i]  = record_q[i][PAYLOAD_W-1:0];
-      place_count[i]    = record_q[i][R_COUNT +: COUNT_W];
-      place_held[i]     = record_q[i][R_HELD];
-      place_hold_src[i] = record_q[i][R_HOLD_SRC +: 2];
+      pref_valid[i]     = record[i][R_PREF_VALID];
+      pref_index[i]     = record[i][R_PREF_INDEX +: 3];
+      place_payload[i]  = record[i][PAYLOAD_W-1:0];
+      place_count[i]    = record[i][R_COUNT +: COUNT_W];
+      place_held[i]     = record[i][R_HELD];
+      place_hold_src[i] = record[i][R_HOLD_SRC +: 2];
     end
   end
+
+  // ==========================================================================
+  // Steer state
+  // ==========================================================================
+
+  logic [SLOTS-1:0]               remain_q;
+  logic [TILES-1:0][RANK_W-1:0]   occupancy_q;
+  logic [TILES-1:0]               enabled_q;
+  logic [4:0]                     leave_q;
+  logic [TILES-1:0]               cap_one_q;
+  logic [TILES-1:0]               cap_two_q;
+  logic [TILE_W-1:0]              rotate_q;
+  logic [SLOTS-1:0][TILE_W-1:0]   prev_tile_q;
+  logic [SLOTS-1:0][TILE_W-1:0]   this_tile_q;
 
   assign occupancy = occupancy_q;
 
   // ==========================================================================
-  // Capacity and affinity check
+  // Affinity check
   // ==========================================================================
 
-  // The threshold register never holds more than the admission limit
-  logic [TILES-1:0] enabled;
-  logic [TILES-1:0] cap_one;
-  logic [TILES-1:0] cap_two;
   logic [TILES-1:0] keep;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      enabled[t] = ~tile_disable[t];
-      cap_one[t] = enabled[t] && (full_threshold > occupancy_q[t]);
-      cap_two[t] = enabled[t] && ({1'b0, full_threshold} > {1'b0, occupancy_q[t]} + 6'd1);
-    end
-
-    // Distance to the least enabled count, tested against every enabled tile
-    for (int t = 0; t < TILES; t++) begin
-      keep[t] = enabled[t];
+      keep[t] = enabled_q[t];
       for (int u = 0; u < TILES; u++) begin
-        if (enabled[u] && ({1'b0, occupancy_q[t]} >= {1'b0, occupancy_q[u]} + {1'b0, leave_threshold})) begin
+        if (enabled_q[u] && ({1'b0, occupancy_q[t]} >= {1'b0, occupancy_q[u]} + {1'b0, leave_q})) begin
           keep[t] = 1'b0;
         end
       end
@@ -149,105 +132,109 @@ module top_steer
     end
     cap_total = '0;
     for (int t = 0; t < TILES; t++) begin
-      cap_total = cap_total + 5'(cap_one[t]) + 5'(cap_two[t]);
+      cap_total = cap_total + 5'(cap_one_q[t]) + 5'(cap_two_q[t]);
     end
   end
 
   assign all_placed = {1'b0, remain_total} <= cap_total;
 
-  // A group holds eight credits however many ops it carries, and frees them when it leaves
+  // A group holds eight credits however many ops it carries
   assign place_total = (|remain_q && all_placed) ? 4'(SLOTS) : 4'd0;
 
   // ==========================================================================
   // First pass
   // ==========================================================================
 
-  logic [SLOTS-1:0][TILE_W-1:0] pref_tile;
-  logic [SLOTS-1:0][TILES-1:0]  pref_onehot;
-  logic [SLOTS-1:0]             granted;
-  logic [TILES-1:0]             grant_one;
-  logic [TILES-1:0]             grant_two;
+  // Older ops with the same raw preference do not depend on the counts, and
+  // the affinity check is per tile, so only the final AND sees the counts.
+  logic [SLOTS-1:0][TILES-1:0] pref_onehot;
+  logic [SLOTS-1:0]            pref_first;
+  logic [SLOTS-1:0]            pref_second;
+  logic [TILES-1:0]            pref_one;
+  logic [TILES-1:0]            pref_two;
 
   always_comb begin
-    logic [TILES-1:0] older_one;
-    logic [TILES-1:0] older_two;
-    logic [TILES-1:0] room;
-    logic [TILES-1:0] grant;
-
+    pref_one = '0;
+    pref_two = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      pref_tile[i] = prev_tile_q[pref_index[i]];
-      if (remain_q[i] && pref_valid[i] && keep[pref_tile[i]]) begin
-        pref_onehot[i] = TILES'(1) << pref_tile[i];
+      if (remain_q[i] && pref_valid[i]) begin
+        pref_onehot[i] = TILES'(1) << prev_tile_q[pref_index[i]];
       end else begin
         pref_onehot[i] = '0;
       end
+      pref_first[i]  = ~|(pref_onehot[i] & pref_one);
+      pref_second[i] = |(pref_onehot[i] & pref_one) & ~|(pref_onehot[i] & pref_two);
+      pref_two       = pref_two | (pref_one & pref_onehot[i]);
+      pref_one       = pref_one | pref_onehot[i];
     end
+  end
 
-    older_one = '0;
-    older_two = '0;
-    grant_one = '0;
-    grant_two = '0;
+  logic [SLOTS-1:0] granted;
+  logic [TILES-1:0] grant_one;
+  logic [TILES-1:0] grant_two;
+
+  always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      room       = (cap_one & ~older_one) | (cap_two & ~older_two);
-      granted[i] = |(pref_onehot[i] & room);
-      older_two  = older_two | (older_one & pref_onehot[i]);
-      older_one  = older_one | pref_onehot[i];
-
-      grant      = granted[i] ? pref_onehot[i] : '0;
-      grant_two  = grant_two | (grant_one & grant);
-      grant_one  = grant_one | grant;
+      granted[i] = |(pref_onehot[i] & keep & ((cap_one_q & {TILES{pref_first[i]}})
+                                            | (cap_two_q & {TILES{pref_second[i]}})));
     end
+    grant_one = keep & cap_one_q & pref_one;
+    grant_two = keep & cap_two_q & pref_two;
   end
 
   // ==========================================================================
   // Slot list and second pass
   // ==========================================================================
 
-  logic [TILES-1:0]                 free_first;
-  logic [TILES-1:0]                 free_second;
-  logic [PLACES-1:0]                place_free;
-  logic [SLOTS-1:0]                 waiting;
-  logic [SLOTS-1:0][TILES-1:0]      second_onehot;
-  logic [SLOTS-1:0]                 second_found;
+  logic [TILES-1:0]            free_first;
+  logic [TILES-1:0]            free_second;
+  logic [TILES-1:0][TILES-1:0] list_before;
+  logic [TILES-1:0][3:0]       rank_first;
+  logic [TILES-1:0][3:0]       rank_second;
+  logic [3:0]                  total_first;
+  logic [4:0]                  total_free;
+
+  assign free_first  = (cap_one_q & ~grant_one) | (cap_two_q & ~grant_two);
+  assign free_second = cap_two_q & ~grant_one;
+
+  // Ranks are counted in tile order against a mask of the tiles that come
+  // earlier in the rotated list, so no data path passes through a rotator.
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      for (int u = 0; u < TILES; u++) begin
+        list_before[t][u] = TILE_W'(TILE_W'(u) - rotate_q) < TILE_W'(TILE_W'(t) - rotate_q);
+      end
+    end
+
+    total_first = 4'($countones(free_first));
+    total_free  = 5'(total_first) + 5'($countones(free_second));
+    for (int t = 0; t < TILES; t++) begin
+      rank_first[t]  = 4'($countones(free_first & list_before[t]));
+      rank_second[t] = total_first + 4'($countones(free_second & list_before[t]));
+    end
+  end
+
+  logic [SLOTS-1:0]            waiting;
+  logic [SLOTS-1:0][3:0]       wait_rank;
+  logic [3:0]                  wait_total;
+  logic [SLOTS-1:0][TILES-1:0] second_onehot;
 
   always_comb begin
-    logic [PLACES-1:0][4:0] place_rank;
-    logic [SLOTS-1:0][4:0]  wait_rank;
-
-    free_first  = (cap_one & ~grant_one) | (cap_two & ~grant_two);
-    free_second = cap_two & ~grant_one;
-
-    // List order starts at the rotation pointer
-    for (int q = 0; q < TILES; q++) begin
-      place_free[q]         = free_first[TILE_W'(rotate_q + TILE_W'(q))];
-      place_free[TILES + q] = free_second[TILE_W'(rotate_q + TILE_W'(q))];
-    end
-
-    // Rank of each free place and each waiting op
-    place_rank = '0;
-    for (int q = 1; q < PLACES; q++) begin
-      place_rank[q] = place_rank[q-1] + 5'(place_free[q-1]);
-    end
+    waiting = remain_q & ~granted;
     for (int i = 0; i < SLOTS; i++) begin
-      waiting[i] = remain_q[i] & ~granted[i];
+      wait_rank[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        wait_rank[i] = wait_rank[i] + 4'(waiting[j]);
+      end
     end
-    wait_rank = '0;
-    for (int i = 1; i < SLOTS; i++) begin
-      wait_rank[i] = wait_rank[i-1] + 5'(waiting[i-1]);
-    end
+    wait_total = 4'($countones(waiting));
 
     // The n-th waiting op takes the n-th free place
     for (int i = 0; i < SLOTS; i++) begin
-      logic [TILES-1:0] list_hit;
-
-      list_hit = '0;
-      for (int q = 0; q < PLACES; q++) begin
-        list_hit[q % TILES] = list_hit[q % TILES] | (place_free[q] && place_rank[q] == wait_rank[i]);
-      end
       for (int t = 0; t < TILES; t++) begin
-        second_onehot[i][t] = waiting[i] & list_hit[TILE_W'(TILE_W'(t) - rotate_q)];
+        second_onehot[i][t] = waiting[i] & ((free_first[t] && rank_first[t] == wait_rank[i])
+                                          | (free_second[t] && rank_second[t] == wait_rank[i]));
       end
-      second_found[i] = |second_onehot[i];
     end
   end
 
@@ -255,19 +242,14 @@ module top_steer
   // Placement
   // ==========================================================================
 
+  // Ranks of waiting ops rise with age, so an op is placed when the places
+  // cover every waiting op up to and including it.
   logic [SLOTS-1:0]            placed;
   logic [SLOTS-1:0][TILES-1:0] tile_onehot;
 
   always_comb begin
-    logic older_ready;
-
-    older_ready = 1'b1;
     for (int i = 0; i < SLOTS; i++) begin
-      logic found;
-
-      found          = granted[i] | second_found[i];
-      placed[i]      = remain_q[i] & found & older_ready;
-      older_ready    = older_ready & (~remain_q[i] | found);
+      placed[i]      = remain_q[i] && ({1'b0, wait_rank[i]} + 5'(waiting[i]) <= total_free);
       tile_onehot[i] = granted[i] ? pref_onehot[i] : second_onehot[i];
 
       place_tile[i] = '0;
@@ -283,28 +265,22 @@ module top_steer
   // Updates
   // ==========================================================================
 
-  logic [TILE_W-1:0]             rotate_step;
-  logic [TILES-1:0][RANK_W-1:0]  occupancy_next;
-  logic [SLOTS-1:0][TILE_W-1:0]  group_tile;
+  logic [TILE_W-1:0]            rotate_step;
+  logic [TILES-1:0]             got_one;
+  logic [TILES-1:0]             got_two;
+  logic [SLOTS-1:0][TILE_W-1:0] group_tile;
 
   always_comb begin
-    logic [TILES-1:0] got_one;
-    logic [TILES-1:0] got_two;
     logic [TILES-1:0] got;
 
-    rotate_step = '0;
-    got_one     = '0;
-    got_two     = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      rotate_step = rotate_step + TILE_W'(placed[i] && !granted[i]);
-      got         = placed[i] ? tile_onehot[i] : '0;
-      got_two     = got_two | (got_one & got);
-      got_one     = got_one | got;
-    end
+    rotate_step = ({1'b0, wait_total} < total_free) ? wait_total[TILE_W-1:0] : total_free[TILE_W-1:0];
 
-    for (int t = 0; t < TILES; t++) begin
-      occupancy_next[t] = occupancy_q[t] + {3'b000, got_two[t], got_one[t] & ~got_two[t]}
-                          - RANK_W'(tile_issued[t]);
+    got_one = '0;
+    got_two = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      got     = placed[i] ? tile_onehot[i] : '0;
+      got_two = got_two | (got_one & got);
+      got_one = got_one | got;
     end
 
     for (int i = 0; i < SLOTS; i++) begin
@@ -312,23 +288,59 @@ module top_steer
     end
   end
 
+  // Capacities for the next cycle are compared against every count change
+  // in advance, and the late placements only select among them.
+  logic [TILES-1:0]             enabled_next;
+  logic [4:0]                   full_next;
+  logic [TILES-1:0][4:0]        below_full;
+  logic [TILES-1:0]             cap_one_next;
+  logic [TILES-1:0]             cap_two_next;
+  logic [TILES-1:0][RANK_W-1:0] occupancy_next;
+
+  assign enabled_next = ~ctrl_disable;
+  assign full_next    = ctrl_full;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      logic [2:0] change;
+
+      for (int k = 0; k < 5; k++) begin
+        below_full[t][k] = {1'b0, occupancy_q[t]} + 6'(k) < {1'b0, full_next} + 6'd1;
+      end
+
+      // Count change plus one, from 0 (issue only) to 3 (two ops placed)
+      change          = {1'b0, got_two[t], got_one[t] & ~got_two[t]} + 3'd1 - 3'(tile_issued[t]);
+      cap_one_next[t] = enabled_next[t] & below_full[t][change];
+      cap_two_next[t] = enabled_next[t] & below_full[t][change + 3'd1];
+
+      occupancy_next[t] = occupancy_q[t] + {3'b000, got_two[t], got_one[t] & ~got_two[t]}
+                          - RANK_W'(tile_issued[t]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       remain_q    <= '0;
-      record_q    <= '0;
       occupancy_q <= '0;
+      enabled_q   <= '1;
+      leave_q     <= LEAVE_RESET;
+      cap_one_q   <= {TILES{FULL_RESET > 5'd0}};
+      cap_two_q   <= {TILES{FULL_RESET > 5'd1}};
       rotate_q    <= '0;
       prev_tile_q <= '0;
       this_tile_q <= '0;
     end else begin
       occupancy_q <= occupancy_next;
+      enabled_q   <= enabled_next;
+      leave_q     <= ctrl_leave;
+      cap_one_q   <= cap_one_next;
+      cap_two_q   <= cap_two_next;
       rotate_q    <= rotate_q + rotate_step;
       this_tile_q <= group_tile;
 
       // The tiles of a finished group serve the next group's affinity
       if (all_placed) begin
         remain_q    <= next_valid;
-        record_q    <= next_record;
         prev_tile_q <= group_tile;
       end else begin
         remain_q    <= remain_q & ~placed;

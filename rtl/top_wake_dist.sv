@@ -28,10 +28,8 @@ module top_wake_dist
   always_ff @(posedge clk) begin
     if (rst) begin
       pin_valid_q <= '0;
-      pin_tag_q   <= '0;
     end else begin
       pin_valid_q <= cmpl_valid;
-      pin_tag_q   <= cmpl_tag;
     end
   end
 
@@ -39,17 +37,20 @@ module top_wake_dist
   always_ff @(posedge clk) begin
     if (rst) begin
       wake_issue_valid <= '0;
-      wake_issue_tag   <= '0;
       wake_cmpl_valid  <= '0;
-      wake_cmpl_tag    <= '0;
       issued           <= '0;
     end else begin
       wake_issue_valid <= tile_wake_valid;
-      wake_issue_tag   <= tile_wake_tag;
       wake_cmpl_valid  <= pin_valid_q;
-      wake_cmpl_tag    <= pin_tag_q;
       issued           <= tile_issue_valid;
     end
+  end
+
+  // Tags are used only under their valid bits
+  always_ff @(posedge clk) begin
+    pin_tag_q      <= cmpl_tag;
+    wake_issue_tag <= tile_wake_tag;
+    wake_cmpl_tag  <= pin_tag_q;
   end
 
 endmodule

@@ -1,0 +1,84 @@
+==================================
+Tideland-IQ scheduler: run records
+==================================
+
+1 Runs
+======
+
+Each run below decided something. Figures are at the SS corner (0.63 V,
+100 C) in ``func`` mode with 5% OCV and 30 ps setup uncertainty, with
+ideal clocks before the clock tree. Hold, overflow and DRC are not
+measured before routing. Area is the standard-cell area including taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Utilization
+   * - tile-r1
+     - sched_tile
+     - placement
+     - -447
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not kept
+     - 58.1%
+   * - tile-r2
+     - sched_tile
+     - placement
+     - -110.3
+     - -82.1
+     - not run
+     - not run
+     - not run
+     - 47,548
+     - 6,125
+     - 56.8%
+   * - tile-r3
+     - sched_tile
+     - placement
+     - -170.7
+     - -189.1
+     - not run
+     - not run
+     - not run
+     - 47,674
+     - 6,126
+     - 51.5%
+   * - tile-r4
+     - sched_tile
+     - placement
+     - -0.8
+     - -0.002
+     - not run
+     - not run
+     - not run
+     - 46,456
+     - 6,014
+     - 50.5%
+   * - top-r1
+     - sched_top
+     - global placement
+     - -1,546
+     - -652.7
+     - not run
+     - not run
+     - not run
+     - 71,768
+     - not kept
+     - not kept
+
+The records are in this folder, one file per run. Each names the commit
+or the working state it was made from.
