@@ -280,7 +280,8 @@ core domain (see the microarchitecture specification, steering).
 -------------
 
 Each reset is synchronized in its own clock by two flip-flops, and every
-flip-flop of the design is reset synchronously. If a reset port is first
+control flip-flop of the design is reset synchronously. Payload and tag
+registers that are read only under a valid bit have no reset. If a reset port is first
 sampled low at edge ``F`` of its clock and first sampled high again at edge
 ``R``, the reset is seen internally in the cycles ``F+1`` to ``R`` of that
 clock. The tiles see the core reset one cycle later than the top.
