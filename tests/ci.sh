@@ -40,11 +40,13 @@ verdict() {
 
 step lock signoff lock
 step function_top verdict build/ci/function_top.txt signoff/sched_top.toml --only lock,design,bench,mutants
-step flow_tile make ci-flow
-step early_tile verdict build/ci/early_tile.txt signoff/sched_tile.toml --early build/sched_tile/4_place.odb
-step early_top verdict build/ci/early_top.txt signoff/sched_top.toml --early build/sched_top/1_synth.v
 step four_state tests/four_state_reset.sh
+step four_state_fails_on_bad_input tests/four_state_negative.sh
+step flow_tile make ci-flow
 step check_fails_on_bad_input tests/check_targets_negative.sh
+step early_tile verdict build/ci/early_tile.txt signoff/sched_tile.toml --early build/sched_tile/4_place.odb
+step synth_top make synth LEVEL=sched_top
+step early_top verdict build/ci/early_top.txt signoff/sched_top.toml --early build/sched_top/1_synth.v
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
