@@ -274,16 +274,33 @@ about 227,000 in all. The tile is planned at 26,000 with ``E`` = 6 (about
 library has no multiplexer cell. The planned figures are corrected from
 the first synthesis without padding or cutting function.
 
-The counts are listed below in placed instances. The last row is pending
-the first synthesis, which fills it in.
+The counts are listed below. The synthesized figures are cells of the
+first synthesis of each level (the top with the tile as a black box).
 
 =============================== ============ ============ ============
 Figure                          Tile         Top          Block
 =============================== ============ ============ ============
 requirements estimate           26,000       19,000       227,000
 planned, ``E`` = 6              26,000       31,000       239,000
-first synthesis                 pending      pending      pending
+synthesized, ``E`` = 6          35,338       71,536       354,240
+synthesized, ``E`` = 8          43,774       71,536       421,728
+placed, ``E`` = 6 (tile-r4)     46,456       not placed   not placed
+corrected plan, ``E`` = 6       47,000       95,000       471,000
 =============================== ============ ============ ============
+
+``E`` = 6, the smallest size the architecture accepts, comes nearest to
+26,000 instances per tile and is the built size. The tile is larger than
+planned mainly because every held entry in segments 1 to 3 compares its
+hold source with all thirteen wakeup tags (624 tag compares, about 8,000
+cells) and the ready table's set and clear logic takes about 5,000. The
+top is larger mainly because the 24 five-bit scoreboard reads of 256
+entries take about 25,000 cells and its updates about 13,500. The
+corrected plan adds the growth from synthesis to placement measured in
+tile-r4 (about 32%) to the synthesized counts. It is the planned size from
+here on, with no function cut and nothing added to reach it. The top's
+synthesized count stays above the 57,000 cells that the sign-off limit
+allows (1.5 times the specification's 38,000), and that miss is listed as
+open.
 
 6.5 Utilization and cell mix
 ----------------------------
