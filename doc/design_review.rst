@@ -145,7 +145,8 @@ fix in this design or the reason for none, and the run that covers it.
        registers. The top is planned at about 31,000. The rest of the excess
        is the scoreboard's 24 reads of 256 entries (about 16,000 cells),
        which cannot be cut without cutting function.
-     - first synthesis (not yet run)
+     - first synthesis: 71,536 cells at the top (specification, section
+       6.4), still above the limit and listed as open
    * - R14
      - Registering the whole group in each tile (960 flops), comparing each
        entry's predicted producer with 13 tags, and the ready table put the
@@ -156,8 +157,8 @@ fix in this design or the reason for none, and the run that covers it.
        but the hold release of S1 and S4 compares each held entry's hold
        source with all thirteen wakeup tags again, which takes that part of
        the saving back.
-     - first synthesis sets ``ENTRIES``, utilization check of the
-       floorplan (not yet run)
+     - first synthesis sets ``ENTRIES`` = 6 (35,338 cells), utilization
+       check of the placed tile (50.5%, run tile-r4)
    * - R15
      - 1,113 horizontal wires need more than the 956 usable M4 and M6
        tracks of a 35 um south strip.
@@ -175,7 +176,9 @@ fix in this design or the reason for none, and the run that covers it.
        and used by select in the cycle they arrive, and the specifications
        and the model give two cycles.
      - ``+test=mixed`` (dependent in another tile two cycles after its
-       producer), placed timing of the tag path (not yet run)
+       producer), placed timing of the tag path in the tile (run tile-r4,
+       with a copy of the distribution register beside each tile); the
+       top's side not yet run
    * - R17
      - With each rail's bumps 70.7 um apart in the checkerboard, the top's
        drop is estimated at 2.6% to 5.4% at 1.25 times the power, against a
@@ -192,7 +195,8 @@ fix in this design or the reason for none, and the run that covers it.
      - minor
      - The outline is derived to give a notch of 22% to 28% (floorplan
        specification).
-     - notch fraction check of the floorplan (not yet run)
+     - notch fraction check of the top floorplan (26.8% on the planned
+       tile size; not yet run on the real netlist)
    * - S1
      - A completion tag that passes while its held consumer is between the
        scoreboard read and tile entry is lost, and the consumer hangs.
