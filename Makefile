@@ -121,7 +121,7 @@ $(B)/4_place.odb: $(B)/stamps/place.sha
 
 # One corner a session, because a view written with several corners loaded
 # takes the slow clock-to-output at every corner.
-abstract: $(B)/sched_tile.lef $(B)/sched_tile_ss.lib $(B)/sched_tile_ff.lib
+abstract: $(B)/sched_tile.lef $(B)/sched_tile_ss.lib $(B)/sched_tile_tt.lib $(B)/sched_tile_ff.lib
 
 $(B)/stamps/abstract.sha: $(B)/4_place.odb flow/abstract.tcl flow/settings.tcl $(SDC_FILES) FORCE
 	$(stamp)
@@ -129,6 +129,9 @@ $(B)/stamps/abstract.sha: $(B)/4_place.odb flow/abstract.tcl flow/settings.tcl $
 $(B)/sched_tile.lef $(B)/sched_tile_ss.lib &: $(B)/stamps/abstract.sha
 	@test "$(LEVEL)" = sched_tile || { echo "abstract is written for LEVEL=sched_tile"; exit 1; }
 	$(call run_stage,5_abstract_ss,CORNER=SS $(OPENROAD) flow/abstract.tcl)
+
+$(B)/sched_tile_tt.lib: $(B)/stamps/abstract.sha
+	$(call run_stage,5_abstract_tt,CORNER=TT $(OPENROAD) flow/abstract.tcl)
 
 $(B)/sched_tile_ff.lib: $(B)/stamps/abstract.sha
 	$(call run_stage,5_abstract_ff,CORNER=FF $(OPENROAD) flow/abstract.tcl)

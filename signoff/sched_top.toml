@@ -27,7 +27,7 @@ vars = { SIGNOFF_MODE = "shift" }
 name = "sched_tile"
 lef  = "build/sched_tile/sched_tile.lef"
 gds  = "build/sched_tile/6_final.gds"
-lib  = { slow = "build/sched_tile/sched_tile_ss.lib", fast = "build/sched_tile/sched_tile_ff.lib" }
+lib  = { slow = "build/sched_tile/sched_tile_ss.lib", typical = "build/sched_tile/sched_tile_tt.lib", fast = "build/sched_tile/sched_tile_ff.lib" }
 
 # Scan
 [[inserted]]
