@@ -28,13 +28,17 @@ set axi_divide [dict get {func 2 impl 2 shift 1} $mode]
 # clock is declared there for the phase relation only.
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by $axi_divide [get_ports axi_clk]
 
-# The divider's phase error at the ports is a window of +-50 ps around the
-# clk edge that each axi_clk edge coincides with.
-set_clock_latency -source -early -50 [get_clocks axi_clk]
-set_clock_latency -source -late   50 [get_clocks axi_clk]
-
 set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk axi_clk}]
+
+# The divider's phase error at the ports is a window of +-50 ps around the
+# clk edge that each axi_clk edge coincides with. It is added to the
+# uncertainty between the two clocks, because a source latency on a
+# generated clock would replace the latency that is measured.
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -setup 80 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold  58 -from [get_clocks $from] -to [get_clocks $to]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks {clk axi_clk}]

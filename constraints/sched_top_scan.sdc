@@ -30,7 +30,7 @@ set_input_delay {*}$outside -min 0 $core_scan_in
 
 # Scan outputs are observed in shift mode only. In the other modes they get
 # the whole period, so functional timing never binds on them.
-set_output_delay {*}$outside -max [dict get {func 0 impl 0 shift 2000} $mode] $core_scan_out
+set_output_delay {*}$outside -max [dict get {func 400 impl 400 shift 2000} $mode] $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 
 # ----------------------------------------------------------------------------
@@ -39,7 +39,7 @@ set_output_delay {*}$outside -min 0 $core_scan_out
 
 set_input_delay {*}$control -max [dict get {func 400 impl 400 shift 2000} $mode] [get_ports {scan_in[40]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[40]}]
-set_output_delay {*}$control -max [dict get {func 0 impl 0 shift 2000} $mode] [get_ports {scan_out[40]}]
+set_output_delay {*}$control -max [dict get {func 400 impl 400 shift 2000} $mode] [get_ports {scan_out[40]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[40]}]
 
 # ----------------------------------------------------------------------------

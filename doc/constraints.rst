@@ -26,8 +26,10 @@ controls free, repair sees the functional paths and the shift paths in one
 pass.
 
 ``axi_clk`` is a generated clock on its own port, ``clk`` divided by two in
-func and undivided in shift. The divider's phase error is modeled as a
-source latency window of -50 ps early and +50 ps late on ``axi_clk``.
+func and undivided in shift. The divider's phase error of 50 ps either way
+is added to the uncertainty between ``clk`` and ``axi_clk`` (80 ps setup,
+58 ps hold), because a source latency on a generated clock would replace
+the latency that the timer measures.
 
 Every clock has a setup uncertainty of 30 ps and a hold uncertainty of
 8 ps. Cell and net delays are derated by 0.95 early and 1.05 late. When
@@ -155,8 +157,9 @@ and ``test_mode``              shift      func and on in shift
 ``rst_n``, ``axi_rst_n``                  stage
 ``set_false_path -hold`` from  func, impl as above, a synchronizer input has
 ``rst_n``, ``axi_rst_n``                  no hold requirement
-source latency window on       all        phase error of the outside
-``axi_clk``                               divider
+50 ps more uncertainty         all        phase error of the outside
+between ``clk`` and                       divider
+``axi_clk``
 ============================== ========== ==================================
 
 In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset

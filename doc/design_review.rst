@@ -133,8 +133,10 @@ fix in this design or the reason for none, and the run that covers it.
      - Paths between ``clk`` and ``axi_clk`` lose the divider's phase error
        from their hold margin.
      - minor
-     - The SDC sets a source latency window of 50 ps either way on
-       ``axi_clk``, as the integration notes require of the clock source.
+     - The SDC adds the 50 ps phase window, either way, to the uncertainty
+       between ``clk`` and ``axi_clk``, as the integration notes require of
+       the clock source. A source latency on the generated clock, as first
+       planned, would replace the latency that the timer measures.
      - sdc and slack checks in both modes (not yet run)
    * - R13
      - The top comes to 43,000 instances or more against 19,000, with a

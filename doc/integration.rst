@@ -118,7 +118,7 @@ and its completion tag must follow.
 ``axi_clk`` must be ``clk`` divided by two from the same source and must
 reach its port with each rising edge within 50 ps, early or late, of the
 ``clk`` rising edge that it coincides with (one in two ``clk`` edges). The
-constraints model this window as a source latency on the generated clock.
+constraints model this window as added uncertainty between the clocks.
 There is no synchronizer between the two domains. A larger phase error
 shows up as a timing failure on the paths between them and is not caught
 by any structure in the block.

@@ -173,8 +173,8 @@ axi_clk   500 MHz     100 MHz    ``clk`` divided by two and synchronous to it
 In functional mode ``axi_clk`` is a generated clock of ``clk``, and each
 ``axi_clk`` edge is also a ``clk`` edge. Transfers between the two are timed
 as synchronous paths and there is no synchronizer between them. The
-divider's phase error at the ports is modeled as a source latency window of
--50 ps to +50 ps on ``axi_clk``.
+divider's phase error at the ports, 50 ps either way, is added to the
+uncertainty between ``clk`` and ``axi_clk``.
 
 The two modes are listed below.
 

@@ -64,13 +64,25 @@ input_ns = [0.0, 0.40]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "disp_credit*"
+modes     = ["func"]
+output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Shift mode keeps the functional budgets as a floor
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name    = "*"
