@@ -80,5 +80,17 @@ measured before routing. Area is the standard-cell area including taps.
      - not kept
      - not kept
 
+   * - top-r2
+     - sched_top
+     - global placement
+     - -1,520
+     - -537.5
+     - not run
+     - not run
+     - not run
+     - 77,231
+     - not kept
+     - 26.6%
+
 The records are in this folder, one file per run. Each names the commit
 or the working state it was made from.
