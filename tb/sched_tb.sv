@@ -156,7 +156,7 @@ module sched_tb;
 
   string        test_name;
   int           seed = 1;
-  int           limit_cycles = 12000;
+  int           limit_cycles = 40000;
   longint       rng = 64'h9E37_79B9_7F4A_7C15;
   bit           compare_on = 1'b0;
 
@@ -179,6 +179,7 @@ module sched_tb;
   int           op_pending_readers [MAXOP];
   int           op_slot [MAXOP];
   int           op_group [MAXOP];
+  int           op_want [MAXOP][4];      // tag asked for by sources 0 to 2 and the destination, -1 for any
 
   // Renamer
   int           tag_owner [256];
@@ -191,6 +192,8 @@ module sched_tb;
   int           node_count = 0;
   int           alloc_recent = 0;
   int           reuse_next_cycle = 0;
+  int           wish_granted = 0;
+  int           wish_missed = 0;
 
   // Sender
   int           grp_fifo [$];
@@ -352,7 +355,13 @@ module sched_tb;
         int p = op_dep[id][s];
         int r = -1;
         if (p == READY) begin
-          r = ready_tag(n);
+          r = op_want[id][s];
+          if (r >= 0 && tag_done[r] && tag_wake[r] <= n - 4) begin
+            wish_granted++;
+          end else begin
+            if (r >= 0) wish_missed++;
+            r = ready_tag(n);
+          end
           if (r < 0) fail("no ready tag");
           tag_readers[r]++;
         end else if (p >= 0) begin
@@ -370,7 +379,13 @@ module sched_tb;
         end
       end
       if (op_has_dest[id]) begin
-        int r = alloc_tag(n);
+        int r = op_want[id][3];
+        if (r >= 0 && tag_free(r, n)) begin
+          wish_granted++;
+        end else begin
+          if (r >= 0) wish_missed++;
+          r = alloc_tag(n);
+        end
         if (r < 0) fail("renamer has no free tag");
         check_reuse(r, n);
         tag_owner[r] = id;
@@ -643,6 +658,7 @@ module sched_tb;
       op_max_lat[id] = 0;
       op_exact_lat[id] = 0;
       op_pending_readers[id] = 0;
+      for (int s = 0; s < 4; s++) op_want[id][s] = -1;
       for (int s = 0; s < 3; s++) begin
         int p = deps[s];
         op_dep[id][s] = p;
@@ -751,8 +767,39 @@ module sched_tb;
     endtask
 
     static task wait_issued(input int id);
-      while (op_state[id] != 2) tick();
+      int start = cyc;
+      while (op_state[id] != 2) begin
+        if (cyc - start > 5000) fail($sformatf("op %0d not issued within 5000 cycles", id));
+        tick();
+      end
     endtask
+
+    static task wait_all_issued(input int ids [$]);
+      foreach (ids[k]) wait_issued(ids[k]);
+    endtask
+
+    // Credits come back the cycle after the last op of a group is placed
+    static task wait_placed(input int id);
+      while (op_state[id] == 0 || group_back[op_group[id]] < 0) tick();
+    endtask
+
+    static task only_tile(input int t);
+      axi_write(12'h000, 32'(8'hFF ^ (8'd1 << t)));
+    endtask
+
+    static function int mk_load(input int cls, input int lat);
+      int id = mk_op(cls, lat);
+      op_cmpl_delay[id] = -1;
+      return id;
+    endfunction
+
+    static function void push_ops(input int ids [$]);
+      for (int k = 0; k < ids.size(); k += 8) begin
+        gb_clear();
+        for (int i = 0; i < 8 && k + i < ids.size(); i++) gb[i] = ids[k + i];
+        gb_push();
+      end
+    endfunction
 
     static function int outstanding();
       int count = 0;
@@ -897,6 +944,211 @@ module sched_tb;
       u_axi.write(12'h004, 32'd21);
       u_axi.write(12'h008, 32'd4);
       axi_wait();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tile sequences
+    // ------------------------------------------------------------------------
+
+    // Every tile waits on sixteen tags, one for each low nibble, while ops whose
+    // destinations differ from them in one bit issue from every tile and
+    // complete on every lane. A false set in a ready table lets a consumer
+    // issue before its load completes.
+    static task table_neighbours();
+      int waited [16];
+      int loads [16];
+      int holders [$];
+      int spare [$];
+      int neighbours [$];
+      int consumers [$];
+      int ids [$];
+      bit taken [256];
+
+      for (int r = 0; r < 256; r++) taken[r] = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        waited[k] = 16 * ((5 * k + rand_int(0, 15)) % 16) + k;
+        taken[waited[k]] = 1'b1;
+      end
+      for (int k = 0; k < 16; k++)
+        for (int b = 0; b < 8; b++) begin
+          automatic int r = waited[k] ^ (1 << b);
+          if (!taken[r]) begin
+            neighbours.push_back(r);
+            taken[r] = 1'b1;
+          end
+        end
+
+      for (int r = 0; r < 256; r++) if (!taken[r]) spare.push_back(r);
+
+      // Waited loads
+      for (int k = 0; k < 16; k++) begin
+        loads[k] = mk_load((k % 2 != 0) ? MUL : LOAD, rand_int(2, 15));
+        op_want[loads[k]][3] = waited[k];
+        ids.push_back(loads[k]);
+      end
+      push_ops(ids);
+      wait_all_issued(ids);
+
+      // Six consumers per tile behind a holder of the same group, so they wait in segment 3
+      // and leave the lower segments to the neighbours. Held ops in segment 1 would take its
+      // ordinary entries and stop every younger op until the holder completes.
+      for (int t = 0; t < 8; t++) begin
+        automatic int holder = mk_load(LOAD, 15);
+        op_want[holder][3] = spare[t];
+        holders.push_back(holder);
+        only_tile(t);
+        ids = '{holder};
+        for (int j = 0; j < 6; j++)
+          ids.push_back(mk_op(j % 2 == 0 ? INT : STORE, 0, holder, loads[(2*j + t) % 16],
+                              loads[(2*j + 1 + t) % 16], 1'b0));
+        push_ops(ids);
+        wait_placed(holder);
+        ids.delete(0);
+        consumers = {consumers, ids};
+      end
+
+      // Neighbours from every tile in turn, then on the completion lanes
+      for (int u = 0; u <= 8; u++) begin
+        if (u < 8) only_tile(u);
+        else axi_write(12'h000, 32'h00);
+        ids.delete();
+        foreach (neighbours[k]) begin
+          automatic int x = (u < 8) ? mk_op((k % 4 == 3) ? STORE : INT, 0) : mk_op((k % 2 != 0) ? MUL : LOAD, 2);
+          if (u == 8) op_cmpl_delay[x] = rand_int(1, 6);
+          op_want[x][3] = neighbours[k];
+          ids.push_back(x);
+        end
+        push_ops(ids);
+        wait_all_issued(ids);
+      end
+      while (cm_id.size() > 0) tick();
+      ticks(4);
+
+      // Released consumers read the table as they cross into segment zero
+      foreach (holders[t]) release_cmpl(holders[t], 1);
+      ticks(40);
+
+      // Late consumers read the table at entry, held by one waited tag
+      for (int t = 0; t < 8; t++) begin
+        only_tile(t);
+        ids.delete();
+        for (int j = 0; j < 4; j++)
+          ids.push_back(mk_op(INT, 0, loads[(12 + 2*j + t) % 16], loads[(13 + 2*j + t) % 16], NONE, 1'b0));
+        push_ops(ids);
+        wait_placed(ids[3]);
+      end
+      axi_write(12'h000, 32'h00);
+      ticks(20);
+
+      for (int k = 0; k < 16; k++) begin
+        release_cmpl(loads[(7 * k + 3) % 16], 1);
+        ticks(rand_int(0, 3));
+      end
+      wait_all_issued(consumers);
+      $display("CHECK ready table: 48 consumers held in the eight tiles while %0d neighbour tags woke",
+               neighbours.size());
+    endtask
+
+    // Groups of ops held by one load are released together, so up to two cross
+    // at every boundary per cycle. All but one or two also wait on a second load
+    // and stay in segment zero, which lets the ready ones show their crossing
+    // cycle. Older ops that leave first open holes, so the second batch takes
+    // the lowest entries. The hole count walks the second oldest op over every
+    // entry of the segment. Source 0 reads every row of the ready table in turn.
+    static task cross_rounds(input int rounds);
+      int lats [4] = '{2, 4, 7, 15};
+
+      for (int t = 0; t < 8; t++) begin
+        only_tile(t);
+        for (int round = 0; round < rounds; round++) begin
+          automatic int lat = lats[round % 4];
+          automatic int shape = (round / 4) % 6;
+          automatic int hole_count = (shape == 5) ? 1 + rand_int(0, 3) : shape;
+          automatic int first_size = (shape == 5) ? 1 : rand_int(2, 3);
+          automatic int second_size = rand_int(1, 3);
+          automatic int probe = (rand_int(0, 3) == 0) ? 3 % (first_size + second_size) : 1;
+          automatic int index = 0;
+          automatic int block_load = mk_load(MUL, lat);
+          automatic int hole_load = mk_load(LOAD, lat);
+          automatic int release_loads [2];
+          automatic int ids [$];
+          automatic int holes [$];
+
+          // Each batch is held by a load of its own group, so both batches count from the
+          // full latency and take the same segment
+          repeat (hole_count) holes.push_back(mk_op(STORE, 0, hole_load, NONE, NONE, 1'b0));
+          for (int batch = 0; batch < 2; batch++) begin
+            automatic int batch_ids [$];
+            release_loads[batch] = mk_load(LOAD, lat);
+            repeat ((batch == 0) ? first_size : second_size) begin
+              automatic bit blocked = index != probe && rand_int(0, 5) != 0;
+              automatic int x = mk_op(INT, 0, READY, release_loads[batch], blocked ? block_load : READY,
+                                      rand_int(0, 1) != 0);
+              op_want[x][0] = 16 * (round % 16) + 7;
+              if (!blocked) op_want[x][2] = 16 * ((round + 5) % 16) + 7;
+              index++;
+              batch_ids.push_back(x);
+            end
+            if (batch == 0) begin
+              push_ops({block_load, hole_load, holes, release_loads[0], batch_ids});
+              wait_sent();
+              ticks(8);
+              release_cmpl(hole_load, 1);
+              ticks(rand_int(3, 6));
+            end else begin
+              push_ops({release_loads[1], batch_ids});
+              wait_sent();
+              ticks(10);
+            end
+            ids = {ids, batch_ids};
+          end
+
+          release_cmpl(release_loads[0], 1);
+          release_cmpl(release_loads[1], 1);
+          ticks(rand_int(10, 20));
+          release_cmpl(block_load, 1);
+          wait_all_issued({holes, ids});
+        end
+      end
+      axi_write(12'h000, 32'h00);
+      $display("CHECK crossing: %0d rounds of held ops released together in every tile", rounds);
+    endtask
+
+    // Three chained groups in one tile give counts of 8 to 15, which arrive in
+    // pairs in segment 3 while the steer stage places two ops per cycle. Later
+    // groups wait in the steering queue, so their counts run ahead of the chain.
+    // Held fillers and ready ops ahead of the chain move it across the entries.
+    static task count_chains();
+      for (int variant = 0; variant < 12; variant++)
+        for (int t = 0; t < 8; t++) begin
+          automatic int filler_load = mk_load(LOAD, 15);
+          automatic int chain [$];
+          automatic int fillers [$];
+          automatic int prev = READY;
+
+          only_tile(t);
+          gb_clear();
+          gb[0] = filler_load;
+          for (int f = 0; f < variant % 4; f++) begin
+            gb[f + 1] = mk_op(STORE, 0, filler_load, NONE, NONE, 1'b0);
+            fillers.push_back(gb[f + 1]);
+          end
+          gb_push();
+          if (fillers.size() > 0) wait_placed(fillers[0]);
+          repeat (variant / 4) chain.push_back(mk_op(INT, 0, READY));
+          for (int i = 0; i < 24; i++) begin
+            automatic int x = mk_op(INT, 0, prev, (t % 2 == 1 && i % 5 == 4) ? READY : NONE);
+            chain.push_back(x);
+            prev = x;
+          end
+          push_ops(chain);
+          ticks(30);
+          release_cmpl(filler_load, 1);
+          wait_all_issued(chain);
+          wait_all_issued(fillers);
+        end
+      axi_write(12'h000, 32'h00);
+      $display("CHECK counts: 96 chains of 24 ops with counts up to 15, one tile at a time");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1342,6 +1594,8 @@ module sched_tb;
       $display("CHECK case 1: consumers issued after completion tags that passed before tile entry");
       $display("CHECK case 1: %0d held ops entered a tile in the cycle of their wakeup", u_model.entry_wakeups);
       drain();
+      table_neighbours();
+      drain();
     endtask
 
     static task test_old_op();
@@ -1373,6 +1627,8 @@ module sched_tb;
       wait_issued(old);
       $display("CHECK case 2: old op issued after %0d younger ops passed through tile 5", younger);
       axi_write(12'h000, 32'h00);
+      drain();
+      cross_rounds(24);
       drain();
     endtask
 
@@ -1423,6 +1679,8 @@ module sched_tb;
       wait_sent();
       ticks(60);
       $display("CHECK case 5: eight dependent ops per group compared with the model");
+      drain();
+      count_chains();
       drain();
     endtask
 
@@ -1475,6 +1733,8 @@ module sched_tb;
       if (latency_count == 0) fail("CHECK ready latency: no ready op was measured");
       $display("CHECK ready latency: %0d ready ops, largest dispatch to issue %0d cycles (op %0d, limit %0d)",
                latency_count, latency_worst, latency_worst_op, READY_LIMIT);
+      if (wish_granted + wish_missed > 0)
+        $display("CHECK tags: %0d asked-for tags granted, %0d taken by other ops", wish_granted, wish_missed);
     endtask
 
   endclass
