@@ -5,6 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# make ci exports the defaults of one level, and each step picks its own
+unset LEVEL BUILD_DIR NUM_THREADS RTL_DIR TILE_BUILD_DIR
+
 passed=0
 failed=0
 failures=""
