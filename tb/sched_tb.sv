@@ -39,6 +39,17 @@ module sched_tb;
   logic [895:0] disp_op = '0;
   logic [3:0]   cmpl_valid = '0;
   logic [31:0]  cmpl_tag = '0;
+
+  // Pin values as the bench sets them
+  logic         set_rst_n = 1'b0;
+  logic         set_axi_rst_n = 1'b0;
+  logic [7:0]   set_disp_valid = '0;
+  logic [895:0] set_disp_op = '0;
+  logic [3:0]   set_cmpl_valid = '0;
+  logic [31:0]  set_cmpl_tag = '0;
+  logic         set_scan_en = 1'b0;
+  logic         set_test_mode = 1'b0;
+
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
   logic [40:0]  scan_in = '0;
@@ -455,8 +466,8 @@ module sched_tb;
       // Interface specification 4.1, credits shown at least two cycles before the send
       if (valid != '0 && shown < longint'(SLOTS))
         fail($sformatf("CHECK credits: group sent with %0d credits shown two cycles before", shown));
-      disp_valid = valid;
-      disp_op = ops;
+      set_disp_valid = valid;
+      set_disp_op = ops;
 
       // Completion tags, four lanes in a random order
       ct = rand32();
@@ -479,8 +490,8 @@ module sched_tb;
           end
         end
       end
-      cmpl_valid = cv;
-      cmpl_tag = ct;
+      set_cmpl_valid = cv;
+      set_cmpl_tag = ct;
     endtask
 
     // ------------------------------------------------------------------------
@@ -712,38 +723,47 @@ module sched_tb;
 
     // Holds rst_n low for length cycles; the sender leaves its reset extra cycles after the block
     static task core_reset(input int length = 16, input int extra = 0, input int release_phase = -1);
-      rst_n = 1'b0;
+      set_rst_n = 1'b0;
       epoch++;
       flush_until = cyc + 3;
       sender_release = 1 << 30;
       flush_bench();
       ticks(length);
       while (release_phase >= 0 && int'(axi_clk) != release_phase) tick();
-      rst_n = 1'b1;
+      set_rst_n = 1'b1;
       core_release = cyc + 1;
       sender_release = core_release + extra;
     endtask
 
     static task axi_reset(input int length = 16, input int release_phase = -1);
-      axi_rst_n = 1'b0;
+      set_axi_rst_n = 1'b0;
       u_axi.flush();
       ticks(length);
       while (release_phase >= 0 && int'(axi_clk) != release_phase) tick();
-      axi_rst_n = 1'b1;
+      set_axi_rst_n = 1'b1;
     endtask
 
     static task both_reset(input int release_phase);
-      rst_n = 1'b0;
-      axi_rst_n = 1'b0;
+      set_rst_n = 1'b0;
+      set_axi_rst_n = 1'b0;
       u_axi.flush();
       epoch++;
       flush_until = cyc + 3;
       sender_release = 1 << 30;
       flush_bench();
-      ticks(16);
+      ticks(6);
+
+      // Test inputs raised once both synchronizers hold their resets change nothing
+      set_test_mode = 1'b1;
+      set_scan_en = 1'b1;
+      ticks(4);
+      set_test_mode = 1'b0;
+      set_scan_en = 1'b0;
+      ticks(6);
+
       while (int'(axi_clk) != release_phase) tick();
-      rst_n = 1'b1;
-      axi_rst_n = 1'b1;
+      set_rst_n = 1'b1;
+      set_axi_rst_n = 1'b1;
       core_release = cyc + 1;
       sender_release = core_release;
     endtask
@@ -1708,8 +1728,8 @@ module sched_tb;
       ticks(12);
       compare_on = 1'b1;
       ticks(8);
-      rst_n = 1'b1;
-      axi_rst_n = 1'b1;
+      set_rst_n = 1'b1;
+      set_axi_rst_n = 1'b1;
       core_release = cyc + 1;
       sender_release = core_release;
       ticks(30);
@@ -1739,9 +1759,20 @@ module sched_tb;
 
   endclass
 
+  // Pins are written here and not from class methods, because a build with
+  // --coverage-line in Verilator 5.046 misses the combinational logic that a
+  // class method's write should wake.
   always begin
     @(negedge clk);
     bench::drive_step();
+    rst_n      = set_rst_n;
+    axi_rst_n  = set_axi_rst_n;
+    disp_valid = set_disp_valid;
+    disp_op    = set_disp_op;
+    cmpl_valid = set_cmpl_valid;
+    cmpl_tag   = set_cmpl_tag;
+    scan_en    = set_scan_en;
+    test_mode  = set_test_mode;
     #0.25;
     bench::check_step();
   end
