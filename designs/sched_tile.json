@@ -55,7 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=admission",
+      "+test=control",
+      "+test=resets",
+      "+test=cmpl_race",
+      "+test=old_op",
+      "+test=tag_reuse",
+      "+test=group_chain",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
