@@ -42,7 +42,8 @@ verdict() {
 }
 
 step lock signoff lock
-step function_top verdict build/ci/function_top.txt signoff/sched_top.toml --only lock,design,bench,mutants
+step function_top verdict build/ci/function_top.txt signoff/sched_top.toml --only lock,design,bench,coverage,mutants
+step coverage_tile verdict build/ci/coverage_tile.txt signoff/sched_tile.toml --only coverage --out build/ci/coverage_tile
 step four_state tests/four_state_reset.sh
 step four_state_fails_on_bad_input tests/four_state_negative.sh
 step flow_tile make ci-flow
