@@ -108,10 +108,14 @@ $(B)/3_pdn.odb: $(B)/stamps/pdn.sha
 
 place: $(B)/4_place.odb
 
-$(B)/stamps/place.sha: $(B)/3_pdn.odb flow/place.tcl flow/report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
+$(B)/stamps/place.sha: $(B)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/place.tcl flow/report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
 	$(stamp)
 
+# Chains are stitched in a session of their own, so that repair starts from
+# a timer that has never seen the odb edits.
 $(B)/4_place.odb: $(B)/stamps/place.sha
+	$(call run_stage,4_global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call run_stage,4_scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
 	$(call run_stage,4_report,$(OPENROAD) flow/report.tcl)
 
@@ -140,9 +144,11 @@ $(B)/sched_tile_ff.lib: $(B)/stamps/abstract.sha
 # Checks
 # ----------------------------------------------------------------------------
 
-check: $(B)/4_place.odb
+CHECK_STAGE ?= 4_place
+
+check: $(B)/$(CHECK_STAGE).odb
 	@for mode in func shift; do \
-	  SIGNOFF_MODE=$$mode $(OPENROAD) flow/check_targets.tcl > $(B)/logs/check_$$mode.log 2>&1; \
+	  CHECK_STAGE=$(CHECK_STAGE) SIGNOFF_MODE=$$mode $(OPENROAD) flow/check_targets.tcl > $(B)/logs/check_$$mode.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|check_targets' $(B)/logs/check_$$mode.log; \
 	  test $$status -eq 0 || exit 1; \
 	done

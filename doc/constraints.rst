@@ -188,26 +188,33 @@ File                           Contents
 ========
 
 ``make check LEVEL=...`` runs ``flow/check_targets.tcl`` on the placed
-database in func and then in shift mode. It fails on any object query of
-the SDC that matches nothing, on any ``check_setup`` warning, on a tile
+database in func and then in shift mode. ``CHECK_STAGE`` names another
+database of the flow (``4_cts``, ``6_final``). It fails on any object query
+of the SDC that matches nothing, on any ``check_setup`` warning, on a tile
 utilization outside 48% to 56%, on a pin on the wrong edge, on a signal
 pin above the top routing layer, on supply pins off their layer, on an
 SLVT share above 35%, on a cell without a supply, on a grid that is not
-connected, on an illegal macro, on a plain flip-flop, on a scan enable not
-driven by ``scan_en``, and, once the chains are stitched, on a broken chain
-or one longer than 1,200 flops. At ``sched_top`` it also runs the top
-floorplan checks. A missing input fails the check.
+connected, on an illegal macro, on a plain flip-flop, on a scan enable or
+clock gate test enable not driven by ``scan_en``, and on the scan chains.
+At ``sched_top`` it also runs the top floorplan checks. A missing input
+fails the check.
 
-The check was seen to fail on a copy of the placed tile with ``clk`` moved
-to the east edge:
+The chains are traced from each ``scan_in`` port through repeaters, SI
+and QN to the ``scan_out`` port of the same index. The rules are listed
+below.
 
-.. code-block:: tcl
+================================ ==========================================
+Rule                             Limit
+================================ ==========================================
+chain count                      4 at ``sched_tile``, 41 at ``sched_top``
+flops on chains                  every scan flop, on exactly one chain
+chain length                     1 to 1,200 flops
+clocks                           one clock port behind every flop of a chain
+last flop                        its D pin is not fed from a port
+================================ ==========================================
 
-   read_db build/sched_tile/4_place.odb
-   place_pin -pin_name clk -layer M4 -location {165.56 30} \
-     -pin_size {0.05 0.05} -force_to_die_boundary
-   write_db /tmp/bad_tile/4_place.odb
-
-Running ``LEVEL=sched_tile BUILD_DIR=/tmp/bad_tile openroad -exit
-flow/check_targets.tcl`` then reports ``FAIL pin sides clk on east,
-expected south`` and exits with 1.
+``tests/check_targets_negative.sh`` shows the check failing on two
+copies of the placed tile. In the first, ``clk`` is moved to the east edge
+and the check reports ``FAIL pin sides``. In the second, the first flop of
+chain 0 is taken off its chain and the check reports ``FAIL scan chain
+count`` and ``FAIL scan chains``. The script fails if either copy passes.

@@ -47,7 +47,8 @@ if {[catch {source $settings} message]} {
   finish
 }
 
-set stage_db $build_dir/4_place.odb
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "4_place"}]
+set stage_db $build_dir/$stage.odb
 foreach input [concat $stage_db $sdc_files] {
   if {![file readable $input]} {
     result inputs 0 "missing $input"
@@ -91,9 +92,84 @@ result "sdc matches" [expr {[llength $unmatched] == 0}] \
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_text [sta::redirect_string_end]
+
+# Flop that drives a net through buffers and inverters
+proc driving_flop {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc gated {inst} {
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# A shift endpoint whose capturing or launching flop is behind a clock gate
+proc behind_gate {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [gated [driving_flop [$bterm getNet]]]
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+  if {$inst eq "NULL" || [file tail $name] ne "SI"} {
+    return 0
+  }
+  return [expr {[gated $inst] || [gated [driving_flop [[$inst findITerm SI] getNet]]]}]
+}
+
+# With SE held at 1 in shift mode, OpenSTA passes no rising edge through the
+# kit's ICG, so the flops behind a gate have no clock here. Those endpoints
+# are counted and left out. The sign-off timer does time them.
 set setup_warnings [regexp -all -line {^Warning} $setup_text]
+set untimed_gated 0
+if {$mode eq "shift" && [regexp {Warning: There are (\d+) unconstrained endpoints\.\n((?:  \S.*\n?)*)} $setup_text -> count listed]} {
+  set others {}
+  foreach endpoint [split [string trim $listed] \n] {
+    set endpoint [string trim $endpoint]
+    if {[behind_gate $endpoint]} {
+      incr untimed_gated
+    } else {
+      lappend others $endpoint
+    }
+  }
+  if {[llength $others] == 0 && $untimed_gated == $count} {
+    incr setup_warnings -1
+  }
+}
 result "check_setup" [expr {$setup_warnings == 0}] \
-  [expr {$setup_warnings ? [string range [string trim $setup_text] 0 300] : "clean"}]
+  [expr {$setup_warnings ? [string range [string trim $setup_text] 0 300] : \
+    ($untimed_gated ? "clean but $untimed_gated endpoints behind clock gates, untimed in OpenSTA" : "clean")}]
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -101,9 +177,13 @@ result "check_setup" [expr {$setup_warnings == 0}] \
 
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+# Fill and decap cells of the finished tile are not counted
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set utilization [expr {$cell_area / $core_area}]
@@ -209,7 +289,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
@@ -277,7 +357,7 @@ proc source_of {net} {
 
 set plain {}
 set loose_enables {}
-set tied 0
+set loose_gates {}
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -288,8 +368,9 @@ foreach inst [$block getInsts] {
     if {[source_of [[$inst findITerm SE] getNet]] ne "port scan_en"} {
       lappend loose_enables [$inst getName]
     }
-    if {[string match "* TIELO*" [source_of [[$inst findITerm SI] getNet]]]} {
-      incr tied
+  } elseif {[string match ICG* $master]} {
+    if {[source_of [[$inst findITerm SE] getNet]] ne "port scan_en"} {
+      lappend loose_gates [$inst getName]
     }
   }
 }
@@ -297,47 +378,113 @@ result "scan flops" [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
   "[llength $flops] scan flops, [llength $plain] plain: [lrange $plain 0 4]"
 result "scan enables" [expr {[llength $loose_enables] == 0}] \
   [expr {[llength $loose_enables] ? "not on scan_en: [lrange $loose_enables 0 4]" : "every SE on scan_en"}]
+result "clock gate test enables" [expr {[llength $loose_gates] == 0}] \
+  [expr {[llength $loose_gates] ? "not on scan_en: [lrange $loose_gates 0 4]" : "every gate's SE on scan_en"}]
 
-# Chains: from each scan_in port through SI and QN to a scan_out port
-if {$tied == [llength $flops]} {
-  result "scan chains" 1 "not stitched yet, every SI tied low"
-} else {
-  set expected_chains [dict get {sched_tile 4 sched_top 41} $level]
-  set chained 0
-  set broken {}
-  set long {}
-  for {set chain 0} {$chain < $expected_chains} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    while {1} {
-      set next {}
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
-          set next [[$inst findITerm Y] getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
-          incr length
-          set next [[$inst findITerm QN] getNet]
-        }
+# Clock port behind a flop, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
       }
-      if {$next eq "" || $length > 5000} {
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return none
+    }
+  }
+  return none
+}
+
+# SI pins and scan outputs that a net reaches through buffers and inverters
+proc chain_loads {net} {
+  set pins {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets] > 0 && [llength $pins] + [llength $ports] < 64} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend pins $iterm
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $pins $ports]
+}
+
+# Chains: from each scan_in port through SI and QN to its own scan_out port
+set expected_chains [dict get {sched_tile 4 sched_top 41} $level]
+set chain_limit 1200
+set chained 0
+set problems {}
+set lengths {}
+for {set chain 0} {$chain < $expected_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend problems "no scan_in\[$chain\]"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set domains {}
+  set last NULL
+  while {$length <= 5000} {
+    lassign [chain_loads $net] pins ports
+    if {[llength $pins] == 1 && [llength $ports] == 0} {
+      set last [[lindex $pins 0] getInst]
+      incr length
+      dict set domains [clock_root [[$last findITerm CLK] getNet]] 1
+      set net [[$last findITerm QN] getNet]
+      if {$net eq "NULL"} {
         break
       }
-      set net $next
+      continue
     }
-    set ends_at_port [expr {[llength [$net getBTerms]] > 0}]
-    if {!$ends_at_port} {
-      lappend broken $chain
-    }
-    if {$length > 1200} {
-      lappend long "$chain ($length)"
-    }
-    incr chained $length
+    break
   }
-  result "scan chains" [expr {$chained == [llength $flops] && [llength $broken] == 0 && [llength $long] == 0}] \
-    "$chained of [llength $flops] flops on chains, broken: $broken, over 1200: $long"
+  lappend lengths $length
+  incr chained $length
+  if {[llength $pins] != 0 || $ports ne [list "scan_out\[$chain\]"]} {
+    lappend problems "chain $chain broken after $length flops"
+  }
+  if {$length == 0 || $length > $chain_limit} {
+    lappend problems "chain $chain has $length flops"
+  }
+  if {[dict size $domains] > 1} {
+    lappend problems "chain $chain mixes clocks [dict keys $domains]"
+  }
+  if {$last ne "NULL"} {
+    if {[string match "port *" [source_of [[$last findITerm D] getNet]]]} {
+      lappend problems "chain $chain ends on [$last getName], which samples a port"
+    }
+  }
 }
+result "scan chain count" [expr {[llength $lengths] == $expected_chains && $chained == [llength $flops]}] \
+  "$expected_chains expected, [llength $lengths] traced, $chained of [llength $flops] flops on them"
+result "scan chains" [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 5] {; }] : "lengths [join $lengths {, }], limit $chain_limit"}]
 
 # ----------------------------------------------------------------------------
 # Top floorplan

@@ -1,11 +1,11 @@
 # ============================================================================
-# place.tcl : timing-driven placement and repair at SS
+# place.tcl : repair at SS and detailed placement
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $num_threads
 
-read_db $build_dir/3_pdn.odb
+read_db $build_dir/4_2_scan_stitch.odb
 read_timing_libraries SS
 read_block_libraries SS
 
@@ -28,14 +28,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_dont_use $repair_dont_use
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Ties
 # ----------------------------------------------------------------------------
 
-buffer_ports -inputs -outputs
-
-global_placement -timing_driven -routability_driven -density $place_density
-
-# One tie low per few scan inputs, close to them, until the chains are stitched
+# The constant inputs left after stitching get local ties
 set tie_cell [lindex $tie_low 0]
 set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
 repair_tie_fanout -max_fanout 16 $tie_library/$tie_cell/[lindex $tie_low 1]

@@ -147,6 +147,13 @@ set tap_halo             {2 2}
 set supply_pin_layer [dict get {sched_tile M6 sched_top M9} $level]
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains of each clock, numbered from scan_in[0] in this order
+set scan_chains [dict get {sched_tile {clk 4} sched_top {clk 40 axi_clk 1}} $level]
+
+# ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
 
