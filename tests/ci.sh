@@ -47,6 +47,8 @@ step coverage_tile verdict build/ci/coverage_tile.txt signoff/sched_tile.toml --
 step four_state tests/four_state_reset.sh
 step four_state_fails_on_bad_input tests/four_state_negative.sh
 step flow_tile make ci-flow
+step scan_shift tests/scan_shift.sh build/sched_tile/4_place.odb build/ci/scan_shift
+step scan_shift_fails_on_bad_input tests/scan_shift_negative.sh build/sched_tile/4_place.odb build/ci/scan_shift_negative
 step check_fails_on_bad_input tests/check_targets_negative.sh
 step early_tile verdict build/ci/early_tile.txt signoff/sched_tile.toml --early build/sched_tile/4_place.odb
 step abstract_tile make abstract LEVEL=sched_tile
