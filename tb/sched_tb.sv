@@ -619,9 +619,10 @@ module sched_tb;
         group_back[group_inflight.pop_front()] = n;
       end
 
-      // Issued ops
-      for (int k = 0; k < 8; k++)
-        if (dut_issue_valid[k]) on_issue(k, dut_issue_op[104*k +: 104], n);
+      // Issued ops, once the reset has cleared the issue registers
+      if (compare_on)
+        for (int k = 0; k < 8; k++)
+          if (dut_issue_valid[k]) on_issue(k, dut_issue_op[104*k +: 104], n);
 
       if (win_on) begin
         win_cycles++;
