@@ -1,11 +1,9 @@
-#!/usr/bin/env python3
 # ============================================================================
 # liberty.py : Liberty cell functions and zero-delay Verilog models
 # ============================================================================
 
 import gzip
 import re
-import sys
 
 TOKEN = re.compile(r'\\\n|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"\\]+|\s+|\\', re.S)
 
@@ -72,17 +70,14 @@ class Cell:
 
         self.scan = bool(self.states) and 'SI' in self.inputs and 'SE' in self.inputs
 
-    # Input whose value the single output copies (1) or inverts (-1), else None
-    def follower(self):
-        if self.states or self.gate or len(self.inputs) != 1 or len(self.outputs) != 1:
-            return None
-        function = self.functions.get(self.outputs[0], '').replace(' ', '')
-        pin = self.inputs[0]
-        if function in (pin, f'({pin})'):
-            return 1
-        if function in (f'!{pin}', f'(!{pin})', f"{pin}'", f'!({pin})'):
-            return -1
-        return None
+        # 1 for a buffer, -1 for an inverter, else None
+        self.follows = None
+        if not self.states and not self.gate and len(self.inputs) == 1 and len(self.outputs) == 1:
+            function = self.functions.get(self.outputs[0])
+            if function is not None:
+                tree = parse_function(function)
+                values = tuple(evaluate(tree, {self.inputs[0]: bit}) for bit in (0, 1))
+                self.follows = {(0, 1): 1, (1, 0): -1}.get(values)
 
 
 # ----------------------------------------------------------------------------

@@ -178,7 +178,7 @@ def reach(netlist, cells, start, out_ports):
             if cell.scan and pin == 'SI':
                 found.append(('flop', name, parity))
                 continue
-            follows = cell.follower()
+            follows = cell.follows
             if follows is None:
                 continue
             output = netlist.instances[name][1].get(cell.outputs[0])
