@@ -129,9 +129,13 @@ start of the cycle, ``D`` the disable mask, ``F`` the full threshold and
 
 1. Capacity: ``cap_t = min(2, max(0, min(F, A) - cnt_t))`` for an enabled
    tile and 0 for a disabled one.
-2. Affinity check: a preferred tile ``p`` is kept only if it is enabled and
-   ``cnt_p - m < L``, where ``m`` is the least ``cnt_t`` over enabled tiles.
-   Otherwise the op has no preference.
+2. Affinity check: a preferred tile ``p`` is kept only if, in the previous
+   cycle, it was enabled and ``cnt_p - m < L``, where ``m`` is the least
+   ``cnt_t`` over enabled tiles, all as they stood at the start of that
+   cycle. Otherwise the op has no preference. After a core reset every tile
+   counts as kept. The check is one cycle old so that the loop through the
+   steering counts holds only the capacity and the two passes; capacity
+   itself is exact, so the admission limit is never exceeded.
 3. First pass: an op with a preference is granted its tile if fewer than
    ``cap_p`` remaining ops older than it in the group prefer the same tile.
 4. Remainder: ``rem_t`` is ``cap_t`` less the grants to tile ``t``. The
@@ -177,8 +181,10 @@ in cycles ``R+8`` to ``R+13`` after a core reset, and 0 otherwise.
 The completion tags are registered at the pins. The distribution register
 captures, each cycle, each tile's ``issue_wake_valid``, ``issue_wake_tag``
 and ``issue_valid`` and the registered completion tags. Its outputs drive
-the ``wake_`` ports of every tile, the scoreboard clear and the steering
-count decrement. A completion tag on the pins in cycle ``t`` is therefore
+the scoreboard clear and the steering count decrement. Each tile has its
+own copy of the wakeup part of the register, placed beside the tile's
+``wake_`` pins, which drives those pins. The copies hold the same values
+as the register in every cycle. A completion tag on the pins in cycle ``t`` is therefore
 at the tiles in cycle ``t+2``, and a tile's own issue tag on its port in
 cycle ``t`` is at the tiles in cycle ``t+1``.
 

@@ -25,6 +25,11 @@ foreach {module files} $blackbox_rtl {
 read_slang --top $level {*}$rtl_files
 hierarchy -check -top $level
 
+# The per-tile copies of the distribution register must survive the merge
+# of equal registers, since each is placed beside its own tile.
+proc
+setattr -set keep 1 w:*g_copy* %ci1 t:*dff* %i
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

@@ -133,6 +133,7 @@ module sched_model
 
   // Steering counts, rotation pointer, credits
   logic [4:0]   steer_cnt [8];
+  bit           steer_keep [8];
   logic [2:0]   rotate;
   logic [3:0]   credit_reg;
   logic [3:0]   since_reset;
@@ -235,6 +236,7 @@ module sched_model
       st_pref_tile[i] = '0;
       last_tile[i] = '0;
       steer_cnt[i] = '0;
+      steer_keep[i] = 1'b1;
       bc_tile[i] = '0;
       bc_payload[i] = '0;
       bc_count[i] = '0;
@@ -596,12 +598,14 @@ module sched_model
         if (!core_disable[t] && int'(steer_cnt[t]) < least) least = int'(steer_cnt[t]);
       end
 
-      // Affinity check and first pass
+      // Affinity check from the counts of the cycle before, and first pass
       for (int i = 0; i < 8; i++) begin
         automatic int p = int'(st_pref_tile[i]);
         has_tile[i] = 1'b0;
-        prefers[i] = st_busy && st_remain[i] && st_group[i].pref_valid && !core_disable[p] &&
-                     (int'(steer_cnt[p]) - least < int'(core_leave));
+        prefers[i] = st_busy && st_remain[i] && st_group[i].pref_valid && steer_keep[p];
+      end
+      for (int t = 0; t < 8; t++) begin
+        steer_keep[t] = !core_disable[t] && (int'(steer_cnt[t]) - least < int'(core_leave));
       end
       for (int t = 0; t < 8; t++) rem[t] = cap[t];
       for (int i = 0; i < 8; i++) begin
@@ -915,8 +919,11 @@ module sched_model
     automatic logic        accept_rd = s_axi_arready && s_axi_arvalid;
     automatic logic [11:0] wa = s_axi_awaddr;
     automatic logic [11:0] ra = s_axi_araddr;
+    automatic logic        in_reset = !axi_stage2;
 
-    if (axi_rst) begin
+    // The reset is taken from the synchronizer as it stood at the edge,
+    // ahead of the stage updates at the end of this block.
+    if (in_reset) begin
       reset_axi();
       reg_disable <= '0;
       reg_full <= 5'd21;

@@ -59,6 +59,7 @@ module top_steer
 
   logic                           all_placed;
   logic [SLOTS-1:0]               next_valid;
+  logic [SLOTS-1:0][RECORD_W-1:0] next_record;
   logic [SLOTS-1:0][RECORD_W-1:0] record;
 
   top_steer_queue #(
@@ -71,16 +72,21 @@ module top_steer
     .push_valid (group_valid),
     .push_data  (group_record),
     .next_valid (next_valid),
+    .next_data  (next_record),
     .head_data  (record)
   );
 
+  // The steering loop reads the head group's preferences from registers of
+  // its own, loaded with the group, so the queue's head select stays out of it.
   logic [SLOTS-1:0]               pref_valid;
   logic [SLOTS-1:0][TILE_W-1:0]   pref_index;
+  logic [SLOTS-1:0]               next_pref_valid;
+  logic [SLOTS-1:0][TILE_W-1:0]   next_pref_index;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      pref_valid[i]     = record[i][R_PREF_VALID];
-      pref_index[i]     = record[i][R_PREF_INDEX +: 3];
+      next_pref_valid[i] = next_record[i][R_PREF_VALID];
+      next_pref_index[i] = next_record[i][R_PREF_INDEX +: 3];
       place_payload[i]  = record[i][PAYLOAD_W-1:0];
       place_count[i]    = record[i][R_COUNT +: COUNT_W];
       place_held[i]     = record[i][R_HELD];
@@ -96,6 +102,7 @@ module top_steer
   logic [TILES-1:0][RANK_W-1:0]   occupancy_q;
   logic [TILES-1:0]               enabled_q;
   logic [4:0]                     leave_q;
+  logic [TILES-1:0]               keep_q;
   logic [TILES-1:0]               cap_one_q;
   logic [TILES-1:0]               cap_two_q;
   logic [TILE_W-1:0]              rotate_q;
@@ -108,18 +115,23 @@ module top_steer
   // Affinity check
   // ==========================================================================
 
+  // The check reads the counts of the cycle before, so it is registered and
+  // stays out of the loop through the steering counts.
   logic [TILES-1:0] keep;
+  logic [TILES-1:0] keep_next;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      keep[t] = enabled_q[t];
+      keep_next[t] = enabled_q[t];
       for (int u = 0; u < TILES; u++) begin
         if (enabled_q[u] && ({1'b0, occupancy_q[t]} >= {1'b0, occupancy_q[u]} + {1'b0, leave_q})) begin
-          keep[t] = 1'b0;
+          keep_next[t] = 1'b0;
         end
       end
     end
   end
+
+  assign keep = keep_q;
 
   // Every remaining op finds a place exactly when they fit the total capacity
   logic [3:0] remain_total;
@@ -300,9 +312,17 @@ module top_steer
   assign enabled_next = ~ctrl_disable;
   assign full_next    = ctrl_full;
 
+  logic [TILES-1:0][RANK_W-1:0] occupancy_down;
+  logic [TILES-1:0][RANK_W-1:0] occupancy_up_one;
+  logic [TILES-1:0][RANK_W-1:0] occupancy_up_two;
+
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       logic [2:0] change;
+
+      occupancy_down[t]   = occupancy_q[t] - RANK_W'(1);
+      occupancy_up_one[t] = occupancy_q[t] + RANK_W'(1);
+      occupancy_up_two[t] = occupancy_q[t] + RANK_W'(2);
 
       for (int k = 0; k < 5; k++) begin
         below_full[t][k] = {1'b0, occupancy_q[t]} + 6'(k) < {1'b0, full_next} + 6'd1;
@@ -313,8 +333,12 @@ module top_steer
       cap_one_next[t] = enabled_next[t] & below_full[t][change];
       cap_two_next[t] = enabled_next[t] & below_full[t][change + 3'd1];
 
-      occupancy_next[t] = occupancy_q[t] + {3'b000, got_two[t], got_one[t] & ~got_two[t]}
-                          - RANK_W'(tile_issued[t]);
+      case (change)
+        3'd0:    occupancy_next[t] = occupancy_down[t];
+        3'd1:    occupancy_next[t] = occupancy_q[t];
+        3'd2:    occupancy_next[t] = occupancy_up_one[t];
+        default: occupancy_next[t] = occupancy_up_two[t];
+      endcase
     end
   end
 
@@ -324,6 +348,9 @@ module top_steer
       occupancy_q <= '0;
       enabled_q   <= '1;
       leave_q     <= LEAVE_RESET;
+      keep_q      <= '1;
+      pref_valid  <= '0;
+      pref_index  <= '0;
       cap_one_q   <= {TILES{FULL_RESET > 5'd0}};
       cap_two_q   <= {TILES{FULL_RESET > 5'd1}};
       rotate_q    <= '0;
@@ -333,6 +360,7 @@ module top_steer
       occupancy_q <= occupancy_next;
       enabled_q   <= enabled_next;
       leave_q     <= ctrl_leave;
+      keep_q      <= keep_next;
       cap_one_q   <= cap_one_next;
       cap_two_q   <= cap_two_next;
       rotate_q    <= rotate_q + rotate_step;
@@ -341,6 +369,8 @@ module top_steer
       // The tiles of a finished group serve the next group's affinity
       if (all_placed) begin
         remain_q    <= next_valid;
+        pref_valid  <= next_pref_valid;
+        pref_index  <= next_pref_index;
         prev_tile_q <= group_tile;
       end else begin
         remain_q    <= remain_q & ~placed;

@@ -12,6 +12,7 @@ module top_steer_queue #(
   input  logic [SLOTS-1:0] push_valid,
   input  logic [WIDTH-1:0] push_data,
   output logic [SLOTS-1:0] next_valid,
+  output logic [WIDTH-1:0] next_data,
   output logic [WIDTH-1:0] head_data
 );
 
@@ -45,17 +46,20 @@ module top_steer_queue #(
     end
   end
 
-  // Head read
+  // Head read, and the group that follows it
   always_comb begin
     head_data  = '0;
     next_valid = push_valid;
     for (int e = 0; e < DEPTH; e++) begin
       head_data = head_data | ({WIDTH{head_q[e]}} & data_q[e]);
     end
+    next_data  = push_data;
     if (fill_q != '0) begin
       next_valid = '0;
+      next_data  = '0;
       for (int e = 0; e < DEPTH; e++) begin
         next_valid = next_valid | ({SLOTS{after_head[e]}} & valid_q[e]);
+        next_data  = next_data | ({WIDTH{after_head[e]}} & data_q[e]);
       end
     end
   end
