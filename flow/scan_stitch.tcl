@@ -107,7 +107,7 @@ foreach domain [dict keys $domain_flops] {
 # lower half runs east and the upper half back west, so that a chain starts
 # and ends near the scan ports on the west edge.
 set chains {}
-set first_index 0
+set first_index $scan_first_chain
 dict for {domain count} $scan_chains {
   if {![dict exists $domain_flops $domain]} {
     error "scan stitch: clock $domain has chains but no flops"

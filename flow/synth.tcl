@@ -27,7 +27,7 @@ hierarchy -check -top $level
 
 # The per-tile copies of the distribution register must survive the merge
 # of equal registers, since each is placed beside its own tile.
-proc
+yosys proc
 setattr -set keep 1 w:*g_copy* %ci1 t:*dff* %i
 
 # ----------------------------------------------------------------------------
