@@ -278,21 +278,40 @@ module top_steer
   // ==========================================================================
 
   logic [TILE_W-1:0]            rotate_step;
-  logic [TILES-1:0]             got_one;
-  logic [TILES-1:0]             got_two;
+  logic [TILES-1:0][1:0]        got;
   logic [SLOTS-1:0][TILE_W-1:0] group_tile;
 
+  // Ops placed per tile, counted from the places rather than from each op's
+  // tile. A free place is used when its rank is below the number of waiting
+  // ops. Grants are all placed when the group fits, and otherwise only those
+  // of ops that have no unplaced waiting op before them.
   always_comb begin
-    logic [TILES-1:0] got;
+    logic [TILES-1:0] first_placed;
+    logic [TILES-1:0] second_placed;
+    logic [TILES-1:0] used_first;
+    logic [TILES-1:0] used_second;
+    logic [1:0]       granted_count;
 
     rotate_step = ({1'b0, wait_total} < total_free) ? wait_total[TILE_W-1:0] : total_free[TILE_W-1:0];
 
-    got_one = '0;
-    got_two = '0;
+    first_placed  = '0;
+    second_placed = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      got     = placed[i] ? tile_onehot[i] : '0;
-      got_two = got_two | (got_one & got);
-      got_one = got_one | got;
+      if (granted[i] && {1'b0, wait_rank[i]} <= total_free) begin
+        first_placed  = first_placed | (pref_onehot[i] & {TILES{pref_first[i]}});
+        second_placed = second_placed | (pref_onehot[i] & {TILES{pref_second[i]}});
+      end
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      used_first[t]  = free_first[t] && rank_first[t] < wait_total;
+      used_second[t] = free_second[t] && rank_second[t] < wait_total;
+      if (all_placed) begin
+        granted_count = {grant_two[t], grant_one[t] & ~grant_two[t]};
+      end else begin
+        granted_count = 2'(first_placed[t]) + 2'(second_placed[t]);
+      end
+      got[t] = granted_count + 2'(used_first[t]) + 2'(used_second[t]);
     end
 
     for (int i = 0; i < SLOTS; i++) begin
@@ -329,7 +348,7 @@ module top_steer
       end
 
       // Count change plus one, from 0 (issue only) to 3 (two ops placed)
-      change          = {1'b0, got_two[t], got_one[t] & ~got_two[t]} + 3'd1 - 3'(tile_issued[t]);
+      change          = {1'b0, got[t]} + 3'd1 - 3'(tile_issued[t]);
       cap_one_next[t] = enabled_next[t] & below_full[t][change];
       cap_two_next[t] = enabled_next[t] & below_full[t][change + 3'd1];
 
