@@ -1070,6 +1070,43 @@ module sched_tb;
                neighbours.size());
     endtask
 
+    // Long-latency ops issue from one tile and wake nobody, but their tags pass
+    // the distribution register with the valid bit low. Sixteen of them, one
+    // for each high nibble, issue from each tile in turn, and every tile then
+    // holds a consumer of each at entry until the completions. A ready table
+    // that sets a tag from a lane without its valid bit lets a consumer issue
+    // early.
+    static task issue_lanes();
+      for (int s = 0; s < 8; s++) begin
+        int loads [16];
+        int ids [$];
+
+        only_tile(s);
+        for (int h = 0; h < 16; h++) begin
+          loads[h] = mk_load((h % 2 != 0) ? MUL : LOAD, rand_int(2, 15));
+          op_want[loads[h]][3] = 16 * h + (5 * s + 3 * h) % 16;
+          ids.push_back(loads[h]);
+        end
+        push_ops(ids);
+        wait_all_issued(ids);
+
+        for (int c = 0; c < 8; c++) begin
+          ids.delete();
+          for (int h = 0; h < 16; h++)
+            ids.push_back(mk_op((h % 4 == 3) ? STORE : INT, 0, loads[h], NONE, NONE, 1'b0));
+          only_tile(c);
+          push_ops(ids);
+          wait_placed(ids[15]);
+        end
+        ticks(4);
+
+        foreach (loads[h]) release_cmpl(loads[h], rand_int(1, 4));
+        drain();
+      end
+      axi_write(12'h000, 32'h00);
+      $display("CHECK issue lanes: every tile held consumers of 16 long-latency ops from each tile");
+    endtask
+
     // Groups of ops held by one load are released together, so up to two cross
     // at every boundary per cycle. All but one or two also wait on a second load
     // and stay in segment zero, which lets the ready ones show their crossing
@@ -1616,6 +1653,8 @@ module sched_tb;
       $display("CHECK case 1: %0d held ops entered a tile in the cycle of their wakeup", u_model.entry_wakeups);
       drain();
       table_neighbours();
+      drain();
+      issue_lanes();
       drain();
     endtask
 
