@@ -16,7 +16,7 @@ OPENROAD ?= openroad -exit -no_splash -threads $(NUM_THREADS)
 
 B := $(BUILD_DIR)
 
-.PHONY: synth floorplan pdn place abstract check ci-flow ci clean-level FORCE
+.PHONY: synth floorplan pdn place cts abstract check ci-flow ci clean-level FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -118,6 +118,20 @@ $(B)/4_place.odb: $(B)/stamps/place.sha
 	$(call run_stage,4_scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
 	$(call run_stage,4_report,$(OPENROAD) flow/report.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(B)/4_cts.odb
+
+$(B)/stamps/cts.sha: $(B)/4_place.odb flow/cts.tcl flow/cts_hold.tcl flow/fixed_budgets.tcl flow/report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
+	$(stamp)
+
+$(B)/4_cts.odb: $(B)/stamps/cts.sha
+	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,4_cts_hold,$(OPENROAD) flow/cts_hold.tcl)
+	$(call run_stage,4_cts_report,STAGE=4_cts $(OPENROAD) flow/report.tcl)
 
 # ----------------------------------------------------------------------------
 # Abstract of the placed tile

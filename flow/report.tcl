@@ -7,8 +7,16 @@ set_thread_count $num_threads
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
 read_db $build_dir/$stage.odb
-read_timing_libraries SS
-read_block_libraries SS
+
+# Hold is read at FF too once the tree is built
+set tree_built [expr {$stage ne "4_place"}]
+if {$tree_built} {
+  read_corner_libraries $repair_corners
+  set ::clock_tree_built 1
+} else {
+  read_timing_libraries SS
+  read_block_libraries SS
+}
 
 set ::SIGNOFF_MODE func
 foreach sdc $sdc_files {
@@ -18,7 +26,15 @@ foreach sdc $sdc_files {
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-estimate_parasitics -placement
+if {[file exists $build_dir/$stage.spef]} {
+  foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/$stage.spef
+  }
+} elseif {[string match 5_2* $stage]} {
+  extract_parasitics -ext_model_file $extraction_rules
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Timing at SS, functional mode
@@ -32,6 +48,10 @@ set summary [open $timing_file w]
 puts $summary [format "%-28s %s" "mode" "func, SS, 5% OCV, 30 ps setup uncertainty"]
 puts $summary [format "%-28s %10.1f ps" "worst negative slack" [expr {min(0.0, $worst_slack)}]]
 puts $summary [format "%-28s %10.1f ps" "total negative slack" $total_slack]
+if {$tree_built} {
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts $summary [format "%-28s %10.1f ps" "worst hold slack, SS and FF" $hold_slack]
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
@@ -99,7 +119,7 @@ foreach flavor {L SL R} {
 close $area_file
 
 puts [exec cat $report_dir/${stage}_area.txt]
-puts [exec head -3 $timing_file | tail -2]
+puts [exec head -4 $timing_file | tail -3]
 
 # ----------------------------------------------------------------------------
 # Picture

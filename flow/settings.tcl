@@ -81,6 +81,20 @@ proc read_timing_libraries {corner} {
   }
 }
 
+# Several corners in one session, for setup repair at SS and hold at FF
+proc read_corner_libraries {corners} {
+  source $::platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [corner_libraries $corner] {
+      read_liberty -corner $corner $library
+    }
+    if {$::level eq "sched_top"} {
+      read_liberty -corner $corner $::tile_build_dir/sched_tile_[string tolower $corner].lib
+    }
+  }
+}
+
 # The top reads the placed tile's abstract, one Liberty file a corner
 set tile_build_dir [expr {[info exists ::env(TILE_BUILD_DIR)] ? $::env(TILE_BUILD_DIR) : "$project_root/build/sched_tile"}]
 
@@ -165,3 +179,31 @@ set place_density      0.62
 set repair_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* ICG* SDFL*}
 set setup_margin_ps    0
 set slvt_share_limit   0.35
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffer     BUFx12_ASAP7_75t_L
+set repair_corners {SS FF}
+
+# Hold is repaired at FF with a margin for the 4 to 6 ps that flat timing
+# of the top reads worse inside a block than the block alone.
+set hold_margin_ps  10
+set cts_setup_margin_ps 10
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+set global_route_adjustment 0.25
+set fill_cells [list \
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+set extraction_rules $platform_dir/rcx_patterns.rules
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
+set layer_properties $platform_dir/KLayout/asap7.lyt
