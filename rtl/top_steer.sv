@@ -44,6 +44,53 @@ module top_steer
   localparam int R_PREF_INDEX = R_PREF_VALID + 1;
   localparam int RECORD_W     = R_PREF_INDEX + 3;
 
+  // Batcher's odd-even merge sort of eight bits, six stages deep. Pairs with
+  // equal ends are empty.
+  localparam int SORT_HIGH [6][4] = '{'{0, 2, 4, 6}, '{0, 1, 4, 5}, '{1, 5, 0, 0},
+                                      '{0, 1, 2, 3}, '{2, 3, 0, 0}, '{1, 3, 5, 0}};
+  localparam int SORT_LOW  [6][4] = '{'{1, 3, 5, 7}, '{2, 3, 6, 7}, '{2, 6, 0, 0},
+                                      '{4, 5, 6, 7}, '{4, 5, 0, 0}, '{2, 4, 6, 0}};
+
+  // ==========================================================================
+  // Thermometer counts
+  // ==========================================================================
+
+  // Counts in the steering loop are thermometer codes (bit k set for a count
+  // above k), built by a sorting network, because binary adders and
+  // comparators there mapped to long XOR chains.
+  function automatic logic [7:0] count_ones(input logic [7:0] bits);
+    logic [7:0] v;
+    v = bits;
+    for (int stage = 0; stage < 6; stage++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        int high;
+        int low;
+        high = SORT_HIGH[stage][pair];
+        low  = SORT_LOW[stage][pair];
+        if (high != low) begin
+          {v[high], v[low]} = {v[high] | v[low], v[high] & v[low]};
+        end
+      end
+    end
+    return v;
+  endfunction
+
+  // Sum of two thermometer codes of up to eight
+  function automatic logic [15:0] add_counts(input logic [7:0] a, input logic [7:0] b);
+    logic [16:0] a_at_least;
+    logic [16:0] b_at_least;
+    logic [15:0] sum;
+    a_at_least = {9'd0, a, 1'b1};
+    b_at_least = {9'd0, b, 1'b1};
+    for (int k = 1; k <= 16; k++) begin
+      sum[k-1] = 1'b0;
+      for (int j = 0; j <= k && j <= 8; j++) begin
+        sum[k-1] = sum[k-1] | (a_at_least[j] & b_at_least[k-j]);
+      end
+    end
+    return sum;
+  endfunction
+
   // ==========================================================================
   // Group storage
   // ==========================================================================
@@ -59,7 +106,6 @@ module top_steer
 
   logic                           all_placed;
   logic [SLOTS-1:0]               next_valid;
-  logic [SLOTS-1:0][RECORD_W-1:0] next_record;
   logic [SLOTS-1:0][RECORD_W-1:0] record;
 
   top_steer_queue #(
@@ -72,21 +118,16 @@ module top_steer
     .push_valid (group_valid),
     .push_data  (group_record),
     .next_valid (next_valid),
-    .next_data  (next_record),
     .head_data  (record)
   );
 
-  // The steering loop reads the head group's preferences from registers of
-  // its own, loaded with the group, so the queue's head select stays out of it.
   logic [SLOTS-1:0]               pref_valid;
   logic [SLOTS-1:0][TILE_W-1:0]   pref_index;
-  logic [SLOTS-1:0]               next_pref_valid;
-  logic [SLOTS-1:0][TILE_W-1:0]   next_pref_index;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      next_pref_valid[i] = next_record[i][R_PREF_VALID];
-      next_pref_index[i] = next_record[i][R_PREF_INDEX +: 3];
+      pref_valid[i]     = record[i][R_PREF_VALID];
+      pref_index[i]     = record[i][R_PREF_INDEX +: 3];
       place_payload[i]  = record[i][PAYLOAD_W-1:0];
       place_count[i]    = record[i][R_COUNT +: COUNT_W];
       place_held[i]     = record[i][R_HELD];
@@ -105,7 +146,7 @@ module top_steer
   logic [TILES-1:0]               keep_q;
   logic [TILES-1:0]               cap_one_q;
   logic [TILES-1:0]               cap_two_q;
-  logic [TILE_W-1:0]              rotate_q;
+  logic [TILES-1:0]               rotate_q;
   logic [SLOTS-1:0][TILE_W-1:0]   prev_tile_q;
   logic [SLOTS-1:0][TILE_W-1:0]   this_tile_q;
 
@@ -134,21 +175,12 @@ module top_steer
   assign keep = keep_q;
 
   // Every remaining op finds a place exactly when they fit the total capacity
-  logic [3:0] remain_total;
-  logic [4:0] cap_total;
+  logic [7:0]  remain_total;
+  logic [15:0] cap_total;
 
-  always_comb begin
-    remain_total = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      remain_total = remain_total + 4'(remain_q[i]);
-    end
-    cap_total = '0;
-    for (int t = 0; t < TILES; t++) begin
-      cap_total = cap_total + 5'(cap_one_q[t]) + 5'(cap_two_q[t]);
-    end
-  end
-
-  assign all_placed = {1'b0, remain_total} <= cap_total;
+  assign remain_total = count_ones(remain_q);
+  assign cap_total    = add_counts(count_ones(cap_one_q), count_ones(cap_two_q));
+  assign all_placed   = ~|({8'd0, remain_total} & ~cap_total);
 
   // A group holds eight credits however many ops it carries
   assign place_total = (|remain_q && all_placed) ? 4'(SLOTS) : 4'd0;
@@ -201,51 +233,58 @@ module top_steer
   logic [TILES-1:0]            free_first;
   logic [TILES-1:0]            free_second;
   logic [TILES-1:0][TILES-1:0] list_before;
-  logic [TILES-1:0][3:0]       rank_first;
-  logic [TILES-1:0][3:0]       rank_second;
-  logic [3:0]                  total_first;
-  logic [4:0]                  total_free;
+  logic [TILES-1:0][7:0]       rank_first;
+  logic [TILES-1:0][15:0]      rank_second;
+  logic [7:0]                  total_first;
+  logic [15:0]                 total_free;
 
   assign free_first  = (cap_one_q & ~grant_one) | (cap_two_q & ~grant_two);
   assign free_second = cap_two_q & ~grant_one;
 
   // Ranks are counted in tile order against a mask of the tiles that come
   // earlier in the rotated list, so no data path passes through a rotator.
+  // The masks of each rotation are constants selected by the one-hot pointer.
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       for (int u = 0; u < TILES; u++) begin
-        list_before[t][u] = TILE_W'(TILE_W'(u) - rotate_q) < TILE_W'(TILE_W'(t) - rotate_q);
+        list_before[t][u] = 1'b0;
+        for (int r = 0; r < TILES; r++) begin
+          logic [TILE_W-1:0] place_u;
+          logic [TILE_W-1:0] place_t;
+          place_u = TILE_W'(u - r);
+          place_t = TILE_W'(t - r);
+          if (place_u < place_t) begin
+            list_before[t][u] = list_before[t][u] | rotate_q[r];
+          end
+        end
       end
     end
 
-    total_first = 4'($countones(free_first));
-    total_free  = 5'(total_first) + 5'($countones(free_second));
+    total_first = count_ones(free_first);
+    total_free  = add_counts(total_first, count_ones(free_second));
     for (int t = 0; t < TILES; t++) begin
-      rank_first[t]  = 4'($countones(free_first & list_before[t]));
-      rank_second[t] = total_first + 4'($countones(free_second & list_before[t]));
+      rank_first[t]  = count_ones(free_first & list_before[t]);
+      rank_second[t] = add_counts(total_first, count_ones(free_second & list_before[t]));
     end
   end
 
   logic [SLOTS-1:0]            waiting;
-  logic [SLOTS-1:0][3:0]       wait_rank;
-  logic [3:0]                  wait_total;
+  logic [SLOTS-1:0][7:0]       wait_rank;
+  logic [7:0]                  wait_total;
   logic [SLOTS-1:0][TILES-1:0] second_onehot;
 
   always_comb begin
     waiting = remain_q & ~granted;
     for (int i = 0; i < SLOTS; i++) begin
-      wait_rank[i] = '0;
-      for (int j = 0; j < i; j++) begin
-        wait_rank[i] = wait_rank[i] + 4'(waiting[j]);
-      end
+      wait_rank[i] = count_ones(waiting & SLOTS'((1 << i) - 1));
     end
-    wait_total = 4'($countones(waiting));
+    wait_total = count_ones(waiting);
 
     // The n-th waiting op takes the n-th free place
     for (int i = 0; i < SLOTS; i++) begin
       for (int t = 0; t < TILES; t++) begin
         second_onehot[i][t] = waiting[i] & ((free_first[t] && rank_first[t] == wait_rank[i])
-                                          | (free_second[t] && rank_second[t] == wait_rank[i]));
+                                          | (free_second[t] && rank_second[t] == {8'd0, wait_rank[i]}));
       end
     end
   end
@@ -255,13 +294,20 @@ module top_steer
   // ==========================================================================
 
   // Ranks of waiting ops rise with age, so an op is placed when the places
-  // cover every waiting op up to and including it.
+  // cover every waiting op up to and including it. For thermometer codes,
+  // a < b holds when b has a bit that a lacks.
   logic [SLOTS-1:0]            placed;
+  logic [SLOTS-1:0]            covered;
   logic [SLOTS-1:0][TILES-1:0] tile_onehot;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      placed[i]      = remain_q[i] && ({1'b0, wait_rank[i]} + 5'(waiting[i]) <= total_free);
+      covered[i] = ~|({8'd0, wait_rank[i]} & ~total_free);
+      if (waiting[i]) begin
+        placed[i] = remain_q[i] && |(total_free & ~{8'd0, wait_rank[i]});
+      end else begin
+        placed[i] = remain_q[i] && covered[i];
+      end
       tile_onehot[i] = granted[i] ? pref_onehot[i] : second_onehot[i];
 
       place_tile[i] = '0;
@@ -278,6 +324,7 @@ module top_steer
   // ==========================================================================
 
   logic [TILE_W-1:0]            rotate_step;
+  logic [TILES-1:0]             rotate_next;
   logic [TILES-1:0][1:0]        got;
   logic [SLOTS-1:0][TILE_W-1:0] group_tile;
 
@@ -292,20 +339,29 @@ module top_steer
     logic [TILES-1:0] used_second;
     logic [1:0]       granted_count;
 
-    rotate_step = ({1'b0, wait_total} < total_free) ? wait_total[TILE_W-1:0] : total_free[TILE_W-1:0];
+    // Places taken in the second pass, the smaller of the two counts
+    rotate_step = '0;
+    for (int k = 1; k <= TILES; k++) begin
+      if (wait_total[k-1] && total_free[k-1]) begin
+        rotate_step = TILE_W'(k);
+      end
+    end
+
+    // The pointer is one-hot, so an advance is a rotation
+    rotate_next = (rotate_q << rotate_step) | (rotate_q >> (TILE_W'(TILES) - rotate_step));
 
     first_placed  = '0;
     second_placed = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (granted[i] && {1'b0, wait_rank[i]} <= total_free) begin
+      if (granted[i] && covered[i]) begin
         first_placed  = first_placed | (pref_onehot[i] & {TILES{pref_first[i]}});
         second_placed = second_placed | (pref_onehot[i] & {TILES{pref_second[i]}});
       end
     end
 
     for (int t = 0; t < TILES; t++) begin
-      used_first[t]  = free_first[t] && rank_first[t] < wait_total;
-      used_second[t] = free_second[t] && rank_second[t] < wait_total;
+      used_first[t]  = free_first[t] && |(wait_total & ~rank_first[t]);
+      used_second[t] = free_second[t] && |({8'd0, wait_total} & ~rank_second[t]);
       if (all_placed) begin
         granted_count = {grant_two[t], grant_one[t] & ~grant_two[t]};
       end else begin
@@ -368,11 +424,9 @@ module top_steer
       enabled_q   <= '1;
       leave_q     <= LEAVE_RESET;
       keep_q      <= '1;
-      pref_valid  <= '0;
-      pref_index  <= '0;
       cap_one_q   <= {TILES{FULL_RESET > 5'd0}};
       cap_two_q   <= {TILES{FULL_RESET > 5'd1}};
-      rotate_q    <= '0;
+      rotate_q    <= TILES'(1);
       prev_tile_q <= '0;
       this_tile_q <= '0;
     end else begin
@@ -382,14 +436,12 @@ module top_steer
       keep_q      <= keep_next;
       cap_one_q   <= cap_one_next;
       cap_two_q   <= cap_two_next;
-      rotate_q    <= rotate_q + rotate_step;
+      rotate_q    <= rotate_next;
       this_tile_q <= group_tile;
 
       // The tiles of a finished group serve the next group's affinity
       if (all_placed) begin
         remain_q    <= next_valid;
-        pref_valid  <= next_pref_valid;
-        pref_index  <= next_pref_index;
         prev_tile_q <= group_tile;
       end else begin
         remain_q    <= remain_q & ~placed;

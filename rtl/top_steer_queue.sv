@@ -1,5 +1,5 @@
 // ============================================================================
-// top_steer_queue.sv : steer group and five-group queue storage
+// top_steer_queue.sv : steer group register and five-group queue
 // ============================================================================
 
 module top_steer_queue #(
@@ -12,31 +12,38 @@ module top_steer_queue #(
   input  logic [SLOTS-1:0] push_valid,
   input  logic [WIDTH-1:0] push_data,
   output logic [SLOTS-1:0] next_valid,
-  output logic [WIDTH-1:0] next_data,
   output logic [WIDTH-1:0] head_data
 );
 
-  localparam int DEPTH  = 6;
-  localparam int FILL_W = $clog2(DEPTH);
+  localparam int DEPTH  = 5;
+  localparam int FILL_W = $clog2(DEPTH + 1);
 
-  // The steer group sits at the head slot and the queued groups follow it,
-  // so a group is written once and never copied between registers.
+  // The steer group has a register of its own, loaded from the queue's
+  // oldest group or straight from the count stage, so the broadcast path
+  // and the steering loop start at a flop and not at a slot select.
   logic [DEPTH-1:0][WIDTH-1:0] data_q;
   logic [DEPTH-1:0][SLOTS-1:0] valid_q;
-  logic [DEPTH-1:0]            head_q;
+  logic [DEPTH-1:0]            first_q;
   logic [FILL_W-1:0]           fill_q;
+  logic [WIDTH-1:0]            steer_q;
 
   logic                        incoming;
-  logic [DEPTH-1:0]            after_head;
+  logic                        queued;
+  logic                        pop;
+  logic                        push;
   logic [DEPTH-1:0]            tail;
+  logic [WIDTH-1:0]            first_data;
+  logic [SLOTS-1:0]            first_valid;
 
-  assign incoming   = |push_valid;
-  assign after_head = {head_q[DEPTH-2:0], head_q[DEPTH-1]};
+  assign incoming = |push_valid;
+  assign queued   = fill_q != '0;
+  assign pop      = advance & queued;
+  assign push     = incoming & ~(advance & ~queued);
 
-  // Tail is the slot fill + 1 places after the head
+  // Tail is fill places after the oldest group
   always_comb begin
     logic [DEPTH-1:0] step;
-    step = after_head;
+    step = first_q;
     tail = '0;
     for (int k = 0; k < DEPTH; k++) begin
       if (fill_q == FILL_W'(k)) begin
@@ -46,47 +53,47 @@ module top_steer_queue #(
     end
   end
 
-  // Head read, and the group that follows it
+  // Oldest queued group
   always_comb begin
-    head_data  = '0;
-    next_valid = push_valid;
+    first_data  = '0;
+    first_valid = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head_data = head_data | ({WIDTH{head_q[e]}} & data_q[e]);
-    end
-    next_data  = push_data;
-    if (fill_q != '0) begin
-      next_valid = '0;
-      next_data  = '0;
-      for (int e = 0; e < DEPTH; e++) begin
-        next_valid = next_valid | ({SLOTS{after_head[e]}} & valid_q[e]);
-        next_data  = next_data | ({WIDTH{after_head[e]}} & data_q[e]);
-      end
+      first_data  = first_data | ({WIDTH{first_q[e]}} & data_q[e]);
+      first_valid = first_valid | ({SLOTS{first_q[e]}} & valid_q[e]);
     end
   end
 
-  // Slot write, no reset because the steer valid bits qualify every slot
+  assign next_valid = queued ? first_valid : push_valid;
+  assign head_data  = steer_q;
+
+  // A free tail slot is written every cycle, whether a group arrives or not,
+  // so the write enables depend on registers alone. The fill count and the
+  // valid bits decide what is queued. A full queue has no free slot.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (incoming && tail[e]) begin
+      if (tail[e] && fill_q != FILL_W'(DEPTH)) begin
         data_q[e]  <= push_data;
         valid_q[e] <= push_valid;
       end
     end
   end
 
+  // Steer group, qualified by the steer stage's remaining bits
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      steer_q <= queued ? first_data : push_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_q <= DEPTH'(1);
-      fill_q <= '0;
+      first_q <= DEPTH'(1);
+      fill_q  <= '0;
     end else begin
-      if (advance) begin
-        head_q <= after_head;
-        if (fill_q != '0) begin
-          fill_q <= fill_q - FILL_W'(1) + FILL_W'(incoming);
-        end
-      end else begin
-        fill_q <= fill_q + FILL_W'(incoming);
+      if (pop) begin
+        first_q <= {first_q[DEPTH-2:0], first_q[DEPTH-1]};
       end
+      fill_q <= fill_q - FILL_W'(pop) + FILL_W'(push);
     end
   end
 
