@@ -36,6 +36,7 @@ else ifeq ($(LEVEL),sched_top)
   LEVEL_RTL       := $(SHARED_RTL) $(TILE_RTL) $(TOP_RTL)
   FLOORPLAN_TCL   := flow/top_floorplan.tcl
   PDN_TCL         := flow/top_pdn.tcl
+  PLACE_STEPS     := top_wake_copies
   BLOCK_VIEWS     := $(TILE_BUILD_DIR)/sched_tile.lef $(TILE_BUILD_DIR)/sched_tile_ss.lib
 else
   $(error LEVEL must be sched_tile or sched_top)
@@ -108,13 +109,14 @@ $(B)/3_pdn.odb: $(B)/stamps/pdn.sha
 
 place: $(B)/4_place.odb
 
-$(B)/stamps/place.sha: $(B)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/place.tcl flow/report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
+$(B)/stamps/place.sha: $(B)/3_pdn.odb flow/global_place.tcl $(PLACE_STEPS:%=flow/%.tcl) flow/scan_stitch.tcl flow/place.tcl flow/report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
 	$(stamp)
 
 # Chains are stitched in a session of their own, so that repair starts from
 # a timer that has never seen the odb edits.
 $(B)/4_place.odb: $(B)/stamps/place.sha
 	$(call run_stage,4_global_place,$(OPENROAD) flow/global_place.tcl)
+	$(foreach step,$(PLACE_STEPS),$(call run_stage,4_$(step),$(OPENROAD) flow/$(step).tcl))
 	$(call run_stage,4_scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
 	$(call run_stage,4_report,$(OPENROAD) flow/report.tcl)

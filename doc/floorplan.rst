@@ -14,12 +14,16 @@ each stacked from the south, in the south-east block. A strip of standard
 cells runs under all three columns along the south edge, and a narrow east
 region closes the long arm.
 
-The strip holds the scoreboard, the steering stage, the broadcast and
-distribution registers and the AXI registers. The east region holds the
-dispatch input register and the steering queue, next to the dispatch pins.
-No region or fence is used. The placer groups the logic from the pin plan
-of section 3, and soft guidance is added only where placement misses the
-distances of section 2.2.
+The strip holds the scoreboard, the steering stage, the distribution
+register and the AXI registers. The east region holds the dispatch input
+register and the steering queue, next to the dispatch pins. No region or
+fence is used. The placer groups the logic from the pin plan of section 3.
+The placer puts each column's copy of the broadcast register among its
+tiles by itself. The copies of the distribution register, whose inputs
+come from every tile, are moved after global placement to the rows just
+below the ``wake_`` pins of their own tile, outside the tap halo, together
+with the buffers between them and the pins, and detailed placement
+legalizes them there (``flow/top_wake_copies.tcl``).
 
 Signals route on M1 to M7. M8 and M9 carry power only. The database die is
 the bounding box of the L, and the notch is closed inside it as described

@@ -168,6 +168,9 @@ the ``OCCUPANCYk`` registers show.
 The broadcast register holds, for each slot, the valid bit (placed this
 cycle), the tile, the 104-bit payload, ``count``, ``held`` and
 ``hold_src``. It drives the ``grp_`` ports of every tile in the next cycle.
+Each tile column (tiles 0 and 1, tiles 2 and 3, tiles 4 to 7) has its own
+copy of the register, placed among its tiles, and the copies hold the same
+values in every cycle.
 
 3.7 Credits
 -----------
