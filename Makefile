@@ -16,7 +16,7 @@ OPENROAD ?= openroad -exit -no_splash -threads $(NUM_THREADS)
 
 B := $(BUILD_DIR)
 
-.PHONY: synth floorplan pdn place cts abstract check ci-flow ci clean-level FORCE
+.PHONY: synth floorplan pdn place cts route abstract check ci-flow ci clean-level FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -127,13 +127,26 @@ $(B)/4_place.odb: $(B)/stamps/place.sha
 
 cts: $(B)/4_cts.odb
 
-$(B)/stamps/cts.sha: $(B)/4_place.odb flow/cts.tcl flow/cts_hold.tcl flow/fixed_budgets.tcl flow/report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
+$(B)/stamps/cts.sha: $(B)/4_place.odb flow/cts.tcl flow/cts_hold.tcl flow/hold_cells.tcl flow/fixed_budgets.tcl flow/report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
 	$(stamp)
 
 $(B)/4_cts.odb: $(B)/stamps/cts.sha
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
 	$(call run_stage,4_cts_hold,$(OPENROAD) flow/cts_hold.tcl)
 	$(call run_stage,4_cts_report,STAGE=4_cts $(OPENROAD) flow/report.tcl)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(B)/5_2_route.odb
+
+$(B)/stamps/route.sha: $(B)/4_cts.odb flow/global_route.tcl flow/detail_route.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
+	$(stamp)
+
+$(B)/5_2_route.odb: $(B)/stamps/route.sha
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
 # ----------------------------------------------------------------------------
 # Abstract of the placed tile

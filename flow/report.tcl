@@ -30,7 +30,8 @@ if {[file exists $build_dir/$stage.spef]} {
   foreach corner $repair_corners {
     read_spef -corner $corner $build_dir/$stage.spef
   }
-} elseif {[string match 5_2* $stage]} {
+} elseif {[string match 5_* $stage]} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules
 } else {
   estimate_parasitics -placement
