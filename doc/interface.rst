@@ -58,12 +58,12 @@ s_axi_rdata        32      out
 s_axi_rresp        2       out
 scan_en            1       in    scan shift enable, 0 in functional mode
 test_mode          1       in    test mode, 0 in functional mode
-scan_in            43      in    scan chain inputs
-scan_out           43      out   scan chain outputs
+scan_in            45      in    scan chain inputs
+scan_out           45      out   scan chain outputs
 ================== ======= ===== =========================================
 
 Scan chains 0 to 31 belong to the tiles (tile ``k`` owns chains ``4k`` to
-``4k+3``), chains 32 to 41 to the top's ``clk`` domain, and chain 42 to the
+``4k+3``), chains 32 to 43 to the top's ``clk`` domain, and chain 44 to the
 ``axi_clk`` domain. In the RTL the scan outputs are driven low and the scan
 inputs are not read. Chains are stitched after placement.
 

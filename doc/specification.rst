@@ -361,12 +361,12 @@ and widths.
 ======
 
 Every flip-flop is on a scan chain. Each tile has four chains and the top
-has eleven (ten on ``clk`` and one on ``axi_clk``). Each chain has one
-clock domain and at most about 1,200 flops. The top's own ``clk`` domain
-holds about 11,500 flops, half of them in the steering queue, so it needs
-ten chains. Scan flops replace plain flops
+has thirteen (twelve on ``clk`` and one on ``axi_clk``). Each chain has
+one clock domain and at most about 1,200 flops. The top's own ``clk``
+domain holds about 13,150 flops (top-r5), 5,664 of them in the steering
+queue and its steer group register, so it needs twelve chains. Scan flops replace plain flops
 after synthesis and the chains are stitched after placement. The interface
-specification, section 2.1, assigns the 43 chains to the scan ports.
+specification, section 2.1, assigns the 45 chains to the scan ports.
 
 Clock gates are kit ICG cells behind a wrapper, one per segment at least,
 with their test enable on ``scan_en``. With ``test_mode`` high the reset

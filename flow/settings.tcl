@@ -166,7 +166,7 @@ set supply_pin_layer [dict get {sched_tile M6 sched_top M9} $level]
 
 # Chains of each clock in this order, numbered from the level's first own
 # chain. The top's first 32 scan ports belong to the tiles.
-set scan_chains      [dict get {sched_tile {clk 4} sched_top {clk 10 axi_clk 1}} $level]
+set scan_chains      [dict get {sched_tile {clk 4} sched_top {clk 12 axi_clk 1}} $level]
 set scan_first_chain [dict get {sched_tile 0 sched_top 32} $level]
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,7 @@ package sched_pkg;
   parameter int CREDITS    = 48;
   parameter int ADMISSION  = 4 * ENTRIES - 3;
   parameter int SCAN_TILE  = 4;
-  parameter int SCAN_TOP   = 43;
+  parameter int SCAN_TOP   = 45;
 
   // Op fields
   parameter int F_DEST       = 0;

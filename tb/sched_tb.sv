@@ -52,7 +52,7 @@ module sched_tb;
 
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [42:0]  scan_in = '0;
+  logic [44:0]  scan_in = '0;
 
   logic         awvalid, awready, wvalid, wready, bvalid, bready, arvalid, arready, rvalid, rready;
   logic [11:0]  awaddr, araddr;
@@ -63,7 +63,7 @@ module sched_tb;
   logic [3:0]   dut_credit;
   logic [7:0]   dut_issue_valid;
   logic [831:0] dut_issue_op;
-  logic [42:0]  dut_scan_out;
+  logic [44:0]  dut_scan_out;
 
   logic [3:0]   ref_credit;
   logic [7:0]   ref_issue_valid;

@@ -18,7 +18,7 @@ module four_state_tb;
   logic [11:0]  awaddr = '0, araddr = '0;
   logic [31:0]  wdata = '0;
   logic [3:0]   wstrb = '0;
-  logic [42:0]  scan_in = '0;
+  logic [44:0]  scan_in = '0;
 
   wire  [3:0]   disp_credit;
   wire  [7:0]   issue_valid;
@@ -26,7 +26,7 @@ module four_state_tb;
   wire          awready, wready, bvalid, arready, rvalid;
   wire  [1:0]   bresp, rresp;
   wire  [31:0]  rdata;
-  wire  [42:0]  scan_out;
+  wire  [44:0]  scan_out;
 
   int           cycle = 0;
   int           errors = 0;
