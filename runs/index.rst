@@ -9,6 +9,7 @@ Each run below decided something. Figures are at the SS corner (0.63 V,
 100 C) in ``func`` mode with 5% OCV and 30 ps setup uncertainty, with
 ideal clocks before the clock tree. Hold, overflow and DRC are not
 measured before routing. Area is the standard-cell area including taps.
+At the top it leaves out the eight tiles, while utilization counts them.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +92,29 @@ measured before routing. Area is the standard-cell area including taps.
      - 77,231
      - not kept
      - 26.6%
+
+   * - top-r3
+     - sched_top
+     - placement
+     - -477
+     - -904.0
+     - not run
+     - not run
+     - not run
+     - 78,643
+     - 15,890
+     - 52.1%
+   * - top-r4
+     - sched_top
+     - placement
+     - -663
+     - -947.5
+     - not run
+     - not run
+     - not run
+     - 78,837
+     - 16,311
+     - 52.3%
 
 The records are in this folder, one file per run. Each names the commit
 or the working state it was made from.
