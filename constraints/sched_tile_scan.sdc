@@ -20,9 +20,10 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [dict get {func 400 impl 400 shift 2000} $mode] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
-# Scan outputs are observed in shift mode only. In the other modes they get
-# the whole period, so functional timing never binds on them.
-set_output_delay {*}$outside -max [dict get {func 0 impl 0 shift 2000} $mode] [get_ports scan_out*]
+# Scan outputs are observed in shift mode only. Since the chains were
+# stitched they carry the last flop of each chain, and in the other modes
+# they take the scan input budget of 400 ps.
+set_output_delay {*}$outside -max [dict get {func 400 impl 400 shift 2000} $mode] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------

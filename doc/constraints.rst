@@ -131,10 +131,13 @@ Ports                                                Input max  Output max
 ``issue_wake_valid``, ``issue_wake_tag``                        420 ps
 ``issue_valid``, ``issue_op``                                   780 ps
 ``scan_in`` (func, impl)                             400 ps
-``scan_out`` (func, impl)                                       0 ps
+``scan_out`` (func, impl)                                       400 ps
 ``scan_in``, ``scan_out`` (shift)                    2000 ps    2000 ps
 ``scan_en``, ``test_mode`` (impl)                    400 ps
 ==================================================== ========== ==========
+
+The tile's ``scan_out`` ports carry the last flop of each chain, so they
+are timed in func and impl mode too, with the 400 ps of the scan inputs.
 
 A ``wake_`` budget of 150 ps leaves about 790 ps inside the tile from
 ``wake_`` to the issue register, after uncertainty and setup. The top's floorplan must keep every tile within 350 um of wire

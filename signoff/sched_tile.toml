@@ -66,7 +66,7 @@ input_ns = [0.0, 0.40]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.40]
 
 [[timing.port]]
 name      = "scan_*"
