@@ -7,7 +7,8 @@ Tideland-IQ scheduler: run records
 
 Each run below decided something. Figures are at the SS corner (0.63 V,
 100 C) in ``func`` mode with 5% OCV and 30 ps setup uncertainty, with
-ideal clocks before the clock tree. Hold, overflow and DRC are not
+ideal clocks before the clock tree and propagated clocks after it. Hold is
+the worst of SS and FF. Hold, overflow and DRC are not
 measured before routing. Area is the standard-cell area including taps.
 At the top it leaves out the eight tiles, while utilization counts them.
 
@@ -69,6 +70,17 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 46,456
      - 6,014
      - 50.5%
+   * - tile-r5
+     - sched_tile
+     - detailed route, stopped in pass 3
+     - -194.8
+     - -48.8
+     - 9.8 ps
+     - 0
+     - 8,349 router markers, open
+     - 44,426
+     - 6,057
+     - 50.9%
    * - top-r1
      - sched_top
      - global placement
