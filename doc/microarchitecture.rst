@@ -331,8 +331,12 @@ completion tag is selected two cycles after the tag is on the pins.
 ----------------
 
 The payload registers of each segment share one clock gate, enabled when
-any entry of the segment is written in the cycle, when the tile is in
-reset, and when ``scan_en`` is high.
+the pick stage holds an op, when the segment above holds an entry, when
+the tile is in reset, and when ``scan_en`` is high. That covers every
+cycle in which an entry of the segment is written and is read from flops,
+because the exact write enables come too late for a gate that the clock
+tree reaches ahead of the registers. An entry that is not written keeps
+its payload through its own multiplexer.
 
 5 Why nothing hangs
 ===================

@@ -308,6 +308,21 @@ module sched_tile
 
   logic [ENTRIES-1:0] grant;
 
+  // Segment clock gates open on any arrival or any entry in the segment
+  // above, both read from flops. The exact write enables come from 880 ps
+  // of logic, and the gate is clocked ahead of the registers that launch
+  // them. Unwritten entries keep their value through their own multiplexer.
+  logic [3:0] may_write;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      may_write[k] = |pick_valid;
+      if (k < 3) begin
+        may_write[k] = may_write[k] | (|seg_valid[k+1]);
+      end
+    end
+  end
+
   tile_ready_segment #(
     .ENTRIES    (ENTRIES),
     .RANK_WIDTH (RANK_WIDTH),
@@ -316,6 +331,7 @@ module sched_tile
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),
+    .may_write         (may_write[0]),
     .wake_valid        (wake_valid),
     .wake_tag          (wake_tag),
     .request           (request),
@@ -379,6 +395,7 @@ module sched_tile
       .clk               (clk),
       .reset             (reset),
       .scan_en           (scan_en),
+      .may_write         (may_write[k]),
       .wake_valid        (wake_valid),
       .wake_tag          (wake_tag),
       .request           (request),

@@ -20,6 +20,7 @@ module tile_count_segment
   input  logic                               clk,
   input  logic                               reset,
   input  logic                               scan_en,
+  input  logic                               may_write,
   input  logic [WAKE_TAGS-1:0]               wake_valid,
   input  logic [WAKE_TAGS-1:0][TAG_W-1:0]    wake_tag,
   input  logic [ENTRIES-1:0]                 request,
@@ -62,7 +63,7 @@ module tile_count_segment
   // Payload clock gate
   clock_gate u_gate (
     .clk         (clk),
-    .enable      ((|write) || reset),
+    .enable      (may_write || reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
