@@ -43,15 +43,18 @@ results from the CI run of commit 4355cf7.
 Closed: the specification with the review table, the reference model,
 the RTL of both levels, the self-checking testbench, the four-state reset
 check, constraints for both modes, the flow through placement at both
-levels with the project's floorplan and scan target check, and the
-sign-off configuration of both levels.
+levels with the project's floorplan and scan target check, the tile's
+scan chains stitched by placement (run tile-r5), and the sign-off
+configuration of both levels.
 
 Open, each listed in `signoff/pending`: the top's placed timing (the steer
 stage's loop through the steering counts), the top's size against the
 sign-off limit (the 24 scoreboard reads), the copies of the distribution
-register beside each tile in the top's floorplan, scan
-stitching and the shift simulation, clock trees, routing, GDS, flat
-timing, the IR runs, and the whole sign-off runs.
+register beside each tile in the top's floorplan, the shift simulation
+on routed netlists, the tile's setup after its clock tree (-194.8 ps at
+the segment clock gates' enables, an RTL change), the top's clock tree,
+detailed routing, GDS, flat timing, the IR runs, and the whole sign-off
+runs.
 
 ## Tools
 
