@@ -72,12 +72,12 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 50.5%
    * - tile-r5
      - sched_tile
-     - detailed route, stopped in pass 3
+     - detailed route, stopped in pass 4
      - -194.8
      - -48.8
      - 9.8 ps
      - 0
-     - 8,349 router markers, open
+     - 8,269 router markers after pass 3
      - 44,426
      - 6,057
      - 50.9%

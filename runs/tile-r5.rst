@@ -99,8 +99,8 @@ Global routing ends with no overflow on any layer::
     [INFO GRT-0018] Total wirelength: 496200 um
 
 The detailed router left 31,129 violations after its first pass, 9,560
-after the second and 8,349 at the end of the third pass's last tenth. Each
-pass took 10 to 15 minutes on 8 threads. The run was stopped there, so the
+after the second and 8,269 after the third. Each pass took 10 to 15
+minutes on 8 threads. The run was stopped in its fourth pass, so the
 ECO, fill, GDS and view stages (``flow/eco.tcl``, ``flow/finish.tcl``,
 ``flow/stream_gds.py``, ``make views``) have not run on this tile.
 ``flow/stream_gds.py`` was only tried on the DEF of the placed tile, where
