@@ -2,12 +2,13 @@
 # fixed_budgets.tcl : port delays as numbers for repair after the tree
 # ============================================================================
 
-# The SDC hangs every port delay on a reference pin at the mean clock arrival
-# once the tree is built. With that, every incremental update of the timer
-# ran through the whole tile, and repair_timing stalled in its first
-# iteration after the tree. Repair sessions therefore read the SDC as before
-# the tree and add the mean arrival of one corner instead: SS to -max delays,
-# FF to -min delays. Reports and sign-off read the SDC itself.
+# The SDC hangs every port delay on a reference pin at the mean clock
+# arrival once the tree is built. Repair sessions read the SDC as before the
+# tree and add the mean arrival of one corner instead: the slow corner to
+# -max delays, the fast one to -min delays. This was tried against the stall
+# of repair_timing after the tree, which remained, and the hold cells of
+# tile-r5 were placed with these numbers. Reports and sign-off read the SDC
+# itself.
 
 # Corners of the session, the slow one first
 set budget_corners [expr {[info exists session_corners] ? $session_corners : $repair_corners}]
