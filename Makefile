@@ -16,7 +16,7 @@ OPENROAD ?= openroad -exit -no_splash -threads $(NUM_THREADS)
 
 B := $(BUILD_DIR)
 
-.PHONY: synth floorplan pdn place cts route abstract check ci-flow ci clean-level FORCE
+.PHONY: synth floorplan pdn place cts route finish abstract check ci-flow ci clean-level FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -147,6 +147,18 @@ $(B)/stamps/route.sha: $(B)/4_cts.odb flow/global_route.tcl flow/detail_route.tc
 $(B)/5_2_route.odb: $(B)/stamps/route.sha
 	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
 	$(call run_stage,5_2_route,$(OPENROAD) flow/detail_route.tcl)
+
+# ----------------------------------------------------------------------------
+# Fill, final views and GDS
+# ----------------------------------------------------------------------------
+
+finish: $(B)/6_final.gds
+
+$(B)/stamps/finish.sha: $(B)/5_2_route.odb flow/finish.tcl flow/stream_gds.py flow/settings.tcl $(SDC_FILES) FORCE
+	$(stamp)
+
+$(B)/6_final.odb $(B)/6_final.gds &: $(B)/stamps/finish.sha
+	$(call run_stage,6_finish,$(OPENROAD) flow/finish.tcl)
 
 # ----------------------------------------------------------------------------
 # Abstract of the placed tile
