@@ -7,8 +7,9 @@ Tideland-IQ scheduler: run records
 
 Each run below decided something. Figures are at the SS corner (0.63 V,
 100 C) in ``func`` mode with 5% OCV and 30 ps setup uncertainty, with
-ideal clocks before the clock tree and propagated clocks after it. Hold is
-the worst of SS and FF. Hold, overflow and DRC are not
+ideal clocks before the clock tree and propagated clocks after it. For a
+routed run they are sign-off's, on extracted parasitics, and hold is
+judged at every corner. Hold, overflow and DRC are not
 measured before routing. Area is the standard-cell area including taps.
 At the top it leaves out the eight tiles, while utilization counts them.
 
@@ -72,12 +73,12 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 50.5%
    * - tile-r5
      - sched_tile
-     - detailed route, stopped in pass 4
-     - -194.8
-     - -48.8
-     - 9.8 ps
+     - GDS
+     - -232.9
+     - -129.6
+     - passes
      - 0
-     - 8,269 router markers after pass 3
+     - 0 router markers, deck not run
      - 44,426
      - 6,057
      - 50.9%

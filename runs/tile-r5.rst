@@ -3,10 +3,8 @@ tile-r5: scan chains, clock tree and routed tile
 ==================================================
 
 tile-r5 ran the tile from the scan netlist through placement, the clock
-tree and routing, with the flow of commits 3798b90 to e5d215f. The
-detailed router had not converged when the run was stopped, so there is no
-final database, GDS or sign-off run yet. The stages and their run times on
-8 threads are listed below.
+tree, routing and fill to GDS, with the flow of commits 3798b90 to
+254ea3d. The stages and their run times on 8 threads are listed below.
 
 ================= ============================================ ==============
 Stage             Script                                       Time
@@ -17,7 +15,8 @@ repair, legalize  ``flow/place.tcl``                           296 s
 clock tree        ``flow/cts.tcl``                             88 s
 hold cells        ``flow/cts_hold.tcl``                        86 s
 global route      ``flow/global_route.tcl``                    139 s
-detailed route    ``flow/detail_route.tcl``                    over 45 min
+detailed route    ``flow/detail_route.tcl``                    3,093 s
+fill, views, GDS  ``flow/finish.tcl``                          45 s
 ================= ============================================ ==============
 
 1 Scan chains
@@ -99,22 +98,46 @@ Global routing ends with no overflow on any layer::
     [INFO GRT-0018] Total wirelength: 496200 um
 
 The detailed router left 31,129 violations after its first pass, 9,560
-after the second and 8,269 after the third. Each pass took 10 to 15
-minutes on 8 threads. The run was stopped in its fourth pass, so the
-ECO, fill, GDS and view stages (``flow/eco.tcl``, ``flow/finish.tcl``,
-``flow/stream_gds.py``, ``make views``) have not run on this tile.
-``flow/stream_gds.py`` was only tried on the DEF of the placed tile, where
-it merged the cell GDS and kept 26,258 vias.
+after the second, 8,269 after the third and 417 after the fourth, and none
+after three short passes more. It
+took 52 minutes on 8 threads and up to 21 GB. Fill, the final database,
+netlist, SPEF and GDS followed (``flow/stream_gds.py`` kept 713,012 vias of
+10 kinds).
+
+An ECO on the routed tile (``flow/eco.tcl``, not part of the flow yet)
+found 167 pins within 10 ps of a hold miss at FF on extracted parasitics
+and put delay cells in front of them. Its incremental detailed route then
+reported 1.7 million violations at 70% of its first pass and was stopped.
+The extraction earlier in the same session may have dropped the router's
+patches. The final database is therefore the routed one without the ECO.
 
 5 Sign-off
 ==========
 
-No whole sign-off run was made, because there is no routed database. The
-early run on the tree (``--early build/sched_tile/4_cts.odb``) failed
-``sdc`` on the func budget of 0 ps at ``scan_out``, which the stitched
-chains now drive. The SDC and the sign-off limit now give ``scan_out``
-400 ps in func and impl, and the early run on the placed tile then passes
-(PARTIAL, 5 checks passed).
+A whole sign-off run could not be made in the time left. The checks below
+were run on the final database (``signoff run signoff/sched_tile.toml
+--only placement,grid,routing,slack,clocks,electrical``). Routing is clean,
+and every hold item passes at every corner. The results are listed below.
+
+=========== ========= ==================================================
+Check       Result    Figure
+=========== ========= ==================================================
+placement   pass      4 of 4 items
+grid        pass      7 of 7 items
+routing     pass      no router marker, open, short or pin outside
+slack       open      setup -232.9 ps at SS, -6.2 ps at TT in func
+electrical  fail      slew 0.3224 ns at three SE pins, limit 0.32 ns
+clocks      not ended still running after 10 minutes, stopped
+=========== ========= ==================================================
+
+The setup miss at SS is the clock gate enable path of section 2
+(``ready_table[200]`` to ``u_segment0.u_gate.u_icg/ENA``), and 2,300 of
+6,874 endpoints miss because setup is not repaired after the tree. The
+slew misses are on the ``scan_en`` tree of segment 0. The early run on the
+tree (``--early build/sched_tile/4_cts.odb``) had failed ``sdc`` on the
+func budget of 0 ps at ``scan_out``, which the chains now drive. The SDC
+and the sign-off limit now give ``scan_out`` 400 ps in func and impl, and
+the early run on the placed tile passes again (PARTIAL).
 
 The clock report of the tree (``reports/clock_4_cts_*.txt``) is listed
 below. The registers that drive output ports lie within 10.9 ps of the
@@ -135,7 +158,7 @@ The figures of tile-r4 and tile-r5 are compared below, at SS in func mode.
 ============================ ============ ===================
 Figure                       tile-r4      tile-r5
 ============================ ============ ===================
-stage                        placement    detailed route, open
+stage                        placement    GDS
 clocks                       ideal        propagated
 WNS                          -0.8 ps      -194.8 ps
 TNS                          -0.002 ns    -48.8 ns
@@ -151,8 +174,11 @@ The tile-r4 figures are after placement with ideal clocks. Those of
 tile-r5 are after the tree and its hold cells (``reports/4_cts_*.txt``).
 At placement tile-r5 had a WNS of -12.0 ps and 49.2% utilization.
 
-Not done or not checked: setup repair after the tree, detailed routing to
-zero violations, the ECO, fill, GDS and view stages, a whole sign-off run,
-and a layout picture of the routed tile. The count of registers fed by
-input ports in the clock report (939, exactly the ungated registers) has
-not been checked against a timing trace.
+Not done or not checked: setup repair after the tree, the ECO, the views
+for hand-off, a whole sign-off run (function, logic, power, IR, DRC and LVS
+checks were not run), and the count of registers fed by input ports in
+the clock report (939, exactly the ungated registers), which has not been
+checked against a timing trace.
+
+.. image:: img/tile_r5_route.png
+   :width: 600
