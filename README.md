@@ -52,9 +52,10 @@ stage's loop through the steering counts), the top's size against the
 sign-off limit (the 24 scoreboard reads), the copies of the distribution
 register beside each tile in the top's floorplan, the shift simulation
 on routed netlists, the tile's setup after its clock tree (-194.8 ps at
-the segment clock gates' enables, an RTL change), the top's clock tree,
-detailed routing, GDS, flat timing, the IR runs, and the whole sign-off
-runs.
+the segment clock gates' enables, an RTL change, and -232.9 ps at
+sign-off after routing), the tile's ECO and hand-off views, the top's clock
+tree and routing, flat timing, the IR runs, and the whole sign-off runs.
+The tile is routed to GDS with no router marker (tile-r5).
 
 ## Tools
 
