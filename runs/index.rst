@@ -128,6 +128,17 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 78,837
      - 16,311
      - 52.3%
+   * - top-r5
+     - sched_top
+     - placement
+     - -360
+     - -287.0
+     - not run
+     - not run
+     - not run
+     - 84,019
+     - 16,482
+     - 52.4%
 
 The records are in this folder, one file per run. Each names the commit
 or the working state it was made from.

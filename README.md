@@ -11,29 +11,37 @@ there are no macros. The specification is in `doc/` (reStructuredText):
 `constraints.rst`, `floorplan.rst`, `integration.rst` and
 `design_review.rst`.
 
-![Placed tile, run tile-r4](runs/img/tile_r4_place.png)
+![Routed tile, run tile-r5](runs/img/tile_r5_route.png)
 
-The design is **not signed off**. It is a placed trial netlist at both
-levels: the tile meets its placed timing target, the top does not yet.
+The design is **not signed off**. The tile is routed to GDS (run tile-r5)
+without meeting setup, and the top is placed (run top-r5) without meeting
+its placed timing target.
 
 ## Targets and results
 
 The figures come from the runs named, whose records are in `runs/`. The
-bench and mutant results are from commit 29373d3 and the early sign-off
-results from the CI run of commit 4355cf7.
+bench, coverage and mutant results are from commit c355d54, the tile's
+routed figures from its run tile-r5 (flow of commits 3798b90 to 254ea3d,
+RTL before c355d54), and the top's from top-r5 (RTL of commit 72e660d).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Issue rate, chain-storm workload | 8.0 ops per cycle | 8.0 | bench `+test=workload` |
 | Dispatch to issue, ready op | at most 8 cycles | 7 on an idle tile, 8 at most seen | bench `+test=mixed` |
 | Bench, twelve runs against the model | all pass | all pass | `signoff --only bench` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 20 of 20 | `signoff --only mutants` |
+| Line and branch coverage, both levels | 90% | 100% and 100% | `signoff --only coverage` |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30 and 20 of 20 | `signoff --only mutants` |
 | Tile WNS after placement, SS func | at or above -50 ps | -0.8 ps | tile-r4 |
-| Top WNS after placement, SS func | at or above -50 ps | -1,520 ps at repair start | top-r2 |
-| Tile utilization | 52% | 50.5% | tile-r4 |
-| SLVT share | at most 35% | 2.9% (tile) | tile-r4 |
+| Tile setup, routed, SS func | met | -232.9 ps (segment clock gate enables, changed in c355d54) | tile-r5 |
+| Tile hold, routed, every corner | met | met | tile-r5 |
+| Tile routing | no violation | no router marker | tile-r5 |
+| Top WNS after placement, SS func | at or above -50 ps | -360 ps | top-r5 |
+| Tile utilization | 52% | 50.5% placed | tile-r4 |
+| SLVT share | at most 35% | 2.9% (tile), 0.9% (top) | tile-r4, top-r5 |
 | Tile cells | 26,000 planned, at most 78,000 synthesized | 35,338 synthesized, 46,456 placed | tile-r4 |
-| Top cells | 19,000 planned, at most 57,000 synthesized | 77,231 synthesized | top-r2 |
+| Top cells | 19,000 planned, at most 57,000 synthesized | 84,019 synthesized | top-r5 |
+| Scan chains | at most about 1,200 flops | tile 858 to 859; top 1,315 in ten chains, so twelve from commit 21b924e (not yet run) | tile-r5, top-r5 |
+| Shift power per tile | below chain-storm power | 2.51 mW at TT with parasitics; chain-storm power not yet run | tile-r5 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Static IR drop | 0.4% tile, 2.0% top | not yet run | |
 | Timing in func and shift, routed, sign-off | SIGNOFF PASS | not yet run | |
@@ -41,21 +49,21 @@ results from the CI run of commit 4355cf7.
 ## Status
 
 Closed: the specification with the review table, the reference model,
-the RTL of both levels, the self-checking testbench, the four-state reset
-check, constraints for both modes, the flow through placement at both
-levels with the project's floorplan and scan target check, the tile's
-scan chains stitched by placement (run tile-r5), and the sign-off
-configuration of both levels.
+the RTL of both levels, the self-checking testbench with full line and
+branch coverage, the four-state reset check, constraints for both modes,
+the flow through placement at both levels with the project's floorplan
+and scan target check, scan chains stitched by placement at both levels
+with the gate-level shift check, the tile's clock tree, routing, fill and
+GDS, and the sign-off configuration of both levels.
 
-Open, each listed in `signoff/pending`: the top's placed timing (the steer
-stage's loop through the steering counts), the top's size against the
-sign-off limit (the 24 scoreboard reads), the copies of the distribution
-register beside each tile in the top's floorplan, the shift simulation
-on routed netlists, the tile's setup after its clock tree (-194.8 ps at
-the segment clock gates' enables, an RTL change, and -232.9 ps at
-sign-off after routing), the tile's ECO and hand-off views, the top's clock
-tree and routing, flat timing, the IR runs, and the whole sign-off runs.
-The tile is routed to GDS with no router marker (tile-r5).
+Open, each listed in `signoff/pending`: the top's placed timing (the
+resolve stage's scoreboard read and the steer stage's loop, -360 ps in
+top-r5), the top's size against the sign-off limit, the last 62 ps of the
+tiles' `wake_` budget at the top, the tile's setup after its clock tree
+(to be rerun on the clock gate enables of c355d54), the tile's slew at
+three scan enable pins, the tile's ECO and hand-off views, the top's clock
+tree and routing, flat timing, the IR runs, the shift power comparison,
+and the whole sign-off runs of both levels.
 
 ## Tools
 
@@ -67,13 +75,14 @@ Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
 ## Use
 
 The test command is `make ci` (`bash .ci/run` installs what it needs and
-calls it). It runs the lock, design, bench and mutant checks, the
-four-state reset check, the tile's flow through placement with the target
-check, `signoff run --early` on the placed tile and on the top's
-synthesized netlist, and shows the project's own checks failing on bad
-inputs.
+calls it). It runs the lock, design, bench, coverage and mutant checks,
+the four-state reset check, the tile's flow through placement with the
+target check, the scan shift check on the placed tile,
+`signoff run --early` on the placed tile and on the top's synthesized
+netlist, and shows the project's own checks failing on bad inputs.
 
     make place LEVEL=sched_tile        # tile through placement
+    make finish LEVEL=sched_tile       # tile clock tree, routing, fill and GDS
     make abstract LEVEL=sched_tile     # tile LEF and Liberty for the top
     make place LEVEL=sched_top         # top through placement
     signoff run signoff/sched_top.toml --only lock,design,bench
