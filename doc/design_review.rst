@@ -180,7 +180,8 @@ fix in this design or the reason for none, and the run that covers it.
      - ``+test=mixed`` (dependent in another tile two cycles after its
        producer), placed timing of the tag path in the tile (run tile-r4,
        with a copy of the distribution register beside each tile); the
-       top's side not yet run
+       top's side placed in run top-r5, where tiles 6 and 7 still miss
+       their 150 ps budget by up to 62 ps
    * - R17
      - With each rail's bumps 70.7 um apart in the checkerboard, the top's
        drop is estimated at 2.6% to 5.4% at 1.25 times the power, against a
@@ -248,7 +249,8 @@ fix in this design or the reason for none, and the run that covers it.
        that follows is parallel. Dispatch to issue becomes seven cycles and
        the pool grows from 40 to 48 credits.
      - ``+test=group_chain``, placed timing of the count and steer stages
-       (not yet run)
+       (run top-r5: the count stage meets, the steer stage's loop misses
+       by 356 ps)
    * - V1
      - With credits counted per op, 48 groups of one op can be in flight, and
        while the steer stage is blocked every group behind it reaches a
