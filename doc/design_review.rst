@@ -249,8 +249,8 @@ fix in this design or the reason for none, and the run that covers it.
        that follows is parallel. Dispatch to issue becomes seven cycles and
        the pool grows from 40 to 48 credits.
      - ``+test=group_chain``, placed timing of the count and steer stages
-       (run top-r5: the count stage meets, the steer stage's loop misses
-       by 356 ps)
+       (run top-r5: the count stage misses by 21 ps at the queue slots, the
+       steer stage's loop by 356 ps)
    * - V1
      - With credits counted per op, 48 groups of one op can be in flight, and
        while the steer stage is blocked every group behind it reaches a
