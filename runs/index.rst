@@ -94,6 +94,18 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - not kept
      - not kept
 
+   * - tile-r6
+     - sched_tile
+     - clock tree
+     - -174
+     - -39.8
+     - 10.0 ps
+     - not run
+     - not run
+     - 44,653
+     - 6,073
+     - 51.0%
+
    * - top-r2
      - sched_top
      - global placement
