@@ -32,7 +32,8 @@ RTL before c355d54), and the top's from top-r5 (RTL of commit 72e660d).
 | Line and branch coverage, both levels | 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30 and 20 of 20 | `signoff --only mutants` |
 | Tile WNS after placement, SS func | at or above -50 ps | -0.8 ps | tile-r4 |
-| Tile setup, routed, SS func | met | -232.9 ps (segment clock gate enables, changed in c355d54) | tile-r5 |
+| Tile setup, routed, SS func | met | -232.9 ps at the segment clock gate enables | tile-r5 |
+| Tile setup after the clock tree, SS func | met | -173.8 ps at pick registers behind hold cells (gate enables from flops) | tile-r6 |
 | Tile hold, routed, every corner | met | met | tile-r5 |
 | Tile routing | no violation | no router marker | tile-r5 |
 | Top WNS after placement, SS func | at or above -50 ps | -360 ps | top-r5 |
@@ -60,7 +61,8 @@ Open, each listed in `signoff/pending`: the top's placed timing (the
 resolve stage's scoreboard read and the steer stage's loop, -360 ps in
 top-r5), the top's size against the sign-off limit, the last 62 ps of the
 tiles' `wake_` budget at the top, the tile's setup after its clock tree
-(to be rerun on the clock gate enables of c355d54), the tile's slew at
+(-173.8 ps in tile-r6, where hold cells sit on port paths to the pick
+registers), the tile's slew at
 three scan enable pins, the tile's ECO and hand-off views, the top's clock
 tree and routing, flat timing, the IR runs, the shift power comparison,
 and the whole sign-off runs of both levels.
