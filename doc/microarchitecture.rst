@@ -266,6 +266,12 @@ of the same tag, which the renamer's assumptions rule out anyway.
 The tile takes the valid ``grp_`` ops whose ``grp_tile`` equals
 ``tile_id``, at most two, older slot first, into its pick register.
 
+The pick register also stores the ready-table bit of each picked op's
+hold source as the table will hold it in the entry cycle. It is read from
+the table's present state with the sets and clears of this cycle, so the
+entry cycle's hold check starts from a register. The result is the same
+as a read of the table in the entry cycle.
+
 4.5 Entry (cycle 5)
 -------------------
 

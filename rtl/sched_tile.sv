@@ -45,7 +45,6 @@ module sched_tile
   localparam int WAKE_TAGS  = 1 + TILES + CMPL_TAGS;
   localparam int RANK_WIDTH = $clog2(4 * ENTRIES - 3);
   localparam int TAGS       = 1 << TAG_W;
-  localparam int GROUP      = 1 << (TAG_W / 2);
 
   // ==========================================================================
   // Reset and wakeup tags
@@ -107,10 +106,11 @@ module sched_tile
   logic [1:0][COUNT_W-1:0]   pick_count;
   logic [1:0]                pick_held;
   logic [1:0][1:0]           pick_hold_src;
-  logic [1:0][GROUP-1:0]     pick_hold_high;
-  logic [1:0][GROUP-1:0]     pick_hold_low;
+  logic [1:0]                pick_hold_ready;
 
-  tile_pick u_pick (
+  tile_pick #(
+    .WAKE_TAGS (WAKE_TAGS)
+  ) u_pick (
     .clk              (clk),
     .reset            (reset),
     .tile_id          (tile_id),
@@ -120,13 +120,17 @@ module sched_tile
     .grp_count        (grp_count),
     .grp_held         (grp_held),
     .grp_hold_src     (grp_hold_src),
+    .ready_table      (ready_table),
+    .wake_valid       (wake_valid),
+    .wake_tag         (wake_tag),
+    .clear_valid      (clear_valid),
+    .clear_tag        (clear_tag),
     .pick_valid       (pick_valid),
     .pick_op          (pick_op),
     .pick_count       (pick_count),
     .pick_held        (pick_held),
     .pick_hold_src    (pick_hold_src),
-    .pick_hold_high   (pick_hold_high),
-    .pick_hold_low    (pick_hold_low)
+    .pick_hold_ready  (pick_hold_ready)
   );
 
   // ==========================================================================
@@ -150,8 +154,7 @@ module sched_tile
       .count        (pick_count[a]),
       .held         (pick_held[a]),
       .hold_src     (pick_hold_src[a]),
-      .hold_high    (pick_hold_high[a]),
-      .hold_low     (pick_hold_low[a]),
+      .hold_ready   (pick_hold_ready[a]),
       .ready_table  (ready_table),
       .wake_valid   (wake_valid),
       .wake_tag     (wake_tag),

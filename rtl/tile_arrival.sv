@@ -12,8 +12,7 @@ module tile_arrival
   input  logic [COUNT_W-1:0]              count,
   input  logic                            held,
   input  logic [1:0]                      hold_src,
-  input  logic [(1 << (TAG_W / 2))-1:0]   hold_high,
-  input  logic [(1 << (TAG_W / 2))-1:0]   hold_low,
+  input  logic                            hold_ready,
   input  logic [(1 << TAG_W)-1:0]         ready_table,
   input  logic [WAKE_TAGS-1:0]            wake_valid,
   input  logic [WAKE_TAGS-1:0][TAG_W-1:0] wake_tag,
@@ -24,11 +23,8 @@ module tile_arrival
   output logic [1:0]                      target
 );
 
-  localparam int GROUP = 1 << (TAG_W / 2);
-
   logic [2:0] table_bit;
   logic [2:0] hit;
-  logic       hold_ready;
   logic       hold_hit;
   logic       released;
   logic [1:0] segment;
@@ -45,14 +41,6 @@ module tile_arrival
   );
 
   assign ready = ~source_valid | table_bit | hit;
-
-  // Hold source bit of the ready table
-  always_comb begin
-    hold_ready = 1'b0;
-    for (int n = 0; n < GROUP; n++) begin
-      hold_ready = hold_ready | (hold_high[n] & (|(ready_table[GROUP*n +: GROUP] & hold_low)));
-    end
-  end
 
   // Hold source match
   always_comb begin
