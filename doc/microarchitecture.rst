@@ -266,11 +266,17 @@ of the same tag, which the renamer's assumptions rule out anyway.
 The tile takes the valid ``grp_`` ops whose ``grp_tile`` equals
 ``tile_id``, at most two, older slot first, into its pick register.
 
-The pick register also stores the ready-table bit of each picked op's
-hold source as the table will hold it in the entry cycle. It is read from
-the table's present state with the sets and clears of this cycle, so the
-entry cycle's hold check starts from a register. The result is the same
-as a read of the table in the entry cycle.
+The read of the ready-table bit of each picked op's hold source is split
+over the pick and entry cycles. In the pick cycle, the pick register
+stores the 16-bit row of the table's present state that the tag's high
+half selects, the tag's low half as a one-hot, and two bits that tell
+whether a wakeup tag of this cycle sets the tag or a ``grp_`` op of this
+cycle clears it. The set and clear compares are made for each slot ahead
+of the slot choice, which comes late from the ``grp_tile`` compares. In
+the entry cycle, the bit is the OR over the row ANDed bit by bit with
+the one-hot, ORed with the set bit and cleared by the clear bit. That is
+the same as a read of the table in the entry cycle, with one AND-OR level
+left there.
 
 4.5 Entry (cycle 5)
 -------------------

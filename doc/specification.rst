@@ -454,3 +454,10 @@ V2) and left the behavior that the model and the testbench check
 unchanged, except for the steer stage rule of design review V2. From the
 freeze on, an RTL change needs a reason from a report, a review or a
 failing test, given in its commit message.
+
+One change has been made since the freeze, in the tile's pick and entry
+stages, for the tile's routed setup miss on the path from the ready table
+and the pick register to the segment op registers (run tile-r7). The
+hold source's ready-table bit is now read over the pick and entry cycles
+(microarchitecture specification, section 4.4). The behavior that the
+model and the testbench check is unchanged.

@@ -45,6 +45,7 @@ module sched_tile
   localparam int WAKE_TAGS  = 1 + TILES + CMPL_TAGS;
   localparam int RANK_WIDTH = $clog2(4 * ENTRIES - 3);
   localparam int TAGS       = 1 << TAG_W;
+  localparam int GROUP      = 1 << (TAG_W / 2);
 
   // ==========================================================================
   // Reset and wakeup tags
@@ -106,7 +107,10 @@ module sched_tile
   logic [1:0][COUNT_W-1:0]   pick_count;
   logic [1:0]                pick_held;
   logic [1:0][1:0]           pick_hold_src;
-  logic [1:0]                pick_hold_ready;
+  logic [1:0][GROUP-1:0]     pick_hold_row;
+  logic [1:0][GROUP-1:0]     pick_hold_low;
+  logic [1:0]                pick_hold_set;
+  logic [1:0]                pick_hold_clear;
 
   tile_pick #(
     .WAKE_TAGS (WAKE_TAGS)
@@ -130,7 +134,10 @@ module sched_tile
     .pick_count       (pick_count),
     .pick_held        (pick_held),
     .pick_hold_src    (pick_hold_src),
-    .pick_hold_ready  (pick_hold_ready)
+    .pick_hold_row    (pick_hold_row),
+    .pick_hold_low    (pick_hold_low),
+    .pick_hold_set    (pick_hold_set),
+    .pick_hold_clear  (pick_hold_clear)
   );
 
   // ==========================================================================
@@ -154,7 +161,10 @@ module sched_tile
       .count        (pick_count[a]),
       .held         (pick_held[a]),
       .hold_src     (pick_hold_src[a]),
-      .hold_ready   (pick_hold_ready[a]),
+      .hold_row     (pick_hold_row[a]),
+      .hold_low     (pick_hold_low[a]),
+      .hold_set     (pick_hold_set[a]),
+      .hold_clear   (pick_hold_clear[a]),
       .ready_table  (ready_table),
       .wake_valid   (wake_valid),
       .wake_tag     (wake_tag),

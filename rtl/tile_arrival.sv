@@ -12,7 +12,10 @@ module tile_arrival
   input  logic [COUNT_W-1:0]              count,
   input  logic                            held,
   input  logic [1:0]                      hold_src,
-  input  logic                            hold_ready,
+  input  logic [(1 << (TAG_W / 2))-1:0]   hold_row,
+  input  logic [(1 << (TAG_W / 2))-1:0]   hold_low,
+  input  logic                            hold_set,
+  input  logic                            hold_clear,
   input  logic [(1 << TAG_W)-1:0]         ready_table,
   input  logic [WAKE_TAGS-1:0]            wake_valid,
   input  logic [WAKE_TAGS-1:0][TAG_W-1:0] wake_tag,
@@ -25,6 +28,7 @@ module tile_arrival
 
   logic [2:0] table_bit;
   logic [2:0] hit;
+  logic       hold_ready;
   logic       hold_hit;
   logic       released;
   logic [1:0] segment;
@@ -41,6 +45,9 @@ module tile_arrival
   );
 
   assign ready = ~source_valid | table_bit | hit;
+
+  // Hold source bit of the ready table, completed from the pick cycle
+  assign hold_ready = ((|(hold_row & hold_low)) | hold_set) & ~hold_clear;
 
   // Hold source match
   always_comb begin

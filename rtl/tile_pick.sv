@@ -26,7 +26,10 @@ module tile_pick
   output logic [1:0][COUNT_W-1:0]            pick_count,
   output logic [1:0]                         pick_held,
   output logic [1:0][1:0]                    pick_hold_src,
-  output logic [1:0]                         pick_hold_ready
+  output logic [1:0][(1 << (TAG_W / 2))-1:0] pick_hold_row,
+  output logic [1:0][(1 << (TAG_W / 2))-1:0] pick_hold_low,
+  output logic [1:0]                         pick_hold_set,
+  output logic [1:0]                         pick_hold_clear
 );
 
   localparam int HALF  = TAG_W / 2;
@@ -73,67 +76,84 @@ module tile_pick
     end
   end
 
+  // Sets and clears of each slot's hold tag
+  // The ready table's bit for a hold tag is read half here and half in the
+  // entry cycle. This cycle selects the tag's row of the table from its
+  // present state and notes whether the tag is set or cleared at the end
+  // of the cycle, so the entry cycle needs only the column select to have
+  // the bit that the table then holds. The tags are compared per slot, ahead
+  // of the slot choice, which comes late from the tile number compares.
+  logic [SLOTS-1:0] slot_set;
+  logic [SLOTS-1:0] slot_clear;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic [SLOTS-1:0] clear_equal;
+
+    tile_tag_match #(
+      .WAKE_TAGS (WAKE_TAGS)
+    ) u_set (
+      .tag        (slot_tag[i]),
+      .wake_valid (wake_valid),
+      .wake_tag   (wake_tag),
+      .hit        (slot_set[i])
+    );
+
+    always_comb begin
+      for (int j = 0; j < SLOTS; j++) begin
+        clear_equal[j] = clear_valid[j] && (clear_tag[j] == slot_tag[i]);
+      end
+    end
+
+    assign slot_clear[i] = |clear_equal;
+  end
+
   // Pick register
   for (genvar a = 0; a < 2; a++) begin : g_arrival
     logic [PAYLOAD_W-1:0] op_next;
     logic [COUNT_W-1:0]   count_next;
     logic                 held_next;
     logic [1:0]           hold_src_next;
-    logic [TAG_W-1:0]     tag_next;
     logic [GROUP-1:0]     high_next;
     logic [GROUP-1:0]     low_next;
-    logic                 table_bit;
-    logic                 set_hit;
-    logic [SLOTS-1:0]     clear_equal;
-    logic                 hold_ready_next;
+    logic [GROUP-1:0]     row_next;
+    logic                 set_next;
+    logic                 clear_next;
 
     always_comb begin
       op_next         = '0;
       count_next      = '0;
       held_next       = 1'b0;
       hold_src_next   = '0;
-      tag_next        = '0;
       high_next       = '0;
       low_next        = '0;
+      set_next        = 1'b0;
+      clear_next      = 1'b0;
       for (int i = 0; i < SLOTS; i++) begin
         op_next         = op_next         | ({PAYLOAD_W{take[a][i]}} & grp_op[i]);
         count_next      = count_next      | ({COUNT_W{take[a][i]}} & grp_count[i]);
         held_next       = held_next       | (take[a][i] & grp_held[i]);
         hold_src_next   = hold_src_next   | ({2{take[a][i]}} & grp_hold_src[i]);
-        tag_next        = tag_next        | ({TAG_W{take[a][i]}} & slot_tag[i]);
         high_next       = high_next       | ({GROUP{take[a][i]}} & slot_high[i]);
         low_next        = low_next        | ({GROUP{take[a][i]}} & slot_low[i]);
+        set_next        = set_next        | (take[a][i] & slot_set[i]);
+        clear_next      = clear_next      | (take[a][i] & slot_clear[i]);
       end
     end
 
-    // Hold source ready bit
-    // The bit is read here as the ready table will hold it in the entry
-    // cycle, from its present state with this cycle's sets and clears, so
-    // that placement in the entry cycle starts from a register.
+    // Row of the hold tag's high half
     always_comb begin
-      table_bit = 1'b0;
+      row_next = '0;
       for (int n = 0; n < GROUP; n++) begin
-        table_bit = table_bit | (high_next[n] & (|(ready_table[GROUP*n +: GROUP] & low_next)));
-      end
-      for (int i = 0; i < SLOTS; i++) begin
-        clear_equal[i] = clear_valid[i] && (clear_tag[i] == tag_next);
+        row_next = row_next | ({GROUP{high_next[n]}} & ready_table[GROUP*n +: GROUP]);
       end
     end
-
-    tile_tag_match #(
-      .WAKE_TAGS (WAKE_TAGS)
-    ) u_set (
-      .tag        (tag_next),
-      .wake_valid (wake_valid),
-      .wake_tag   (wake_tag),
-      .hit        (set_hit)
-    );
-
-    assign hold_ready_next = (table_bit | set_hit) & ~(|clear_equal);
 
     always_ff @(posedge clk) begin
       pick_op[a]         <= op_next;
-      pick_hold_ready[a] <= hold_ready_next;
+      pick_hold_row[a]   <= row_next;
+      pick_hold_low[a]   <= low_next;
+      pick_hold_set[a]   <= set_next;
+      pick_hold_clear[a] <= clear_next;
     end
 
     always_ff @(posedge clk) begin
