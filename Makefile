@@ -135,18 +135,19 @@ $(B)/4_place.odb: $(B)/stamps/place.sha
 cts: $(B)/4_cts.odb
 
 ifeq ($(LEVEL),sched_top)
-# The top reads its own copies of the tile views from the tree on. The placed
-# tile's views (make abstract) are the reference for its insertion delay.
-TILE_PLACED_DIR ?= $(TILE_BUILD_DIR)
-TOP_TILE_VIEWS  := $(B)/tile_views
-TOP_STAGE_ENV   := TILE_BUILD_DIR=$(TOP_TILE_VIEWS) TILE_PLACED_DIR=$(TILE_PLACED_DIR)
-TOP_TILE_LIBS   := $(foreach corner,ss tt ff,$(TILE_BUILD_DIR)/sched_tile_$(corner).lib $(TILE_PLACED_DIR)/sched_tile_$(corner).lib)
+# The top places against the placed tile's abstract (make abstract) and
+# reads its own copies of the routed tile's hand-off views (make views) from
+# the tree on. The abstract is the reference for the tile's insertion delay.
+TILE_VIEW_DIR  ?= $(TILE_BUILD_DIR)/views
+TOP_TILE_VIEWS := $(B)/tile_views
+TOP_STAGE_ENV  := TILE_BUILD_DIR=$(TOP_TILE_VIEWS) TILE_PLACED_DIR=$(TILE_BUILD_DIR)
+TOP_TILE_LIBS  := $(foreach corner,ss tt ff,$(TILE_VIEW_DIR)/sched_tile_$(corner).lib $(TILE_BUILD_DIR)/sched_tile_$(corner).lib)
 
 $(B)/stamps/cts.sha: $(B)/4_place.odb flow/top_tile_views.tcl flow/top_tile_grid.tcl flow/top_cts.tcl flow/top_cts_hold.tcl flow/hold_cells.tcl flow/fixed_budgets.tcl flow/report.tcl flow/top_clock_report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) $(TOP_TILE_LIBS) FORCE
 	$(stamp)
 
 $(B)/4_cts.odb: $(B)/stamps/cts.sha
-	$(call run_stage,4_tile_views,TILE_PLACED_DIR=$(TILE_PLACED_DIR) tclsh flow/top_tile_views.tcl)
+	$(call run_stage,4_tile_views,TILE_BUILD_DIR=$(TILE_VIEW_DIR) TILE_PLACED_DIR=$(TILE_BUILD_DIR) tclsh flow/top_tile_views.tcl)
 	$(call run_stage,4_tile_grid,$(TOP_STAGE_ENV) $(OPENROAD) flow/top_tile_grid.tcl)
 	$(call run_stage,4_cts,$(TOP_STAGE_ENV) $(OPENROAD) flow/top_cts.tcl)
 	$(call run_stage,4_cts_hold,$(TOP_STAGE_ENV) $(OPENROAD) flow/top_cts_hold.tcl)
@@ -204,7 +205,7 @@ endif
 finish: $(B)/6_final.gds
 
 ifeq ($(LEVEL),sched_top)
-TILE_GDS ?= $(TILE_BUILD_DIR)/6_final.gds
+TILE_GDS ?= $(TILE_VIEW_DIR)/sched_tile.gds
 
 $(B)/stamps/finish.sha: $(B)/5_2_route.odb flow/top_finish.tcl flow/stream_gds.py flow/top_clock_report.tcl flow/settings.tcl $(SDC_FILES) $(TILE_GDS) FORCE
 	$(stamp)

@@ -57,21 +57,27 @@ the notch, so the inner edges have room for the issue port buffers.
 2.2 South strip
 ---------------
 
-The strip must carry the broadcast and wakeup buses lengthwise, about
-1,113 horizontal wires on M4 (0.048 um pitch) and M6 (0.064 um pitch).
-Together the two layers give 36.46 tracks per um of height, and about three
-quarters of them (27.3 per um) are usable after pin access and supply vias.
-The bus is held to two thirds of the usable tracks, so the strip's own
-logic keeps the rest. The strip height follows as below.
+The strip carries the broadcast and wakeup buses lengthwise, about 1,113
+horizontal wires on M4 and M6, and holds the scoreboard, the resolve and
+steer stages and the broadcast copies, about 85,000 of the top's placed
+cells. Its height is set by the horizontal wire of that logic, measured on
+the global route of a placed top with a strip of 222 rows (run top-r14).
+The figures are listed below.
 
 ================================ ===================================== ==========
 Quantity                         Derivation                            Value
 ================================ ===================================== ==========
-usable tracks per um             0.75 x (1/0.048 + 1/0.064)            27.3
-height needed                    1,113 / (2/3 x 27.3)                  61.1 um
-strip height                     222 rows of 0.27 um                   59.94 um
-bus share of usable tracks       1,113 / (59.94 x 27.3)                68%
+horizontal guides in the strip   M2, M4 and M6, top-r14                1.39 m
+spilled over the tiles           horizontal guides over tiles          0.20 m
+track of 222 rows                M2, M4 and M6 after reserves          1.89 m
+use at 222 rows                  1.59 / 1.89                           84%
+strip height                     444 rows of 0.27 um                   119.88 um
+use at 444 rows                  1.59 / (2 x 1.89)                     42%
 ================================ ===================================== ==========
+
+At 222 rows, M2 was 85% full under columns A and B, and the route spilled
+over the tiles, where the top has no horizontal track. With 444 rows the
+strip overflows little (run top-r15).
 
 The broadcast register should sit near the west end of column A, where the
 two arms meet. From there every tile's south edge is within about 320 um
@@ -98,61 +104,61 @@ at the planned tile size is listed below.
 ================================ ==================================
 Quantity                         Value
 ================================ ==================================
-core                             497.232 x 321.300 um
-die (bounding box)               499.392 x 323.460 um
-bounding box area                161,533 um2
-notch corner (south-west)        (156.924, 197.100) um
+core                             497.232 x 381.240 um
+die (bounding box)               499.392 x 383.400 um
+bounding box area                191,467 um2
+notch corner (south-west)        (156.924, 257.040) um
 notch                            342.468 x 126.360 um, 43,274 um2
-block area (the L)               118,259 um2
-notch fraction                   26.8%
+block area (the L)               148,193 um2
+notch fraction                   22.6%
 ================================ ==================================
 
-The fraction rises with the tile width and falls with the tile height. The
-floorplan script writes the values for the real abstract to
-``reports/floorplan.txt`` of the level's build folder.
+The fraction rises with the tile width and falls with the tile height and
+the strip height. The floorplan script writes the values for the real
+abstract to ``reports/floorplan.txt`` of the level's build folder.
 
 2.5 Outline at RTL freeze
 -------------------------
 
-The outline is fixed from the frozen netlist (RTL of commit fa81f1b). The
-tile's RTL has not changed since commit c355d54, and its routed run
-tile-r7 gives the growth from synthesis to the routed database. The tile
-core is sized so that the routed cells fill 52% of it, with the planned
-aspect ratio of 145 to 57, on the row and site grid.
+The outline is fixed from the frozen netlist. The tile's RTL of commit
+7ff397c and its run tile-r8 give the growth from synthesis to the clock
+tree. The tile core is sized so that the cells fill 52% of it, with the
+planned aspect ratio of 145 to 57, on the row and site grid.
 
 ================================ ===================================== ==================
 Quantity                         Derivation                            Value
 ================================ ===================================== ==================
-synthesized cell area            tile netlist, tile-r7                 4,874.9 um2
-cell area after the tree         taps, scan, tree and repair, tile-r7  6,047.4 um2
-growth                           ratio of the two, less one            0.241
-core area for 52%                6,047.4 / 0.52                        11,630 um2
-core height                      sqrt(area / 2.544), whole rows        67.500 um
-core width                       area / height, whole sites            172.314 um
-tile (die)                       core + 2 x 1.08                       174.474 x 69.660 um
+synthesized cell area            tile netlist, tile-r8                 5,150.6 um2
+cell area after the tree         taps, scan, tree and repair, tile-r8  6,291.6 um2
+growth                           ratio of the two, less one            0.222
+core area for 52%                6,291.6 / 0.52                        12,099 um2
+core height                      sqrt(area / 2.544), whole rows        68.850 um
+core width                       area / height, whole sites            175.770 um
+tile (die)                       core + 2 x 1.08                       177.930 x 71.010 um
 ================================ ===================================== ==================
 
 The block outline follows from the tile by the rules of sections 2.1 to
 2.4, with channels of 10.8 um both across and within the columns, the
-strip of 222 rows and the east region of 750 sites.
+strip of 444 rows and the east region of 750 sites.
 
 ================================ ==================================
 Quantity                         Value
 ================================ ==================================
-column step, channel             185.274 um, 10.800 um
-row step, channel                80.460 um, 10.800 um
-die (bounding box)               587.682 x 373.140 um
-bounding box area                219,288 um2
-notch                            60,681 um2
-block area (the L)               158,607 um2
-notch fraction                   27.7%
+column step, channel             188.730 um, 10.800 um
+row step, channel                81.810 um, 10.800 um
+die (bounding box)               598.050 x 438.480 um
+bounding box area                262,233 um2
+notch                            62,828 um2
+block area (the L)               199,405 um2
+notch fraction                   24.0%
 ================================ ==================================
 
 The notch fraction stays inside its window of 22% to 28%. The runs so far
-were built from the earlier growth allowance of 0.27, which gave a tile
-core of 174.312 x 68.310 um and 50.8% after the tree in tile-r7. The
-frozen outline takes effect at the next rebuild of both levels, and it
-moves every pin and strap with the tile.
+were built from the growth allowance of 0.27, which gives a tile core of
+179.226 x 70.200 um and 50.0% after the tree in tile-r8. The frozen
+outline takes effect at the next rebuild of both levels, and it moves
+every pin and strap with the tile. The earlier derivation, from the RTL of
+commit fa81f1b and run tile-r7, gave a tile core of 172.314 x 67.500 um.
 
 3 Pins
 ======
@@ -166,8 +172,10 @@ pins are placed by the pin placer within the edge ranges below.
 Ports                          Count Edge and range                         Layer  Pitch
 ============================== ===== ====================================== ====== =========
 ``disp_*``                     908   east edge of the south arm             M4     placer
-``issue_*`` ports 0 and 1      210   notch south edge above column A        M5     0.48 um
-``issue_*`` ports 2 and 3      210   notch south edge above column B        M5     0.48 um
+``issue_*`` ports 0 and 1      210   notch south edge above column A,       M5     0.48 um
+                                     ending 2 um inside its east edge
+``issue_*`` ports 2 and 3      210   notch south edge above column B,       M5     0.48 um
+                                     ending 2 um inside its east edge
 ``issue_*`` ports 4 to 7       420   notch west edge, centered, 4 lowest    M4     0.24 um
 ``cmpl_*``                     36    notch south edge above the east region M5     0.48 um
 ``s_axi_*``                    106   west edge beside the strip             M4     placer
@@ -175,6 +183,11 @@ Ports                          Count Edge and range                         Laye
 ``clk``, ``axi_clk``,          4     south edge, in the channel between     M5     1.0 um
 ``rst_n``, ``axi_rst_n``             the west column and column A
 ============================== ===== ====================================== ====== =========
+
+The tile's issue pins are on its east edge, so the ports of columns A and
+B end at the column's east edge. From the west end of the segment, the
+placer put the output buffers west of the tiles and the issue nets crossed
+them (run top-r15).
 
 4 Power grid
 ============

@@ -10,7 +10,9 @@
 # the scoreboard's entries spread over 370 um of the strip (run top-r6).
 # Detailed placement may move them again afterwards. The scoreboard's field
 # runs into the east region's corner, because its read network filled the
-# strip's horizontal tracks under column B (top-r12).
+# strip's horizontal tracks under column B (top-r12). A box's upper edge
+# may be given from the strip's top (top-3), since the strip's height
+# follows the floorplan.
 
 set anchor_fields {
   steer {
@@ -21,12 +23,26 @@ set anchor_fields {
   }
   scoreboard {
     patterns {u_scoreboard.entry_q*}
-    box {370 3 590 57}
+    box {400 3 590 top-3}
   }
 }
 
 set block [ord::get_db_block]
 set dbu_per_um [$block getDbUnitsPerMicron]
+
+# The strip ends below the lowest tile
+set strip_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set tile_bottom [expr {double([[$inst getBBox] yMin]) / $dbu_per_um}]
+    if {$strip_top eq {} || $tile_bottom < $strip_top} {
+      set strip_top $tile_bottom
+    }
+  }
+}
+if {$strip_top eq {}} {
+  error "anchor fields: no tile placed, so the strip has no top"
+}
 
 # Rows of the core by their lower edge
 set row_list {}
@@ -54,6 +70,9 @@ dict for {field spec} $anchor_fields {
   set insts [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $insts]
 
   lassign [dict get $spec box] x0 y0 x1 y1
+  if {[regexp {^top-([0-9.]+)$} $y1 -> top_margin]} {
+    set y1 [expr {$strip_top - $top_margin}]
+  }
   set rows {}
   foreach row $row_list {
     lassign $row y orient site_width bbox

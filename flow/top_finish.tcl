@@ -7,7 +7,7 @@ set_thread_count $num_threads
 
 # The tiles are merged from the routed tile's GDS, named apart from the
 # tile views because the top reads its own copies of those
-set tile_gds [expr {[info exists ::env(TILE_GDS)] ? $::env(TILE_GDS) : "$project_root/build/sched_tile/6_final.gds"}]
+set tile_gds [expr {[info exists ::env(TILE_GDS)] ? $::env(TILE_GDS) : "$project_root/build/sched_tile/views/sched_tile.gds"}]
 if {![file exists $tile_gds]} {
   error "no tile GDS at $tile_gds"
 }

@@ -47,7 +47,7 @@ set tile_height [microns [$tile_master getHeight]]
 
 set channel       10.8
 set inner_margin  10.8
-set strip_height  [expr {222 * $row_height}]
+set strip_height  [expr {444 * $row_height}]
 set east_width    [expr {750 * $site_width}]
 
 set column_step [snap_up [expr {$tile_width + $channel}] $site_width]
@@ -216,10 +216,15 @@ for {set index 0} {$index < 8} {incr index} {
 set south_pitch 0.48
 set west_pitch  0.24
 
-set column_pins [concat [lindex $issue_pins 0] [lindex $issue_pins 1]]
-place_notch_pins $column_pins south [expr {$column_a_x + 2.0}] $south_pitch
-set column_pins [concat [lindex $issue_pins 2] [lindex $issue_pins 3]]
-place_notch_pins $column_pins south [expr {$column_b_x + 2.0}] $south_pitch
+# The tile's issue pins are on its east edge, so each column's ports end at
+# the column's east edge. Ports from the west end pulled the output buffers
+# to the west of the tiles, and the issue nets crossed the tiles, which
+# have no horizontal track on the top's layers (top-r15).
+foreach {first column_x} [list 0 $column_a_x 2 $column_b_x] {
+  set column_pins [concat [lindex $issue_pins $first] [lindex $issue_pins [expr {$first + 1}]]]
+  set column_end  [expr {$column_x + $tile_width - 2.0}]
+  place_notch_pins $column_pins south [expr {$column_end - [llength $column_pins] * $south_pitch}] $south_pitch
+}
 
 set west_pins [concat {*}[lrange $issue_pins 4 7]]
 set west_start [expr {$notch_y + ($die_height - $core_margin - $notch_y - [llength $west_pins] * $west_pitch) / 2}]

@@ -273,6 +273,17 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 88,865
      - 16,936
      - 52.6%
+   * - top-r15
+     - sched_top
+     - placement
+     - -42.5
+     - -1.1
+     - not run
+     - 198,729 (placement, 3 passes)
+     - not run
+     - 88,865
+     - 16,956
+     - 45.5%
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, and top-r13 and top-r14, which share the
