@@ -1118,6 +1118,52 @@ module sched_tb;
       $display("CHECK issue lanes: every tile held consumers of 16 long-latency ops from each tile");
     endtask
 
+    // Pick pairs
+    // A held second arrival must keep its hold while the hold tag of slot 2
+    // wakes in the pick cycle. Released at entry, it would skip its crossing
+    // and issue early.
+    static task pick_pairs();
+      int hits = 0;
+
+      for (int t = 0; t < 8; t++) begin
+        automatic int near_load = mk_load(LOAD, 6);
+        automatic int far_load = mk_load((t % 2 != 0) ? MUL : LOAD, rand_int(2, 15));
+        automatic int near_deps [3] = '{NONE, NONE, NONE};
+        automatic int far_deps [3] = '{READY, READY, READY};
+        automatic int first, second, d;
+
+        only_tile(t);
+        push_ops({near_load, far_load});
+        wait_all_issued({near_load, far_load});
+        ticks(4);
+
+        // The hold source of either consumer is the source that reads its load
+        near_deps[t % 3] = near_load;
+        far_deps[(t + 1) % 3] = far_load;
+        first = mk_op(INT, 0, near_deps[0], near_deps[1], near_deps[2]);
+        second = mk_op(INT, 0, far_deps[0], far_deps[1], far_deps[2], 1'b0);
+        gb_clear();
+        gb[2] = first;
+        gb[3 + t % 5] = second;
+        gb_push();
+
+        // A completion tag on the pins in cycle d + 2 is at the tiles in the pick cycle d + 4
+        while (op_state[first] == 0) tick();
+        d = op_disp[first];
+        release_cmpl(near_load, d + 2 - cyc);
+        wait_issued(first);
+        wait_placed(first);
+        if (op_cmpl[near_load] == d + 2 && group_back[op_group[first]] == d + 4) hits++;
+
+        ticks(12);
+        release_cmpl(far_load, 1);
+        wait_issued(second);
+      end
+      axi_write(12'h000, 32'h00);
+      if (hits != 8) fail($sformatf("pick pairs: %0d of 8 load tags reached the tile in the pick cycle", hits));
+      $display("CHECK pick pairs: in every tile a held second arrival stayed held while slot 2's tag woke");
+    endtask
+
     // Groups of ops held by one load are released together, so up to two cross
     // at every boundary per cycle. All but one or two also wait on a second load
     // and stay in segment zero, which lets the ready ones show their crossing
@@ -1691,6 +1737,8 @@ module sched_tb;
       table_neighbours();
       drain();
       issue_lanes();
+      drain();
+      pick_pairs();
       drain();
     endtask
 
