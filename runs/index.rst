@@ -118,6 +118,18 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 6,047 after the tree
      - 50.8%
 
+   * - tile-r8
+     - sched_tile
+     - GDS and ECO
+     - -35.0 (sign-off, after the ECO)
+     - -2.1
+     - 9.9 ps
+     - 0
+     - 0 router markers, deck passes
+     - 46,236 placed
+     - 6,273
+     - 50.0% after the tree
+
    * - top-r2
      - sched_top
      - global placement
@@ -352,5 +364,5 @@ The records below compare figures of one database taken in two ways.
 
 ``runs/signoff.csv`` is written by the sign-off command itself
 (``signoff run CONFIG --record``), one row a figure of the level's last
-recorded whole run. It holds the tile's run on the ECO database of tile-r7
-(record tile-r7, section 8). The top has no recorded run yet.
+recorded whole run. It holds the tile's run on the ECO database of tile-r8
+(record tile-r8, section 4). The top has no recorded run yet.

@@ -11,24 +11,26 @@ there are no macros. The specification is in `doc/` (reStructuredText):
 `constraints.rst`, `floorplan.rst`, `integration.rst` and
 `design_review.rst`.
 
-![Placed top, run top-r9](runs/img/top_r9_place.png)
+![Routed tile after the ECO, run tile-r8](runs/img/tile_r8_eco.png)
 
 The design is **not signed off**. The tile is routed to GDS with an ECO
-round (run tile-r7), and its whole sign-off run leaves setup 74.2 ps short
-and the IR drop at 0.424% against 0.4%. The top meets the period after
-placement (run top-r9), but its global route still overflows, so it has
-no detailed route or GDS yet. The RTL is frozen at commit
-fa81f1b (specification, section 9.3).
+round (run tile-r8), and its whole sign-off run leaves setup 35.0 ps short
+on paths from its `tile_id` and `grp_tile` inputs, with every other check
+met. The top places at -42.5 ps with a strip of 444 rows (run top-r15),
+but its global route still overflows, now over the tiles, so it has no
+clock tree, detailed route or GDS yet. The RTL is frozen at commit fa81f1b,
+with one later change to the tile's pick and entry stages at commit
+7ff397c (specification, section 9.3).
 
 ## Targets and results
 
 The figures come from the runs named, whose records are in `runs/`. The
-bench, coverage and top mutant results are from commit 75a116d (RTL of
-fa81f1b), the tile's from tile-r7 (tile RTL of c355d54, flow of f93cbe7
-to 1a4e657, rebuilt and signed off at commit c3e2e89 with the bench of
-5204658), and the top's from top-r9 (RTL of fa81f1b, flow of 2deea0f) and
-top-r14 (the same with the scoreboard field of commit 99c4414, the flow
-now committed).
+bench and coverage results are from commit 7ff397c and the bench of
+860839a, the top mutant results from commit 75a116d (RTL of fa81f1b), the
+tile's from tile-r8 (tile RTL of 7ff397c, flow of f93cbe7 to 1a4e657,
+signed off at commit bb0c9d0), and the top's from top-r9 (RTL of fa81f1b,
+flow of 2deea0f) and top-r15 (the same RTL with the tile abstract of
+tile-r8 and the strip of commit a2a593c).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -37,30 +39,32 @@ now committed).
 | Bench, twelve runs against the model | all pass | all pass | `signoff --only bench` |
 | Line and branch coverage, both levels | 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20; the five survivors cannot change an output (tb/README.rst, section 8) | `signoff --only mutants` |
-| Mutants caught, tile | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (3 more proved equivalent), commit c70f69e (tb/README.rst, section 9) | `signoff --only mutants` |
-| Tile setup, routed, SS func | met | -74.2 ps after the ECO, 344 of 6,874 endpoints; output -1.1 ps | tile-r7, whole sign-off of the ECO database |
-| Tile hold, routed, every corner | met | 4.4 ps | tile-r7, whole sign-off of the ECO database |
-| Tile slew | 0.32 ns | met after the ECO | tile-r7, whole sign-off of the ECO database |
-| Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r7, whole sign-off of the ECO database |
-| Tile gate-level bench | all pass | all pass, `resets` included with the bench of 5204658 | tile-r7, gatesim |
-| Top WNS after placement, SS func | at or above -50 ps | 0.0 ps (worst slack +15.0 ps; +16.5 ps in top-r14) | top-r9, top-r14 |
-| Tile utilization | 52% after routing | 50.8% after the tree; outline for 52% derived (floorplan specification, 2.5), not yet built | tile-r7 |
-| SLVT share | at most 35% | about 33% after the ECO (tile), 7.8% after placement (top) | tile-r7, top-r9 |
-| Tile cells | 26,000 planned, at most 78,000 synthesized | 35,453 synthesized, 44,401 after the tree | tile-r7 |
+| Mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (1 more proved equivalent); survivor 12 cannot change an output (tb/README.rst, section 8) | tile-r8, whole sign-off |
+| Tile setup, routed, SS func | met | -35.0 ps after the ECO, 144 of 6,882 endpoints, all from the `tile_id` and `grp_tile` inputs; output +4.0 ps | tile-r8, whole sign-off of the ECO database |
+| Tile hold, routed, every corner | met | 9.9 ps | tile-r8, whole sign-off of the ECO database |
+| Tile slew | 0.32 ns | met after the ECO | tile-r8, whole sign-off of the ECO database |
+| Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r8, whole sign-off of the ECO database |
+| Tile gate-level bench | all pass | all pass (24 items) | tile-r8, whole sign-off of the ECO database |
+| Top WNS after placement, SS func | at or above -50 ps | -42.5 ps with the strip of 444 rows; 0.0 ps with 222 rows (top-r9) | top-r15 |
+| Tile utilization | 52% after routing | 50.0% after the tree; outline for 52% derived (floorplan specification, 2.5), not yet built | tile-r8 |
+| SLVT share | at most 35% | 26.5% after the tree (tile), 8.1% after placement (top) | tile-r8, top-r15 |
+| Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 46,020 after the tree | tile-r8 |
 | Top cells | 19,000 planned, at most 57,000 synthesized | 88,865 synthesized | top-r8 |
-| Scan chains | at most about 1,200 flops | tile 858 to 859; top up to 1,260 | tile-r5, top-r9 |
+| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r15 |
 | Shift power per tile | below chain-storm power | 2.71 mW against 16.96 mW | tile-r7 power record |
-| Static IR drop, tile | 0.4% | 0.424% VDD | tile-r7, whole sign-off of the ECO database |
+| Static IR drop, tile | 0.4% | 0.348% VDD, 0.361% VSS | tile-r8, whole sign-off of the ECO database |
 | Static IR drop, top | 2.0% | not run (top not routed) | top-ir1 |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
+| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: setup open; IR failed only on its stale pending row, now removed | tile-r8 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | 629,174 at three passes on the placement; the strip overflows and spills over the tiles | top-r14 (record top-r12) |
+| Top global route | no overflow | 198,729 at three passes on the placement, over the tiles (629,174 with 222 rows, top-r14) | top-r15 |
 
 ## Status
 
 Closed: the specification with the review table, the reference model,
-the RTL of both levels (frozen at fa81f1b), the self-checking testbench
+the RTL of both levels (frozen at fa81f1b, one tile change at 7ff397c
+with its reason), the self-checking testbench
 with full line and branch coverage, the four-state reset check,
 constraints for both modes, the flow through placement at both levels,
 scan chains stitched by placement at both levels with the gate-level shift
@@ -68,13 +72,13 @@ check and the shift power comparison, the tile's clock tree, routing,
 fill, GDS and ECO stage, the tile's view target (`make views`), the top's
 clock trees and global route stages, the top's finish and view stages
 (not yet run), the flat timing script, the IR feed points of the top's
-bump map, whole sign-off runs of the tile, the top's placed timing, and
-the outline derivation.
+bump map, whole sign-off runs of the tile, the tile's IR drop, the top's
+placed timing within its target, and the outline derivation.
 
 Open, each listed in `signoff/pending`: the top's size against the
 sign-off limit, the top's global-route overflow and so its detailed route,
-GDS, views and whole sign-off run, the tile's setup (-74.2 ps) and IR drop
-(0.424%), flat timing of the whole block, the top's IR run, the frozen
+GDS, views and whole sign-off run, the tile's setup (-35.0 ps on input
+paths), flat timing of the whole block, the top's IR run, the frozen
 outline in the flow, and the top's chain length.
 
 ## Tools
