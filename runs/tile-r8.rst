@@ -134,4 +134,9 @@ eight payloads into the pick register, after an input budget of 400 ps
 constant on each tile, while the budget treats it as a signal from the
 strip. Neither the budget nor the pick logic has been changed here.
 
-Not run: the flat timing and the scan shift check of this tile.
+``tests/scan_shift.sh`` on ``7_eco.v`` with its SPEF traces four chains of
+859 to 860 flops, compares every bit and passes in 437 s. The shift power
+is 2.70 mW (clock 0.39 mW), against 18.61 mW of the chain storm from the
+sign-off power check.
+
+Not run: the flat timing of this tile.

@@ -51,7 +51,7 @@ tile-r8 and the strip of commit a2a593c).
 | Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 46,020 after the tree | tile-r8 |
 | Top cells | 19,000 planned, at most 57,000 synthesized | 88,865 synthesized | top-r8 |
 | Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r15 |
-| Shift power per tile | below chain-storm power | 2.71 mW against 16.96 mW | tile-r7 power record |
+| Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
 | Static IR drop, tile | 0.4% | 0.348% VDD, 0.361% VSS | tile-r8, whole sign-off of the ECO database |
 | Static IR drop, top | 2.0% | not run (top not routed) | top-ir1 |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
