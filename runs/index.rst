@@ -296,10 +296,21 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 88,865
      - 16,956
      - 45.5%
+   * - top-r16
+     - sched_top
+     - placement
+     - -46.3
+     - -0.7
+     - not run
+     - 161,603 (placement, 3 passes)
+     - not run
+     - 88,865
+     - 16,930
+     - 45.5%
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
-which are trials in the record of top-r9, and top-r13 and top-r14, which share the
-record of top-r12. Each names the commit
+which are trials in the record of top-r9, top-r13 and top-r14, which share the
+record of top-r12, and top-r16, which shares the record of top-r15. Each names the commit
 or the working state it was made from.
 
 2 IR runs

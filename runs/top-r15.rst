@@ -93,7 +93,7 @@ B started at the west end of their notch segments, so the placer put the
 output buffers west of the tiles. The nets then cross the tiles, which
 have no horizontal track on the top's layers. The ports now end at the
 column's east edge (``flow/top_floorplan.tcl``, floorplan specification,
-section 3), which top-r16 tests.
+section 3), which top-r16 tests (section 4).
 
 The vertical markers over the tiles belong to the broadcast nets of the
 tiles above the lowest of each column. One copy of the broadcast register
@@ -109,8 +109,35 @@ column. Spreading the south pins over the tile's whole width, or more
 vertical track per column, would relieve it. Both change the tile and are
 open.
 
-4 Not run
+4 top-r16
+=========
+
+top-r16 repeats top-r15 with the issue ports of columns A and B ending at
+the column's east edge (commit a2a593c). It was placed and routed globally
+the same way. Global placement took 6,507 s.
+
+========================= ============ ============
+Figure                    top-r15      top-r16
+========================= ============ ============
+WNS after placement       -42.5 ps     -46.3 ps
+TNS after placement       -1.08 ns     -0.72 ns
+SLVT share                8.1%         9.7%
+Wire length (route)       3.07 m       3.04 m
+Horizontal overflow       71,229       35,459
+(M2, M4, M6)
+Vertical overflow         127,500      126,144
+(M3, M5, M7)
+Total overflow            198,729      161,603
+========================= ============ ============
+
+The horizontal overflow halved, and the vertical overflow, which comes
+from the broadcast bus over the lower tiles, stayed. The worst placed path
+is again the steer stage to the column A broadcast copy. The map is below.
+
+.. image:: img/top_r16_congestion.png
+
+5 Not run
 =========
 
 Clock trees, a global route with 50 passes, detailed routing and sign-off
-of this placement.
+of these placements.

@@ -16,7 +16,7 @@ there are no macros. The specification is in `doc/` (reStructuredText):
 The design is **not signed off**. The tile is routed to GDS with an ECO
 round (run tile-r8), and its whole sign-off run leaves setup 35.0 ps short
 on paths from its `tile_id` and `grp_tile` inputs, with every other check
-met. The top places at -42.5 ps with a strip of 444 rows (run top-r15),
+met. The top places at -46.3 ps with a strip of 444 rows (run top-r16),
 but its global route still overflows, now over the tiles, so it has no
 clock tree, detailed route or GDS yet. The RTL is frozen at commit fa81f1b,
 with one later change to the tile's pick and entry stages at commit
@@ -29,8 +29,9 @@ bench and coverage results are from commit 7ff397c and the bench of
 860839a, the top mutant results from commit 75a116d (RTL of fa81f1b), the
 tile's from tile-r8 (tile RTL of 7ff397c, flow of f93cbe7 to 1a4e657,
 signed off at commit bb0c9d0), and the top's from top-r9 (RTL of fa81f1b,
-flow of 2deea0f) and top-r15 (the same RTL with the tile abstract of
-tile-r8 and the strip of commit a2a593c).
+flow of 2deea0f) and top-r15 and top-r16 (the same RTL with the tile
+abstract of tile-r8, the strip and, in top-r16, the pin plan of commit
+a2a593c).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -45,9 +46,9 @@ tile-r8 and the strip of commit a2a593c).
 | Tile slew | 0.32 ns | met after the ECO | tile-r8, whole sign-off of the ECO database |
 | Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r8, whole sign-off of the ECO database |
 | Tile gate-level bench | all pass | all pass (24 items) | tile-r8, whole sign-off of the ECO database |
-| Top WNS after placement, SS func | at or above -50 ps | -42.5 ps with the strip of 444 rows; 0.0 ps with 222 rows (top-r9) | top-r15 |
+| Top WNS after placement, SS func | at or above -50 ps | -46.3 ps with the strip of 444 rows (-42.5 ps in top-r15); 0.0 ps with 222 rows (top-r9) | top-r16 |
 | Tile utilization | 52% after routing | 50.0% after the tree; outline for 52% derived (floorplan specification, 2.5), not yet built | tile-r8 |
-| SLVT share | at most 35% | 26.5% after the tree (tile), 8.1% after placement (top) | tile-r8, top-r15 |
+| SLVT share | at most 35% | 26.5% after the tree (tile), 9.7% after placement (top) | tile-r8, top-r16 |
 | Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 46,020 after the tree | tile-r8 |
 | Top cells | 19,000 planned, at most 57,000 synthesized | 88,865 synthesized | top-r8 |
 | Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r15 |
@@ -58,7 +59,7 @@ tile-r8 and the strip of commit a2a593c).
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: setup open; IR failed only on its stale pending row, now removed | tile-r8 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | 198,729 at three passes on the placement, over the tiles (629,174 with 222 rows, top-r14) | top-r15 |
+| Top global route | no overflow | 161,603 at three passes on the placement, over the tiles, 126,144 of it vertical (198,729 in top-r15, 629,174 with 222 rows in top-r14) | top-r16 (record top-r15) |
 
 ## Status
 
