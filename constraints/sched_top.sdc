@@ -131,11 +131,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 2000 [get_ports {rst_n axi_rst_n}]
   set_input_delay {*}$outside -min 0    [get_ports {rst_n axi_rst_n}]
 } else {
-  set_input_delay {*}$outside -max 0 [get_ports rst_n]
-  set_input_delay {*}$control -max 0 [get_ports axi_rst_n]
-
   # The resets are asynchronous and reach only the first synchronizer stage,
-  # so the port-to-stage wire is bounded to half a clk period
+  # so the port-to-stage wire is bounded to half a clk period. Their input
+  # delay has no reference pin: -ignore_clock_latency drops the capture
+  # clock's latency but keeps a reference pin's arrival, which put the ports
+  # 700 ps late once the tree was built (run top-r17).
+  set_input_delay -clock clk     -max 0 [get_ports rst_n]
+  set_input_delay -clock axi_clk -max 0 [get_ports axi_rst_n]
   set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
   # A synchronizer's first stage has no hold requirement on its input
   set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

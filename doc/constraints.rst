@@ -51,7 +51,11 @@ arc and the top would count it twice.
 
 Port delays count from the mean clock arrival at the registers
 (``at_mean_arrival`` of the sign-off SDC helpers). Every ``-min`` delay is
-0.
+0. The top's reset ports in func mode are the exception: their input delay
+is 0 on the bare clock, with no reference pin, because their bound of
+section 5 ignores clock latency but would keep a reference pin's arrival.
+Hung on the mean arrival, the ports started about 700 ps late once the
+tree was built (runs top-bk1 and top-r17).
 
 Repair sessions after the clock tree read the port delays as numbers
 instead of reference pins (``flow/fixed_budgets.tcl``). The mean arrival

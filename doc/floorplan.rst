@@ -29,6 +29,19 @@ Signals route on M1 to M7. M8 and M9 carry power only. The database die is
 the bounding box of the L, and the notch is closed inside it as described
 in section 2.4.
 
+The tiles route on M1 to M6, so the top crosses them on M7 alone. The
+global router takes M7 for a transition layer, since its default via is
+wider than 0.8 of its track pitch, and halves M7's capacity over any block
+whose own obstruction covers M6 below it. Over a tile no via from M7 can
+go down, so before the global route the top moves the tiles' M6
+obstruction from the tile master onto itself: the tiles take a copy of
+their master without it, and the same rectangles become routing
+obstructions of the top, one set per tile (``flow/top_tile_obstructions.tcl``).
+M6 stays closed over every tile for both routers, and M7 keeps its
+capacity there. The tile's hand-off views keep their own obstruction.
+On the placement of top-r16 the three-pass overflow fell from 161,603
+to 16,273 (run top-r17).
+
 2 Outline
 =========
 
@@ -153,12 +166,14 @@ block area (the L)               199,405 um2
 notch fraction                   24.0%
 ================================ ==================================
 
-The notch fraction stays inside its window of 22% to 28%. The runs so far
-were built from the growth allowance of 0.27, which gives a tile core of
-179.226 x 70.200 um and 50.0% after the tree in tile-r8. The frozen
-outline takes effect at the next rebuild of both levels, and it moves
-every pin and strap with the tile. The earlier derivation, from the RTL of
-commit fa81f1b and run tile-r7, gave a tile core of 172.314 x 67.500 um.
+The notch fraction stays inside its window of 22% to 28%. The runs up to
+tile-r8 and top-r16 were built from a growth allowance of 0.27, which gave
+a tile core of 179.226 x 70.200 um and 50.0% after the tree in tile-r8.
+The flow now builds the frozen outline (``flow/settings.tcl``): run
+tile-r9 has the core above, and the top's floorplan of run top-r19 read
+from its abstract the die and notch fraction of the second table. The
+earlier derivation, from the RTL of commit fa81f1b and run tile-r7, gave a
+tile core of 172.314 x 67.500 um.
 
 3 Pins
 ======
@@ -225,6 +240,14 @@ M6 to M7          tile supply pins            0.34 x 0.08 um
 M7 to M8          straps                      0.08 um
 M8 to M9          straps                      0.114 um
 ================= =========================== ===============
+
+Before the clock tree each tile moves to the nearest origin on the grid of
+its pins' tracks, 0.432 x 2.160 um (``flow/top_tile_grid.tcl``), and its
+M6 to M7 vias move with it along the straps. A tile that moves in x takes
+the ends of its M6 pins with it, so a via at the end of a pin can fall off
+it onto the tile's own wiring. Such vias are removed and counted, and the
+stage stops if they pass 2% of the tile vias. With the tile of tile-r8, 26
+of 3,458 were removed (run top-r17).
 
 4.2 Bumps
 ---------

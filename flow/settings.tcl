@@ -143,10 +143,13 @@ set tie_high        {TIEHIx1_ASAP7_75t_L H}
 
 set target_utilization 0.52
 
-# Taps, scan flops and timing repair added 26% to the synthesized area of
-# the first placed tile, against 15% expected, so the outline allows 27%.
-set growth_allowance   0.27
-set tile_aspect        [expr {145.0 / 57.0}]
+# The tile outline is frozen from the frozen netlist (floorplan
+# specification, section 2.5): the core that the cells of run tile-r8 fill
+# to 52% after the tree, at the planned aspect ratio of 145 to 57, on the
+# row and site grid. Earlier runs sized the core from each synthesized
+# netlist with a growth allowance of 0.27.
+set tile_core_width    175.770
+set tile_core_height   68.850
 set core_margin        1.08
 
 set pin_layer_horizontal M4

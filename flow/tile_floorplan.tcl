@@ -27,20 +27,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 
-# The outline is fixed once from the synthesized area, so the growth from
-# scan flops, ties and repair must fit inside the same target utilization.
-set core_target [expr {$cell_area * (1.0 + $growth_allowance) / $target_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_target / $tile_aspect) / $row_height)}]
-set core_width  [expr {$site_width * ceil($core_target / $core_height / $site_width)}]
+# The outline is frozen (settings.tcl), and the synthesized utilization is
+# reported against it
+set core_width  $tile_core_width
+set core_height $tile_core_height
+foreach {name value pitch} [list width $core_width $site_width height $core_height $row_height] {
+  if {abs($value / $pitch - round($value / $pitch)) > 1e-6} {
+    error "tile core $name $value um is off the grid of $pitch um"
+  }
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
 set derivation [open $report_dir/floorplan.txt w]
 puts $derivation [format "%-28s %10.1f um2" "synthesized cell area" $cell_area]
-puts $derivation [format "%-28s %10.2f" "growth allowance" $growth_allowance]
 puts $derivation [format "%-28s %10.2f" "target utilization" $target_utilization]
-puts $derivation [format "%-28s %10.1f um2" "core area target" $core_target]
-puts $derivation [format "%-28s %10.3f x %.3f um" "core" $core_width $core_height]
+puts $derivation [format "%-28s %10.3f x %.3f um" "core (frozen)" $core_width $core_height]
 puts $derivation [format "%-28s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $derivation [format "%-28s %10.1f %%" "synthesized utilization" \
   [expr {100.0 * $cell_area / ($core_width * $core_height)}]]

@@ -5,11 +5,27 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $num_threads
 
-# The placed database can be routed too, to judge congestion before the tree
-set source_stage [expr {[info exists ::env(GRT_SOURCE)] ? $::env(GRT_SOURCE) : "4_cts"}]
+# The tree's database with the tiles' M6 obstruction on the top
+# (top_tile_obstructions.tcl). A placed database so treated can be routed
+# too, to judge congestion before the tree.
+set source_stage [expr {[info exists ::env(GRT_SOURCE)] ? $::env(GRT_SOURCE) : "5_0_tile_obs"}]
 read_db $build_dir/$source_stage.odb
 read_timing_libraries SS
 read_block_libraries SS
+
+# The tiles must reach the route without their own M6 obstruction, or M7
+# over them is halved again
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+      error "[$inst getName] still carries its master's M6 obstruction in $source_stage.odb"
+    }
+  }
+}
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

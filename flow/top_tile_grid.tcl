@@ -77,7 +77,35 @@ foreach inst $tiles {
   dict set moves [$inst getName] [list $x $y $new_x $new_y]
 }
 
+# M6 supply pins of one net of a tile placed at (x, y), in the top's frame
+proc tile_supply_pins {inst net_name x y} {
+  set pins {}
+  foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[[$geometry getTechLayer] getName] eq "M6"} {
+        lappend pins [list [expr {[$geometry xMin] + $x}] [expr {[$geometry yMin] + $y}] \
+          [expr {[$geometry xMax] + $x}] [expr {[$geometry yMax] + $y}]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc box_on_pins {x0 y0 x1 y1 pins} {
+  foreach rect $pins {
+    lassign $rect px0 py0 px1 py1
+    if {$x0 >= $px0 && $x1 <= $px1 && $y0 >= $py0 && $y1 <= $py1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A tile that moves in x takes the ends of its M6 pins with it, so a via at
+# the end of a pin can fall off it. Such a via would land on the tile's own
+# M6 wiring, and it is removed; the report counts them.
 set moved_vias 0
+set removed_vias 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
@@ -102,16 +130,23 @@ foreach net_name {VDD VSS} {
         set box [$inst getBBox]
         if {$via_x > [$box xMin] && $via_x < [$box xMax] && $via_y > [$box yMin] && $via_y < [$box yMax]} {
           lassign [dict get $moves [$inst getName]] x y new_x new_y
-          lappend shifts $sbox [expr {$via ne "NULL" ? $via : $tech_via}] $via_x [expr {$via_y + $new_y - $y}]
+          set dy [expr {$new_y - $y}]
+          set pins [tile_supply_pins $inst $net_name $new_x $new_y]
+          set lands [box_on_pins [$sbox xMin] [expr {[$sbox yMin] + $dy}] [$sbox xMax] [expr {[$sbox yMax] + $dy}] $pins]
+          lappend shifts $sbox [expr {$via ne "NULL" ? $via : $tech_via}] $via_x [expr {$via_y + $dy}] $lands
           break
         }
       }
     }
-    foreach {sbox via via_x via_y} $shifts {
+    foreach {sbox via via_x via_y lands} $shifts {
       set shape [$sbox getWireShapeType]
       odb::dbSBox_destroy $sbox
-      odb::dbSBox_create $swire $via $via_x $via_y $shape
-      incr moved_vias
+      if {$lands} {
+        odb::dbSBox_create $swire $via $via_x $via_y $shape
+        incr moved_vias
+      } else {
+        incr removed_vias
+      }
     }
   }
 }
@@ -194,8 +229,12 @@ foreach inst $tiles {
   }
 }
 
-puts [format "tile grid %.3f x %.3f um: %d tiles moved, %d supply vias moved, %d off their pins" \
-  [microns $grid_x] [microns $grid_y] $moved_tiles $moved_vias $stray]
+puts [format "tile grid %.3f x %.3f um: %d tiles moved, %d supply vias moved, %d removed at pin ends, %d off their pins" \
+  [microns $grid_x] [microns $grid_y] $moved_tiles $moved_vias $removed_vias $stray]
+# Only the vias at the pins' ends may go; more would starve a tile's grid
+if {$removed_vias > 0.02 * ($moved_vias + $removed_vias)} {
+  error "tile grid: $removed_vias of [expr {$moved_vias + $removed_vias}] supply vias fell off the tile pins"
+}
 if {$stray > 0 || $pin_misses > 0} {
   error "tile grid: $stray supply vias off the tile pins, $pin_misses tiles off the grid"
 }
