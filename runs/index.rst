@@ -129,6 +129,17 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 46,236 placed
      - 6,273
      - 50.0% after the tree
+   * - tile-r9
+     - sched_tile
+     - global route
+     - -56.3
+     - -1.7
+     - not run
+     - 0
+     - not run
+     - 45,759 after the tree
+     - 6,265
+     - 51.8% after the tree
 
    * - top-r2
      - sched_top
@@ -307,10 +318,23 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 88,865
      - 16,930
      - 45.5%
+   * - top-r17
+     - sched_top
+     - clock trees and global route of top-r16
+     - -337.7
+     - -43.5
+     - 8.5 ps
+     - 4,705 (tree, 3 passes)
+     - not run
+     - 117,374 after the tree
+     - 17,791
+     - 45.9%
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, top-r13 and top-r14, which share the
-record of top-r12, and top-r16, which shares the record of top-r15. Each names the commit
+record of top-r12, top-r16, which shares the record of top-r15, top-r18, a
+trial in the record of top-r17, and tile-r10, a trial in the record of
+tile-r9. Each names the commit
 or the working state it was made from.
 
 2 IR runs

@@ -16,11 +16,14 @@ there are no macros. The specification is in `doc/` (reStructuredText):
 The design is **not signed off**. The tile is routed to GDS with an ECO
 round (run tile-r8), and its whole sign-off run leaves setup 35.0 ps short
 on paths from its `tile_id` and `grp_tile` inputs, with every other check
-met. The top places at -46.3 ps with a strip of 444 rows (run top-r16),
-but its global route still overflows, now over the tiles, so it has no
-clock tree, detailed route or GDS yet. The RTL is frozen at commit fa81f1b,
-with one later change to the tile's pick and entry stages at commit
-7ff397c (specification, section 9.3).
+met. The flow now builds the frozen tile outline (run tile-r9, 51.8% after
+the tree), in which those paths miss by 56.3 ps at global route. The top
+has its clock trees and a global route on the placement of top-r16 (run
+top-r17): with the tiles' M6 obstruction held by the top, the overflow
+fell from 161,603 to 4,705, but the timing after the tree is -337.7 ps, so
+the top has no detailed route or GDS yet. The RTL is frozen at commit
+fa81f1b, with one later change to the tile's pick and entry stages at
+commit 7ff397c (specification, section 9.3).
 
 ## Targets and results
 
@@ -28,10 +31,11 @@ The figures come from the runs named, whose records are in `runs/`. The
 bench and coverage results are from commit 7ff397c and the bench of
 860839a, the top mutant results from commit 75a116d (RTL of fa81f1b), the
 tile's from tile-r8 (tile RTL of 7ff397c, flow of f93cbe7 to 1a4e657,
-signed off at commit bb0c9d0), and the top's from top-r9 (RTL of fa81f1b,
-flow of 2deea0f) and top-r15 and top-r16 (the same RTL with the tile
-abstract of tile-r8, the strip and, in top-r16, the pin plan of commit
-a2a593c).
+signed off at commit bb0c9d0) and tile-r9 (the same RTL, flow of
+913fcf4), and the top's from top-r9 (RTL of fa81f1b, flow of 2deea0f),
+top-r15 and top-r16 (the same RTL with the tile abstract of tile-r8, the
+strip and, in top-r16, the pin plan of commit a2a593c) and top-r17 (the
+tree and route stages of commit 913fcf4 on the placement of top-r16).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -47,7 +51,8 @@ a2a593c).
 | Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r8, whole sign-off of the ECO database |
 | Tile gate-level bench | all pass | all pass (24 items) | tile-r8, whole sign-off of the ECO database |
 | Top WNS after placement, SS func | at or above -50 ps | -46.3 ps with the strip of 444 rows (-42.5 ps in top-r15); 0.0 ps with 222 rows (top-r9) | top-r16 |
-| Tile utilization | 52% after routing | 50.0% after the tree; outline for 52% derived (floorplan specification, 2.5), not yet built | tile-r8 |
+| Top WNS after the clock tree, SS func | met | -337.7 ps on estimated parasitics, TNS -43.5 ns; registers spread from 593 to 789 ps | top-r17 |
+| Tile utilization | 52% after routing | 51.8% after the tree in the frozen outline (floorplan specification, 2.5); 50.0% in tile-r8 | tile-r9 |
 | SLVT share | at most 35% | 26.5% after the tree (tile), 9.7% after placement (top) | tile-r8, top-r16 |
 | Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 46,020 after the tree | tile-r8 |
 | Top cells | 19,000 planned, at most 57,000 synthesized | 88,865 synthesized | top-r8 |
@@ -59,7 +64,7 @@ a2a593c).
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: setup open; IR failed only on its stale pending row, now removed | tile-r8 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | 161,603 at three passes on the placement, over the tiles, 126,144 of it vertical (198,729 in top-r15, 629,174 with 222 rows in top-r14) | top-r16 (record top-r15) |
+| Top global route | no overflow | 4,705 at three passes on the tree's database, with the tiles' M6 obstruction held by the top (161,603 on the placement of top-r16 before) | top-r17 |
 
 ## Status
 
@@ -71,16 +76,17 @@ constraints for both modes, the flow through placement at both levels,
 scan chains stitched by placement at both levels with the gate-level shift
 check and the shift power comparison, the tile's clock tree, routing,
 fill, GDS and ECO stage, the tile's view target (`make views`), the top's
-clock trees and global route stages, the top's finish and view stages
-(not yet run), the flat timing script, the IR feed points of the top's
-bump map, whole sign-off runs of the tile, the tile's IR drop, the top's
-placed timing within its target, and the outline derivation.
+clock trees and global route stages (run on top-r16's placement), the
+top's finish and view stages (not yet run), the flat timing script, the
+IR feed points of the top's bump map, whole sign-off runs of the tile, the
+tile's IR drop, the top's placed timing within its target, and the frozen
+outline, derived and built by the flow.
 
 Open, each listed in `signoff/pending`: the top's size against the
-sign-off limit, the top's global-route overflow and so its detailed route,
-GDS, views and whole sign-off run, the tile's setup (-35.0 ps on input
-paths), flat timing of the whole block, the top's IR run, the frozen
-outline in the flow, and the top's chain length.
+sign-off limit, the top's timing after the clock tree and its remaining
+global-route overflow, and so its detailed route, GDS, views and whole
+sign-off run, the tile's setup (-35.0 ps on input paths), flat timing of
+the whole block, the top's IR run, and the top's chain length.
 
 ## Tools
 
