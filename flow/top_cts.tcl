@@ -41,6 +41,50 @@ estimate_parasitics -placement
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Tile clock pins
+# ----------------------------------------------------------------------------
+
+# The builder drives two tiles of a column from one buffer in the channel
+# between them, so the lower tile's pin on its south edge is reached round
+# the tile, with slews up to 344 ps at SS (run top-r17). Each pin gets a
+# buffer of its own, placed just below it and legalized there.
+set pin_buffer         BUFx16f_ASAP7_75t_SL
+set pin_buffer_library [get_name [get_property [lindex [get_lib_cells $pin_buffer] 0] library]]
+set block              [ord::get_db_block]
+set pin_drivers        {}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  insert_buffer -buffer_cell $pin_buffer_library/$pin_buffer -load_pins [get_pins $name/clk] \
+    -buffer_name ${name}_clk_pin -net_name ${name}_clk_pin
+
+  set clock_iterm [$inst findITerm clk]
+  set driver NULL
+  foreach iterm [[$clock_iterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ne $pin_buffer} {
+    error "no $pin_buffer drives $name/clk"
+  }
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  $driver setLocation [expr {$pin_x - [ord::microns_to_dbu 2.0]}] [expr {$pin_y - [ord::microns_to_dbu 4.0]}]
+  $driver setPlacementStatus PLACED
+  lappend pin_drivers $driver
+}
+detailed_placement
+
+foreach driver $pin_drivers {
+  lassign [$driver getLocation] x y
+  puts [format "tile clock pin buffer %s at (%.3f, %.3f) um" [$driver getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# ----------------------------------------------------------------------------
 # axi_clk against clk
 # ----------------------------------------------------------------------------
 

@@ -66,6 +66,33 @@ set markers 0
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   set markers [regexp -all -line {^violation type} [exec cat $congestion_report]]
 }
+# ----------------------------------------------------------------------------
+# Timing on the global route
+# ----------------------------------------------------------------------------
+
+# The placement estimate gives every signal wire the platform's mean
+# resistance (32 ohm/um), while the top's long wires go to M5 to M7 (12 to
+# 19 ohm/um). The global route's layers are read here, before any detailed
+# route, whether or not the route overflows.
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+estimate_parasitics -global_routing
+
+set timing_file $report_dir/5_1_grt_timing.txt
+set timing [open $timing_file w]
+puts $timing [format "%-28s %s" "mode" "func, SS, global route parasitics"]
+puts $timing [format "%-28s %10.1f ps" "worst negative slack" [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]]
+puts $timing [format "%-28s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $timing [format "%-28s %10.1f ps" "worst hold slack, SS" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $timing
+report_checks -path_delay max -group_path_count 100 -format end -digits 1 >> $timing_file
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $timing_file
+report_check_types -max_slew -max_capacitance -violators >> $timing_file
+puts [exec head -4 $timing_file]
+
 set summary [open $report_dir/5_1_grt.txt w]
 puts $summary [format "%-28s %s" "source stage" $source_stage]
 puts $summary [format "%-28s %s" "top layer" $route_top_layer]
