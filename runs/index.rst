@@ -131,12 +131,12 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 50.0% after the tree
    * - tile-r9
      - sched_tile
-     - global route
-     - -56.3
-     - -1.7
-     - not run
+     - GDS and ECO
+     - -60.3 (sign-off, after the ECO)
+     - -2.3
+     - 9.8 ps
      - 0
-     - not run
+     - 0 router markers, deck passes
      - 45,759 after the tree
      - 6,265
      - 51.8% after the tree
@@ -329,6 +329,17 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 117,374 after the tree
      - 17,791
      - 45.9%
+   * - top-r19
+     - sched_top
+     - clock trees and global route
+     - -218.7 (global route)
+     - -48.4
+     - 3.4 ps (SS)
+     - 13,643 (tree, 3 passes)
+     - not run
+     - 118,133 after the tree
+     - 17,878
+     - 45.8% after the tree
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, top-r13 and top-r14, which share the
@@ -399,5 +410,5 @@ The records below compare figures of one database taken in two ways.
 
 ``runs/signoff.csv`` is written by the sign-off command itself
 (``signoff run CONFIG --record``), one row a figure of the level's last
-recorded whole run. It holds the tile's run on the ECO database of tile-r8
-(record tile-r8, section 4). The top has no recorded run yet.
+recorded whole run. It holds the tile's run on the ECO database of tile-r9
+(record tile-r9, section 5). The top has no recorded run yet.

@@ -7,9 +7,11 @@ floorplan specification (section 2.5), with the flow of commit 913fcf4 on
 eight threads. The core is 175.770 x 68.850 um (die 177.930 x 71.010 um),
 against 179.226 x 70.200 um in tile-r8, which was sized from the
 synthesized area with a growth allowance of 0.27. The netlist is that of
-tile-r8 (37,475 cells, 5,150.6 um2). The detailed route shared the machine
-with a top placement, two top route sessions and a CI run, and was held
-for about 20 minutes.
+tile-r8 (37,475 cells, 5,150.6 um2). A first build reached the global
+route. The whole build was then made again from an empty folder on a new
+machine, where every stage to the global route gave the same figures, and
+taken through detailed route, ECO, hand-off views and a whole sign-off
+run, beside a top placement and the top's tree.
 
 1 Size
 ======
@@ -63,7 +65,63 @@ larger, so the change was not kept. The compare, the fanout of each
 choice to the 104-bit payload and the multiplexer levels cost about the
 same in either form.
 
-4 Not run
-=========
+4 Routing, ECO and views
+========================
 
-The ECO stage, the hand-off views and the whole sign-off of this tile.
+The detailed route took 6,852 s and ended with no violation (33,902,
+10,562, 10,193, 735, 100, 17, 12, 2, 2 and 0 over its iterations). Fill
+and GDS took 76 s. The ECO stage (``flow/eco.tcl``, 4,229 s) reads as
+follows, timed by the flow on its own extraction.
+
+============================= ============ ============
+Figure                        before       after
+============================= ============ ============
+setup WNS, SS, func           -72.5 ps     -57.7 ps
+setup TNS, SS, func           -4.84 ns     -1.99 ns
+hold WNS, SS and FF           -18.2 ps     9.4 ps
+slew violations               0            0
+============================= ============ ============
+
+It swapped 1,209 cells to SLVT, inserted 212 hold cells and routed 1,186
+nets again, with no router violation. The hand-off views took 133, 98
+and 145 s, one corner a session. The views give the tile an insertion
+delay of 176.0 ps at SS and 110.6 ps at FF, as the top reads it
+(``flow/top_tile_views.tcl``).
+
+.. image:: img/tile_r9_eco.png
+
+5 Whole sign-off
+================
+
+The whole sign-off run was made on ``7_eco.odb`` and ``7_eco.gds`` with
+``signoff run signoff/sched_tile.toml --record -j 4`` at commit 0d68909
+(tile RTL and flow as above). It took 62 minutes beside the top's tree
+and a CI run, and ends::
+
+    SIGNOFF OPEN sched_tile (not signed off): 25 passed; open: slack
+
+Only the setup item is open, on the input paths of tile-r8 and tile-r9::
+
+    fail setup/func/SS: -0.060276 ns (at least 0), tile_id[0] to u_pick.pick_op[194]$_DFF_P_/D;
+         113 of 6882 endpoints miss, by 2.27 ns in all
+
+Its figures are compared with tile-r8 below.
+
+============================= ============== ==============
+Figure                        tile-r8        tile-r9
+============================= ============== ==============
+setup, SS, func               -35.0 ps       -60.3 ps
+endpoints that miss           144            113
+output setup, SS, func        4.0 ps         7.6 ps
+hold, every corner            9.9 ps         9.8 ps
+IR drop, VDD and VSS          0.348%, 0.361% 0.337%, 0.357%
+power, chain storm, TT        18.61 mW       18.44 mW
+mutants, all and control      29/30, 20/20   30/30, 20/20
+============================= ============== ==============
+
+Timing at SS in func is met on every other path, and hold, the electrical
+checks, routing, DRC, LVS, equivalence, the gate-level bench (24 items),
+coverage, clocks and SDC pass. The smaller outline costs 25 ps on the
+input paths. The mutant check caught all 30 (one more proved equivalent
+and mutant 12 set aside by the command's own rule). The figures went to
+``runs/signoff.csv``.

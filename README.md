@@ -11,17 +11,16 @@ there are no macros. The specification is in `doc/` (reStructuredText):
 `constraints.rst`, `floorplan.rst`, `integration.rst` and
 `design_review.rst`.
 
-![Routed tile after the ECO, run tile-r8](runs/img/tile_r8_eco.png)
+![Routed tile in the frozen outline after the ECO, run tile-r9](runs/img/tile_r9_eco.png)
 
-The design is **not signed off**. The tile is routed to GDS with an ECO
-round (run tile-r8), and its whole sign-off run leaves setup 35.0 ps short
-on paths from its `tile_id` and `grp_tile` inputs, with every other check
-met. The flow now builds the frozen tile outline (run tile-r9, 51.8% after
-the tree), in which those paths miss by 56.3 ps at global route. The top
-has its clock trees and a global route on the placement of top-r16 (run
-top-r17): with the tiles' M6 obstruction held by the top, the overflow
-fell from 161,603 to 4,705, but the timing after the tree is -337.7 ps, so
-the top has no detailed route or GDS yet. The RTL is frozen at commit
+The design is **not signed off**. The tile is routed to GDS in its frozen
+outline with an ECO round (run tile-r9), and its whole sign-off run is
+OPEN on one item: setup is 60.3 ps short on paths from its `tile_id` and
+`grp_tile` inputs, and every other check passes. The top places at
+-9.4 ps against that tile and has its clock trees and a global route
+(run top-r19), but the route overflows 13,643 at three passes and the
+timing on its parasitics is -218.7 ps, mostly on the wakeup paths from the
+tiles, so the top has no detailed route or GDS yet. The RTL is frozen at commit
 fa81f1b, with one later change to the tile's pick and entry stages at
 commit 7ff397c (specification, section 9.3).
 
@@ -32,10 +31,10 @@ bench and coverage results are from commit 7ff397c and the bench of
 860839a, the top mutant results from commit 75a116d (RTL of fa81f1b), the
 tile's from tile-r8 (tile RTL of 7ff397c, flow of f93cbe7 to 1a4e657,
 signed off at commit bb0c9d0) and tile-r9 (the same RTL, flow of
-913fcf4), and the top's from top-r9 (RTL of fa81f1b, flow of 2deea0f),
-top-r15 and top-r16 (the same RTL with the tile abstract of tile-r8, the
-strip and, in top-r16, the pin plan of commit a2a593c) and top-r17 (the
-tree and route stages of commit 913fcf4 on the placement of top-r16).
+913fcf4, signed off at commit 0d68909), and the top's from top-r9 (RTL of
+fa81f1b, flow of 2deea0f), top-r16 and top-r17 (the same RTL with the
+tile abstract of tile-r8) and top-r19 (the same RTL with the tile of
+tile-r9 and the flow of commit 0d68909).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -44,27 +43,27 @@ tree and route stages of commit 913fcf4 on the placement of top-r16).
 | Bench, twelve runs against the model | all pass | all pass | `signoff --only bench` |
 | Line and branch coverage, both levels | 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20; the five survivors cannot change an output (tb/README.rst, section 8) | `signoff --only mutants` |
-| Mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 (1 more proved equivalent); survivor 12 cannot change an output (tb/README.rst, section 8) | tile-r8, whole sign-off |
-| Tile setup, routed, SS func | met | -35.0 ps after the ECO, 144 of 6,882 endpoints, all from the `tile_id` and `grp_tile` inputs; output +4.0 ps | tile-r8, whole sign-off of the ECO database |
-| Tile hold, routed, every corner | met | 9.9 ps | tile-r8, whole sign-off of the ECO database |
-| Tile slew | 0.32 ns | met after the ECO | tile-r8, whole sign-off of the ECO database |
-| Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r8, whole sign-off of the ECO database |
-| Tile gate-level bench | all pass | all pass (24 items) | tile-r8, whole sign-off of the ECO database |
-| Top WNS after placement, SS func | at or above -50 ps | -46.3 ps with the strip of 444 rows (-42.5 ps in top-r15); 0.0 ps with 222 rows (top-r9) | top-r16 |
-| Top WNS after the clock tree, SS func | met | -337.7 ps on estimated parasitics, TNS -43.5 ns; registers spread from 593 to 789 ps | top-r17 |
-| Tile utilization | 52% after routing | 51.8% after the tree in the frozen outline (floorplan specification, 2.5); 50.0% in tile-r8 | tile-r9 |
-| SLVT share | at most 35% | 26.5% after the tree (tile), 9.7% after placement (top) | tile-r8, top-r16 |
-| Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 46,020 after the tree | tile-r8 |
-| Top cells | 19,000 planned, at most 57,000 synthesized | 88,865 synthesized | top-r8 |
-| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r15 |
+| Mutants caught, tile | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (1 more proved equivalent, mutant 12 set aside by the command's rule) | tile-r9, whole sign-off |
+| Tile setup, routed, SS func | met | -60.3 ps after the ECO, 113 of 6,882 endpoints, all from the `tile_id` and `grp_tile` inputs; output +7.6 ps (tile-r8 in its larger outline: -35.0 ps) | tile-r9, whole sign-off of the ECO database |
+| Tile hold, routed, every corner | met | 9.8 ps | tile-r9, whole sign-off of the ECO database |
+| Tile slew | 0.32 ns | met after the ECO | tile-r9, whole sign-off of the ECO database |
+| Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r9, whole sign-off of the ECO database |
+| Tile gate-level bench | all pass | all pass (24 items) | tile-r9, whole sign-off of the ECO database |
+| Top WNS after placement, SS func | at or above -50 ps | -9.4 ps against the tile of tile-r9 (-46.3 ps in top-r16) | top-r19 |
+| Top WNS after the clock tree, SS func | met | -248.9 ps on estimated parasitics (TNS -35.8 ns), -218.7 ps on the global route's (TNS -48.4 ns); registers spread from 598.9 to 792.6 ps | top-r19 |
+| Tile utilization | 52% after routing | 51.8% after the tree in the frozen outline (floorplan specification, 2.5) | tile-r9 |
+| SLVT share | at most 35% | 26.2% after the tree (tile), 8.5% after the tree (top) | tile-r9, top-r19 |
+| Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 45,759 after the tree | tile-r9 |
+| Top cells | 19,000 planned, at most 57,000 synthesized | 88,725 synthesized | top-r19 |
+| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r19 |
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
-| Static IR drop, tile | 0.4% | 0.348% VDD, 0.361% VSS | tile-r8, whole sign-off of the ECO database |
+| Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
 | Static IR drop, top | 2.0% | not run (top not routed) | top-ir1 |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
-| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: setup open; IR failed only on its stale pending row, now removed | tile-r8 |
+| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, setup open | tile-r9 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | 4,705 at three passes on the tree's database, with the tiles' M6 obstruction held by the top (161,603 on the placement of top-r16 before) | top-r17 |
+| Top global route | no overflow | 13,643 at three passes on the tree's database (4,705 on the tree of top-r16 in top-r17) | top-r19 |
 
 ## Status
 
@@ -76,7 +75,8 @@ constraints for both modes, the flow through placement at both levels,
 scan chains stitched by placement at both levels with the gate-level shift
 check and the shift power comparison, the tile's clock tree, routing,
 fill, GDS and ECO stage, the tile's view target (`make views`), the top's
-clock trees and global route stages (run on top-r16's placement), the
+clock trees and global route stages (run on top-r19's placement, with a
+buffer at each tile clock pin and timing on the route's parasitics), the
 top's finish and view stages (not yet run), the flat timing script, the
 IR feed points of the top's bump map, whole sign-off runs of the tile, the
 tile's IR drop, the top's placed timing within its target, and the frozen
@@ -85,7 +85,7 @@ outline, derived and built by the flow.
 Open, each listed in `signoff/pending`: the top's size against the
 sign-off limit, the top's timing after the clock tree and its remaining
 global-route overflow, and so its detailed route, GDS, views and whole
-sign-off run, the tile's setup (-35.0 ps on input paths), flat timing of
+sign-off run, the tile's setup (-60.3 ps on input paths), flat timing of
 the whole block, the top's IR run, and the top's chain length.
 
 ## Tools
