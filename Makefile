@@ -325,6 +325,19 @@ FLAT_DIR ?= $(CURDIR)/build/sched_top
 flat:
 	FLAT_DIR=$(FLAT_DIR) bash tests/flat_timing.sh
 
+# Early static IR drop of the placed top at the bump map's feed points,
+# with the chain storm's activity on the placed netlist (about 40 minutes on
+# two threads), and the same check against bad inputs, which reuses the
+# activity of the last ir-early run
+IR_EARLY_DIR ?= $(CURDIR)/build/sched_top/ir_early
+
+.PHONY: ir-early ir-early-negative
+ir-early:
+	bash tests/top_ir_early.sh $(CURDIR)/build/sched_top/4_place.odb $(IR_EARLY_DIR)/run
+
+ir-early-negative:
+	bash tests/top_ir_early_negative.sh $(IR_EARLY_DIR)/run/top.odb $(IR_EARLY_DIR)/run/activity.saif $(IR_EARLY_DIR)/negative
+
 # Checks of every landing
 ci:
 	bash tests/ci.sh

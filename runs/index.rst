@@ -353,7 +353,9 @@ or the working state it was made from.
 
 The static IR runs are listed below. Power is that of the chain-storm
 workload at the TT corner, and each drop is the worst instance's share of
-the 0.70 V supply.
+the 0.70 V supply. At the top it is the worst of the top's own grid and
+cells, which the top's share of the limit covers, and leaves out the
+drop inside the tiles.
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +387,20 @@ the 0.70 V supply.
      - not run
      - not run
      - not run
+     - 2.0%
+   * - top-ir2
+     - sched_top
+     - top-r19, placed
+     - 63.85 (top cells) and 8 x 18.44 (tiles)
+     - 2.648%
+     - 2.500%
+     - 2.0%
+   * - top-ir2, tile current over its vias
+     - sched_top
+     - top-r19, placed
+     - 63.85 and 8 x 18.44
+     - 2.078%
+     - 2.081%
      - 2.0%
 
 3 Comparisons
