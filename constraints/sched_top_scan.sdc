@@ -49,8 +49,12 @@ set_output_delay {*}$control -min 0 [get_ports scan_out\[$axi_chain\]]
 # ----------------------------------------------------------------------------
 
 # Held by case analysis in func and shift. In implementation scan_en is
-# timed as an ordinary input, so the shift paths also get hold repair.
+# timed as an input, so the shift paths also get hold repair. It changes
+# only between shift cycles, whose clock is 100 MHz, so its tree to the
+# scan flops is given the whole functional cycle here: with the 400 ps of
+# an ordinary input it missed by up to 211 ps over the top's 15,000 flops
+# and took most of the placement repair's time (top-r19).
 if {$mode eq "impl"} {
-  set_input_delay {*}$outside -max 400 [get_ports scan_en]
-  set_input_delay {*}$outside -min 0   [get_ports scan_en]
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }

@@ -18,12 +18,14 @@ The strip holds the scoreboard, the steering stage, the distribution
 register and the AXI registers. The east region holds the dispatch input
 register and the steering queue, next to the dispatch pins. No region or
 fence is used. The placer groups the logic from the pin plan of section 3.
-The placer puts each column's copy of the broadcast register among its
-tiles by itself. The copies of the distribution register, whose inputs
-come from every tile, are moved after global placement to the rows just
-below the ``wake_`` pins of their own tile, outside the tap halo, together
-with the buffers between them and the pins, and detailed placement
-legalizes them there (``flow/top_wake_copies.tcl``).
+After global placement, the copies of the distribution register, whose
+inputs come from every tile, are moved to the rows just below the
+``wake_`` pins of their own tile, outside the tap halo, together with the
+buffers between them and the pins. Each flop of a column's copy of the
+broadcast register drives the same ``grp_`` pin of every tile in the
+column, and it is moved below that pin of the column's lowest tile, into
+the strip, so that its wire rises straight up the column on M7. Detailed
+placement legalizes them there (``flow/top_wake_copies.tcl``).
 
 Signals route on M1 to M7. M8 and M9 carry power only. The database die is
 the bounding box of the L, and the notch is closed inside it as described
@@ -109,7 +111,9 @@ The notch runs from the inner edges to the north-east corner of the die.
 Its west edge is one channel east of the west column, and its south edge
 one channel above the top row of the south-east block. It is closed by a
 hard placement blockage, by an obstruction on each of M1 to M9, and by
-rows that end at its west edge. The power grid stops at those obstructions.
+rows that end at its west edge. The row whose upper edge lies on the
+notch's south edge also ends there, since its upper rail would run half
+inside the notch. The power grid stops at those obstructions.
 
 The notch must be between 22% and 28% of the bounding box area. The outline
 at the planned tile size is listed below.

@@ -137,9 +137,13 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
 }
 
+# The row whose upper edge lies on the notch's south edge ends at the notch
+# too: its upper rail would run half inside the notch, and the grid builder
+# leaves that stretch of rail out, so 31 cells east of the notch corner had
+# no VSS (early top IR run on top-r19, PSM-0069).
 foreach row [$block getRows] {
   set origin [$row getOrigin]
-  if {[microns [lindex $origin 1]] < $notch_y - 1e-6} {
+  if {[microns [lindex $origin 1]] + $row_height < $notch_y - 1e-6} {
     continue
   }
   set site_count [expr {round(($notch_x - [microns [lindex $origin 0]]) / $site_width)}]
