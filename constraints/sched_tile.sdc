@@ -71,9 +71,18 @@ if {!([info exists ::abstract_view] && $::abstract_view)} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set south_inputs [get_ports {rst_in tile_id* grp_*}]
-set_input_delay {*}$outside -max 400 $south_inputs
-set_input_delay {*}$outside -min 0   $south_inputs
+# Each column's broadcast copy sits in the strip below the column's lowest
+# tile, and its wires rise straight up the column to at most 260 um
+# (constraints specification, section 4.2). The tied tile number takes the
+# same budget, since it is compared with grp_tile. The reset input comes
+# from the strip's middle and keeps the budget of 350 um.
+set group_inputs [get_ports {tile_id* grp_*}]
+set_input_delay {*}$outside -max 330 $group_inputs
+set_input_delay {*}$outside -min 0   $group_inputs
+
+set reset_input [get_ports rst_in]
+set_input_delay {*}$outside -max 400 $reset_input
+set_input_delay {*}$outside -min 0   $reset_input
 
 # Each tile has its own copy of the distribution register beside its south edge
 set wake_inputs [get_ports wake_*]

@@ -118,11 +118,17 @@ late derate                                     1.05
 4.2 Budgets
 -----------
 
-The ``grp_`` and ``wake_`` inputs leave the broadcast and distribution
-registers in the south strip and cross up to 350 um of repeated wire. The
-outside delay is (117 + 350 x 0.75) x 1.05 = 399 ps, rounded to 400 ps.
-``rst_in`` and ``tile_id`` come from the same strip and take the same
-budget.
+The ``grp_`` inputs leave the column's copy of the broadcast register.
+Each copy sits in the strip below the lowest tile of its column, and its
+wires rise straight up the column on M7, to at most 260 um for tile 7 at
+the top of the west column. The outside delay is (117 + 260 x 0.75) x
+1.05 = 328 ps, rounded to 330 ps. ``tile_id`` is tied at the top and is
+compared with ``grp_tile``, so it takes the same budget. ``rst_in``
+comes from the strip over up to 350 um of repeated wire, and its outside
+delay is (117 + 350 x 0.75) x 1.05 = 399 ps, rounded to 400 ps. Until run
+tile-r11 all three had the 400 ps of a broadcast register in the strip's
+middle, which the copies below their columns replaced (the floorplan
+specification, section 1).
 
 The distribution register has one copy beside the south edge of each
 tile, because the wakeup tags are compared and used by select in the cycle
@@ -143,7 +149,8 @@ The budgets of ``sched_tile`` are listed below.
 ==================================================== ========== ==========
 Ports                                                Input max  Output max
 ==================================================== ========== ==========
-``rst_in``, ``tile_id``, ``grp_*``                   400 ps
+``tile_id``, ``grp_*``                               330 ps
+``rst_in``                                           400 ps
 ``wake_*``                                           150 ps
 ``issue_wake_valid``, ``issue_wake_tag``                        420 ps
 ``issue_valid``, ``issue_op``                                   780 ps

@@ -36,7 +36,7 @@ input_ns = [0.0, 0.15]
 
 [[timing.port]]
 name     = "grp_*"
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.33]
 
 [[timing.port]]
 name     = "rst_in"
@@ -44,7 +44,7 @@ input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name     = "tile_id*"
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.33]
 
 [[timing.port]]
 name      = "issue_wake_*"
