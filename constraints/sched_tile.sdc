@@ -75,10 +75,16 @@ set outside [at_mean_arrival clk]
 # tile, and its wires rise straight up the column to at most 260 um
 # (constraints specification, section 4.2). The tied tile number takes the
 # same budget, since it is compared with grp_tile. The reset input comes
-# from the strip's middle and keeps the budget of 350 um.
+# from the strip and keeps the budget of 350 um of wire.
+#
+# Implementation keeps the former 400 ps on these inputs, 70 ps in hand:
+# repair stops at zero slack, and the global route then read the paths from
+# these inputs to the pick register about 45 ps slower than placement's
+# estimate, with the tree's skew and hold cells on top (tile-r9: -2.7 ps
+# placed, -12.2 ps after the tree, -56.3 ps on the global route).
 set group_inputs [get_ports {tile_id* grp_*}]
-set_input_delay {*}$outside -max 330 $group_inputs
-set_input_delay {*}$outside -min 0   $group_inputs
+set_input_delay {*}$outside -max [dict get {func 330 shift 330 impl 400} $mode] $group_inputs
+set_input_delay {*}$outside -min 0 $group_inputs
 
 set reset_input [get_ports rst_in]
 set_input_delay {*}$outside -max 400 $reset_input

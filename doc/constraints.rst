@@ -128,7 +128,11 @@ comes from the strip over up to 350 um of repeated wire, and its outside
 delay is (117 + 350 x 0.75) x 1.05 = 399 ps, rounded to 400 ps. Until run
 tile-r11 all three had the 400 ps of a broadcast register in the strip's
 middle, which the copies below their columns replaced (the floorplan
-specification, section 1).
+specification, section 1). Implementation (``impl`` mode) still gives
+``tile_id`` and ``grp_*`` 400 ps, so that the tile keeps 70 ps in hand on
+those paths: repair stops at zero slack, and the global route read them
+about 45 ps slower than placement's estimate, with the tree's skew and
+hold cells on top (run tile-r9).
 
 The distribution register has one copy beside the south edge of each
 tile, because the wakeup tags are compared and used by select in the cycle
