@@ -6,7 +6,7 @@ top-ir2 is the early static IR run of the top that the design review's
 finding R17 (the IR split at the top) asks for before the grid is frozen.
 It reads the placed database of top-r19 (RTL of commit fa81f1b, flow of
 commit 0d68909) with ``tests/top_ir_early.sh`` and ``flow/top_ir_early.tcl``
-on two threads. The scripts were run from the working state that is
+on two threads. The figures below come from the working state that was
 committed with this record; the only change since is that the driver now
 ends with a failing status where a check is missed (section 5).
 
@@ -100,15 +100,15 @@ extracted top.
 5 Check against bad inputs
 ==========================
 
-``tests/top_ir_early_negative.sh`` reuses the activity of the run and
-stops before the solve in four cases, each seen to fail with its own
-message: a VDD feed point moved 4 um off its strap, a missing activity
-file, an activity file whose top has another name, and one with a cell's
-records taken out (2 pins without activity). A fifth case, added with
-this record, runs the whole analysis against a limit of 0.1% and must
-fail on the limit; it and the driver's failing status on a missed check
-were not yet run with this record. The top-r19 run itself misses the
-limit, so the driver now fails on it.
+``tests/top_ir_early_negative.sh`` reuses the activity of the run. Four
+cases stop before the solve, each seen to fail with its own message: a
+VDD feed point moved 4 um off its strap, a missing activity file, an
+activity file whose top has another name, and one with a cell's records
+taken out (2 pins without activity). The fifth runs the whole analysis
+against a limit of 0.1% and failed on it with the driver's failing status
+(``CHECK VDD top grid 2.648 % against 0.1 %: ABOVE``). All five were run
+with the committed scripts on the database and activity of this run. The
+top-r19 run itself misses the 2.0% limit, so the driver now fails on it.
 
 6 Not run
 =========
