@@ -143,7 +143,7 @@ TOP_TILE_VIEWS := $(B)/tile_views
 TOP_STAGE_ENV  := TILE_BUILD_DIR=$(TOP_TILE_VIEWS) TILE_PLACED_DIR=$(TILE_BUILD_DIR)
 TOP_TILE_LIBS  := $(foreach corner,ss tt ff,$(TILE_VIEW_DIR)/sched_tile_$(corner).lib $(TILE_BUILD_DIR)/sched_tile_$(corner).lib)
 
-$(B)/stamps/cts.sha: $(B)/4_place.odb flow/top_tile_views.tcl flow/top_tile_grid.tcl flow/top_cts.tcl flow/top_cts_hold.tcl flow/hold_cells.tcl flow/fixed_budgets.tcl flow/report.tcl flow/top_clock_report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) $(TOP_TILE_LIBS) FORCE
+$(B)/stamps/cts.sha: $(B)/4_place.odb flow/top_tile_views.tcl flow/top_tile_grid.tcl flow/top_cts.tcl flow/top_copy_gates.tcl flow/top_cts_hold.tcl flow/hold_cells.tcl flow/fixed_budgets.tcl flow/report.tcl flow/top_clock_report.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) $(TOP_TILE_LIBS) FORCE
 	$(stamp)
 
 $(B)/4_cts.odb: $(B)/stamps/cts.sha

@@ -25,6 +25,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_dont_use $repair_dont_use
 
 # ----------------------------------------------------------------------------
+# Gates of the distribution register's copies
+# ----------------------------------------------------------------------------
+
+source $flow_dir/top_copy_gates.tcl
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
@@ -151,14 +157,26 @@ puts [format "register arrival after %d balance buffers: clk %.1f ps, axi_clk %.
 # Port delays now count from the tree's mean arrival
 source $flow_dir/fixed_budgets.tcl
 
+# fixed_budgets.tcl shifts every input delay by that arrival, also those of
+# the reset ports, which the SDC hangs on the bare clock (sched_top.sdc,
+# resets). They read about 280 ps short, and the bounded repair below spent
+# all its passes on u_core_reset.stage1_n (top-r19), so they get the SDC's
+# own delay back.
+set_input_delay -clock clk     -max 0 [get_ports rst_n]
+set_input_delay -clock axi_clk -max 0 [get_ports axi_rst_n]
+
 estimate_parasitics -placement
 repair_design
 
-# Setup repair is bounded in passes, because an unbounded repair after the
-# tree stalled on the tile.
+# Setup repair is bounded, because an unbounded repair after the tree
+# stalled on the tile. With the reset ports mended it reaches every failing
+# endpoint: on the tree of top-r19 it took the worst from -248.9 to -188.0 ps
+# and the total from -35.6 to -12.9 ns in 2,400 iterations (about 35
+# minutes, trial top-r19e), where four passes on the worst endpoint alone
+# had gone to the reset synchronizer.
 estimate_parasitics -placement
-set setup_passes [expr {[info exists ::env(CTS_SETUP_PASSES)] ? $::env(CTS_SETUP_PASSES) : 4}]
-repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 0 -max_passes $setup_passes -skip_last_gasp
+set setup_iterations [expr {[info exists ::env(CTS_SETUP_ITERATIONS)] ? $::env(CTS_SETUP_ITERATIONS) : 2000}]
+repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -max_iterations $setup_iterations -skip_last_gasp
 
 # ----------------------------------------------------------------------------
 # Legalize and save
