@@ -340,12 +340,23 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 118,133 after the tree
      - 17,878
      - 45.8% after the tree
+   * - top-r20
+     - sched_top
+     - clock trees and global route
+     - -251.8 (global route)
+     - -74.2
+     - -46.0 ps (SS)
+     - 6,706 (tree, 3 passes)
+     - not run
+     - 117,628 after the tree
+     - 18,206
+     - 45.9% after the tree
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, top-r13 and top-r14, which share the
 record of top-r12, top-r16, which shares the record of top-r15, top-r18, a
-trial in the record of top-r17, and tile-r10, a trial in the record of
-tile-r9. Each names the commit
+trial in the record of top-r17, tile-r10, a trial in the record of
+tile-r9, and top-r19c to top-r19f, trials in the record of top-r20. Each names the commit
 or the working state it was made from.
 
 2 IR runs
@@ -401,6 +412,13 @@ drop inside the tiles.
      - 63.85 and 8 x 18.44
      - 2.078%
      - 2.081%
+     - 2.0%
+   * - top-ir3
+     - sched_top
+     - top-r20, placed
+     - 70.26 (top cells) and 8 x 18.44 (tiles)
+     - 2.696%
+     - 2.558%
      - 2.0%
 
 3 Comparisons

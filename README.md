@@ -58,7 +58,7 @@ tile-r9 and the flow of commit 0d68909).
 | Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r19 |
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
 | Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
-| Static IR drop, top | 2.0% | not run (top not routed) | top-ir1 |
+| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.648% VDD, 2.500% VSS (2.078% and 2.081% with each tile's current spread over its vias), worst in the west column's channel; the sign-off check needs a routed top | top-ir2 (top-r19 placed) |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, setup open | tile-r9 |
