@@ -1,0 +1,53 @@
+=====================================================
+tile-r11: the group inputs budgeted from the copies
+=====================================================
+
+tile-r11 builds the tile of commit 7ff397c in the frozen outline again,
+with the constraints of commit dce556e and the flow of tile-r9, on eight
+threads, from the floorplan of tile-r9 (synthesis, floorplan and grid
+have no input that changed). It then runs the whole sign-off.
+
+1 What changed
+==============
+
+The ``tile_id`` and ``grp_*`` inputs had 400 ps outside the tile, the
+budget of 350 um of wire from a broadcast register in the middle of the
+strip. Since top-r20 each column's broadcast copy sits in the strip below
+the column's lowest tile, and its wires rise straight up the column, at
+most 260 um to tile 7. The constraints specification (section 4.2) now
+derives (117 + 260 x 0.75) x 1.05 = 328 ps, rounded to 330 ps, for both
+(``constraints/sched_tile.sdc`` in func and shift mode, and
+``signoff/sched_tile.toml``). ``rst_in`` keeps 400 ps.
+
+Implementation mode keeps the former 400 ps on those inputs. Repair stops
+at zero slack, and tile-r9 showed what the paths from these inputs to the
+pick register lose after placement: -2.7 ps placed, -12.2 ps after the
+tree and -56.3 ps on the global route. A first build with 330 ps in
+implementation too (same folder, stopped early in its detailed route)
+repaired them only to the new budget and read -55.5 ps on the global
+route, no better than tile-r9, so implementation now keeps the 70 ps in
+hand.
+
+2 Build
+=======
+
+With implementation's constraints numerically those of tile-r9, the build
+repeated tile-r9: the placed database is byte for byte that of tile-r9
+(``4_place.odb``, same MD5), the detailed route took 6,599 s and passed
+through the same violation counts to none (33,902, 10,562, 10,193, 735,
+100, 17, ... 0), the ECO report reads as tile-r9's (implementation mode,
+which the report labels func: -72.5 to -57.7 ps, 1,209 cells to SLVT, 212
+hold cells, 1,186 nets routed again, no router violation), and the four
+hand-off views (LEF and Liberty at SS, TT and FF) are byte for byte those
+of tile-r9. The databases themselves differ in their bytes from the tree
+on. Utilization after the tree is 51.8%, SLVT 26.2%, 45,759 cells.
+
+The global route, timed in func mode with the new budget, reads 0.0 ps
+(tile-r9: -56.3 ps with 400 ps), with +4.3 ps on the worst register path
+(``u_select.issue_op[16]``) and a hold slack of -8.5 ps at SS before the
+ECO's hold cells.
+
+3 Whole sign-off
+================
+
+SIGNOFF_SECTION

@@ -33,8 +33,11 @@ tile's from tile-r8 (tile RTL of 7ff397c, flow of f93cbe7 to 1a4e657,
 signed off at commit bb0c9d0) and tile-r9 (the same RTL, flow of
 913fcf4, signed off at commit 0d68909), and the top's from top-r9 (RTL of
 fa81f1b, flow of 2deea0f), top-r16 and top-r17 (the same RTL with the
-tile abstract of tile-r8) and top-r19 (the same RTL with the tile of
-tile-r9 and the flow of commit 0d68909).
+tile abstract of tile-r8), top-r19 (the same RTL with the tile of
+tile-r9 and the flow of commit 0d68909) and top-r20 (the same RTL and
+tile, placed with the flow of commit 25af105 and taken through the trees
+and global route with that of commit 7c8b905), and the top's early IR
+runs from top-ir2 and top-ir3.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -49,21 +52,21 @@ tile-r9 and the flow of commit 0d68909).
 | Tile slew | 0.32 ns | met after the ECO | tile-r9, whole sign-off of the ECO database |
 | Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r9, whole sign-off of the ECO database |
 | Tile gate-level bench | all pass | all pass (24 items) | tile-r9, whole sign-off of the ECO database |
-| Top WNS after placement, SS func | at or above -50 ps | -9.4 ps against the tile of tile-r9 (-46.3 ps in top-r16) | top-r19 |
-| Top WNS after the clock tree, SS func | met | -248.9 ps on estimated parasitics (TNS -35.8 ns), -218.7 ps on the global route's (TNS -48.4 ns); registers spread from 598.9 to 792.6 ps | top-r19 |
+| Top WNS after placement, SS func | at or above -50 ps | -154.5 ps with the broadcast copies moved below their tiles after global placement (-9.4 ps in top-r19 with the copies in the channels) | top-r20 |
+| Top WNS after the clock tree, SS func | met | -175.7 ps on estimated parasitics (TNS -25.5 ns, hold met), -251.8 ps on the global route's (TNS -74.2 ns, hold -46.0 ps), worst at the broadcast copies' inputs; wakeup paths -57.4 ps (-248.9 ps in top-r19); registers 597.2 to 781.2 ps | top-r20 |
 | Tile utilization | 52% after routing | 51.8% after the tree in the frozen outline (floorplan specification, 2.5) | tile-r9 |
-| SLVT share | at most 35% | 26.2% after the tree (tile), 8.5% after the tree (top) | tile-r9, top-r19 |
+| SLVT share | at most 35% | 26.2% after the tree (tile), 10.2% after the tree (top) | tile-r11, top-r20 |
 | Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 45,759 after the tree | tile-r9 |
 | Top cells | 19,000 planned, at most 57,000 synthesized | 88,725 synthesized | top-r19 |
-| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r19 |
+| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r20 |
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
 | Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
-| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.648% VDD, 2.500% VSS (2.078% and 2.081% with each tile's current spread over its vias), worst in the west column's channel; the sign-off check needs a routed top | top-ir2 (top-r19 placed) |
+| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.696% VDD, 2.558% VSS, worst in the strip below each column's lowest tile (top-ir2 on top-r19: 2.648% and 2.500%, worst in the west column's channel); the sign-off check needs a routed top | top-ir3 (top-r20 placed) |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, setup open | tile-r9 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | 13,643 at three passes on the tree's database (4,705 on the tree of top-r16 in top-r17) | top-r19 |
+| Top global route | no overflow | 6,706 at three passes on the tree's database (13,643 in top-r19) | top-r20 |
 
 ## Status
 
@@ -75,16 +78,18 @@ constraints for both modes, the flow through placement at both levels,
 scan chains stitched by placement at both levels with the gate-level shift
 check and the shift power comparison, the tile's clock tree, routing,
 fill, GDS and ECO stage, the tile's view target (`make views`), the top's
-clock trees and global route stages (run on top-r19's placement, with a
-buffer at each tile clock pin and timing on the route's parasitics), the
-top's finish and view stages (not yet run), the flat timing script, the
-IR feed points of the top's bump map, whole sign-off runs of the tile, the
-tile's IR drop, the top's placed timing within its target, and the frozen
-outline, derived and built by the flow.
+clock trees and global route stages (run on top-r20's placement, with a
+buffer at each tile clock pin, a reset gate for each distribution copy
+and timing on the route's parasitics), the top's finish and view stages
+(not yet run), the flat timing script, the IR feed points of the top's
+bump map and the early top IR check (`make ir-early`, run on top-r19 and
+top-r20), whole sign-off runs of the tile, the tile's IR drop, and the
+frozen outline, derived and built by the flow.
 
 Open, each listed in `signoff/pending`: the top's size against the
-sign-off limit, the top's timing after the clock tree and its remaining
-global-route overflow, and so its detailed route, GDS, views and whole
+sign-off limit, the top's timing after placement (-154.5 ps against the
+-50 ps target since the broadcast copies moved below their tiles) and
+after the clock tree, its remaining global-route overflow, and so its detailed route, GDS, views and whole
 sign-off run, the tile's setup (-60.3 ps on input paths), flat timing of
 the whole block, the top's IR run, and the top's chain length.
 
