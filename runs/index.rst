@@ -140,6 +140,17 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 45,759 after the tree
      - 6,265
      - 51.8% after the tree
+   * - tile-r11
+     - sched_tile
+     - GDS and ECO, whole sign-off
+     - +7.6 (sign-off, grp_ and tile_id at 330 ps)
+     - 0.0
+     - 9.8 ps
+     - 0
+     - 0 router markers, deck passes
+     - 45,759 after the tree
+     - 6,265
+     - 51.8% after the tree
 
    * - top-r2
      - sched_top
@@ -444,5 +455,5 @@ The records below compare figures of one database taken in two ways.
 
 ``runs/signoff.csv`` is written by the sign-off command itself
 (``signoff run CONFIG --record``), one row a figure of the level's last
-recorded whole run. It holds the tile's run on the ECO database of tile-r9
-(record tile-r9, section 5). The top has no recorded run yet.
+recorded whole run. It holds the tile's run on the ECO database of tile-r11
+(record tile-r11, section 3). The top has no recorded run yet.

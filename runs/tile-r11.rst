@@ -50,4 +50,36 @@ ECO's hold cells.
 3 Whole sign-off
 ================
 
-SIGNOFF_SECTION
+The whole sign-off run was made on ``7_eco.odb`` and ``7_eco.gds`` with
+``signoff run signoff/sched_tile.toml --record -j 4`` at commit e8fa76a
+(constraints of dce556e), beside the top's global route and a CI run. It
+took 65 minutes and ends::
+
+    SIGNOFF FAIL sched_tile (not signed off): 25 passed; failed: slack
+
+The one failing item is the pending list itself: every timing check
+passed, and the command fails a pending row under which nothing fails::
+
+    fail pending/*: nothing fails under the pending row sched_tile:slack: remove the row
+
+Setup at SS in func is met with 7.6 ps (``u_select.issue_op[1]`` to the
+output ``issue_op[1]``), the ``tile_id`` paths to the pick register with
+9.7 ps, and hold at every corner with 9.8 ps. Every other item passed as
+in tile-r9: routing, DRC, LVS, equivalence, the gate-level bench (24
+items), IR drop, power (18.444 mW), mutants, coverage, clocks and SDC.
+
+The row was then taken off ``signoff/pending``, and the slack item alone
+was run again (``signoff run signoff/sched_tile.toml --only slack -j 2``,
+its own output folder, 766 s)::
+
+    PASS  slack        30 of 30 items passed, 766 s
+    figures: period_ns=1 setup_slack_ns=0.007563 hold_slack_ns=0.009823
+
+That run is a part and reads PARTIAL by design. A whole run with the row
+removed, the one that can read SIGNOFF PASS, has not been made. The
+figures of the whole run went to ``runs/signoff.csv``.
+
+The top must now bring ``grp_*`` to every tile within 330 ps. Its own
+sign-off times those paths against the tile's views, which do not depend
+on the budget (they are byte for byte those of tile-r9), and has not been
+run.

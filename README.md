@@ -14,13 +14,15 @@ there are no macros. The specification is in `doc/` (reStructuredText):
 ![Routed tile in the frozen outline after the ECO, run tile-r9](runs/img/tile_r9_eco.png)
 
 The design is **not signed off**. The tile is routed to GDS in its frozen
-outline with an ECO round (run tile-r9), and its whole sign-off run is
-OPEN on one item: setup is 60.3 ps short on paths from its `tile_id` and
-`grp_tile` inputs, and every other check passes. The top places at
--9.4 ps against that tile and has its clock trees and a global route
-(run top-r19), but the route overflows 13,643 at three passes and the
-timing on its parasitics is -218.7 ps, mostly on the wakeup paths from the
-tiles, so the top has no detailed route or GDS yet. The RTL is frozen at commit
+outline with an ECO round (runs tile-r9 and tile-r11, the same build), and
+with its `tile_id` and `grp_` inputs budgeted at 330 ps from the top's
+broadcast copies below the columns every timing check of its whole
+sign-off run passes (setup +7.6 ps, hold +9.8 ps); that run reads SIGNOFF
+FAIL only because the pending row for its setup was still listed, and a
+whole run without it has not been made. The top (run top-r20) has its
+clock trees and a global route, but the route overflows 6,706 at three
+passes and the timing on its parasitics is -251.8 ps, worst at the
+broadcast copies' inputs, so the top has no detailed route or GDS yet. The RTL is frozen at commit
 fa81f1b, with one later change to the tile's pick and entry stages at
 commit 7ff397c (specification, section 9.3).
 
@@ -30,8 +32,9 @@ The figures come from the runs named, whose records are in `runs/`. The
 bench and coverage results are from commit 7ff397c and the bench of
 860839a, the top mutant results from commit 75a116d (RTL of fa81f1b), the
 tile's from tile-r8 (tile RTL of 7ff397c, flow of f93cbe7 to 1a4e657,
-signed off at commit bb0c9d0) and tile-r9 (the same RTL, flow of
-913fcf4, signed off at commit 0d68909), and the top's from top-r9 (RTL of
+signed off at commit bb0c9d0), tile-r9 (the same RTL, flow of
+913fcf4, signed off at commit 0d68909) and tile-r11 (the same build with
+the constraints of dce556e, signed off at commit e8fa76a), and the top's from top-r9 (RTL of
 fa81f1b, flow of 2deea0f), top-r16 and top-r17 (the same RTL with the
 tile abstract of tile-r8), top-r19 (the same RTL with the tile of
 tile-r9 and the flow of commit 0d68909) and top-r20 (the same RTL and
@@ -47,8 +50,8 @@ runs from top-ir2 and top-ir3.
 | Line and branch coverage, both levels | 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20; the five survivors cannot change an output (tb/README.rst, section 8) | `signoff --only mutants` |
 | Mutants caught, tile | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (1 more proved equivalent, mutant 12 set aside by the command's rule) | tile-r9, whole sign-off |
-| Tile setup, routed, SS func | met | -60.3 ps after the ECO, 113 of 6,882 endpoints, all from the `tile_id` and `grp_tile` inputs; output +7.6 ps (tile-r8 in its larger outline: -35.0 ps) | tile-r9, whole sign-off of the ECO database |
-| Tile hold, routed, every corner | met | 9.8 ps | tile-r9, whole sign-off of the ECO database |
+| Tile setup, routed, SS func | met | +7.6 ps after the ECO with `tile_id` and `grp_` at 330 ps (-60.3 ps at 400 ps in tile-r9) | tile-r11, whole sign-off of the ECO database |
+| Tile hold, routed, every corner | met | 9.8 ps | tile-r11, whole sign-off of the ECO database |
 | Tile slew | 0.32 ns | met after the ECO | tile-r9, whole sign-off of the ECO database |
 | Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r9, whole sign-off of the ECO database |
 | Tile gate-level bench | all pass | all pass (24 items) | tile-r9, whole sign-off of the ECO database |
@@ -64,7 +67,7 @@ runs from top-ir2 and top-ir3.
 | Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.696% VDD, 2.558% VSS, worst in the strip below each column's lowest tile (top-ir2 on top-r19: 2.648% and 2.500%, worst in the west column's channel); the sign-off check needs a routed top | top-ir3 (top-r20 placed) |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
-| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, setup open | tile-r9 |
+| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, every timing check met, failed on the stale pending row for setup (since removed; `--only slack` then passes) | tile-r11 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
 | Top global route | no overflow | 6,706 at three passes on the tree's database (13,643 in top-r19) | top-r20 |
 
@@ -90,7 +93,7 @@ Open, each listed in `signoff/pending`: the top's size against the
 sign-off limit, the top's timing after placement (-154.5 ps against the
 -50 ps target since the broadcast copies moved below their tiles) and
 after the clock tree, its remaining global-route overflow, and so its detailed route, GDS, views and whole
-sign-off run, the tile's setup (-60.3 ps on input paths), flat timing of
+sign-off run, a whole tile sign-off run without the pending row for setup, flat timing of
 the whole block, the top's IR run, and the top's chain length.
 
 ## Tools
