@@ -121,6 +121,8 @@ netlist, and shows the project's own checks failing on bad inputs.
     make place LEVEL=sched_top         # top through placement
     make finish LEVEL=sched_top        # top fill and GDS with the tiles merged (needs a routed top)
     make views LEVEL=sched_top         # top hand-off views, one corner a session
+    make ir-early                      # early top IR at the bump map on the placed top (fails above 2.0%)
+    make ir-early-negative             # the same check against bad inputs
     signoff run signoff/sched_top.toml --only lock,design,bench
 
 `build/` is a local scratch folder (a link to a folder under `/var/cache`
