@@ -37,7 +37,7 @@ else ifeq ($(LEVEL),sched_top)
   FLOORPLAN_TCL   := flow/top_floorplan.tcl
   PDN_TCL         := flow/top_pdn.tcl
   PLACE_STEPS     := top_wake_copies
-  PLACE_INPUTS    := flow/top_anchors.tcl
+  PLACE_INPUTS    := flow/top_anchors.tcl flow/top_copy_places.tcl
   BLOCK_VIEWS     := $(TILE_BUILD_DIR)/sched_tile.lef $(TILE_BUILD_DIR)/sched_tile_ss.lib
 else
   $(error LEVEL must be sched_tile or sched_top)

@@ -13,13 +13,31 @@
 # strip's horizontal tracks under column B (top-r12). A box's upper edge
 # may be given from the strip's top (top-3), since the strip's height
 # follows the floorplan.
+#
+# The steering field's middle lies at x = 285 um, where the longest wire to
+# a column's broadcast copy is about the same for the west column (pins from
+# x = 1 um) and column B (pins to x = 557 um). At x = 300 to 350 um
+# (top-r20) the west column's copy was the worst endpoint, 300 um away.
+#
+# The distribution and broadcast copies are fixed below their tiles too
+# (top_copy_places.tcl), so that global placement puts their input cones
+# against them.
+#
+# The top places at a density of 0.45 instead of the tile's 0.62. At 0.62
+# the scoreboard's read network and entries filled x = 375 to 575 um of the
+# strip at about 55% in 25 um bins, while the strip west of x = 250 um held
+# 1%, and the global route of top-r20 overflowed there: the read network
+# (u_dispatch.read_lower and read_upper) and the entries make about half of
+# the nets in the overflowed bins, most in x = 400 to 500 um, y = 0 to 100
+# um. The top's cells fill about a fifth of the area that the tiles leave.
+set place_density 0.45
 
 set anchor_fields {
   steer {
     patterns {u_steer.remain_q* u_steer.cap_one_q* u_steer.cap_two_q* u_steer.pref_q*
               u_steer.prev_tile_q* u_steer.this_tile_q* u_steer.rotate_q* u_steer.occupancy_q*
               u_steer.keep_q* u_steer.enabled_q* u_steer.leave_q*}
-    box {300 6 350 54}
+    box {260 6 310 54}
   }
   scoreboard {
     patterns {u_scoreboard.entry_q*}
@@ -103,3 +121,15 @@ dict for {field spec} $anchor_fields {
   }
   puts "anchored [llength $insts] registers of $field in [llength $rows] rows of ($x0 $y0) to ($x1 $y1) um"
 }
+
+# ----------------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] top_copy_places.tcl]
+set copy_cells [place_copies]
+foreach cell $copy_cells {
+  $cell setPlacementStatus FIRM
+  lappend anchored $cell
+}
+puts "fixed [llength $copy_cells] copy cells below their tiles for global placement"
