@@ -181,7 +181,7 @@ ifeq ($(LEVEL),sched_top)
 # Both stages can pass 12 GB, so make is run under the machine's lock. The
 # tiles' M6 obstruction moves to the top first, in two sessions, so that the
 # global router leaves M7 over the tiles its whole capacity.
-$(B)/stamps/route.sha: $(B)/4_cts.odb flow/top_tile_obstructions.tcl flow/top_global_route.tcl flow/congestion_map.py flow/top_detail_route.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
+$(B)/stamps/route.sha: $(B)/4_cts.odb flow/top_tile_obstructions.tcl flow/top_global_route.tcl flow/congestion_map.py flow/congestion_nets.tcl flow/top_detail_route.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
 	$(stamp)
 
 $(B)/5_1_grt.odb: $(B)/stamps/route.sha

@@ -125,6 +125,9 @@ if {$markers > 0} {
   puts [exec $python $flow_dir/congestion_map.py $report_dir/5_1_outline.txt $congestion_report \
     $report_dir/5_1_congestion.png 2>@1]
 
+  source $flow_dir/congestion_nets.tcl
+  congestion_nets $congestion_report $report_dir/5_1_congestion_nets.txt
+  puts [exec head -12 $report_dir/5_1_congestion_nets.txt]
   write_db $build_dir/5_1_grt_overflow.odb
   error "global route overflows, $markers congestion markers in $congestion_report"
 }
