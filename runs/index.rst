@@ -142,7 +142,7 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 51.8% after the tree
    * - tile-r11
      - sched_tile
-     - GDS and ECO, whole sign-off
+     - GDS and ECO, whole sign-off: SIGNOFF PASS
      - +7.6 (sign-off, grp_ and tile_id at 330 ps)
      - 0.0
      - 9.8 ps
@@ -456,4 +456,5 @@ The records below compare figures of one database taken in two ways.
 ``runs/signoff.csv`` is written by the sign-off command itself
 (``signoff run CONFIG --record``), one row a figure of the level's last
 recorded whole run. It holds the tile's run on the ECO database of tile-r11
-(record tile-r11, section 3). The top has no recorded run yet.
+(record tile-r11, sections 3 and 4, the same figures; the run of section 4
+reads SIGNOFF PASS). The top has no recorded run yet.

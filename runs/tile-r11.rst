@@ -75,11 +75,42 @@ its own output folder, 766 s)::
     PASS  slack        30 of 30 items passed, 766 s
     figures: period_ns=1 setup_slack_ns=0.007563 hold_slack_ns=0.009823
 
-That run is a part and reads PARTIAL by design. A whole run with the row
-removed, the one that can read SIGNOFF PASS, has not been made. The
-figures of the whole run went to ``runs/signoff.csv``.
+That run is a part and reads PARTIAL by design. The figures of the whole
+run went to ``runs/signoff.csv``.
 
 The top must now bring ``grp_*`` to every tile within 330 ps. Its own
 sign-off times those paths against the tile's views, which do not depend
 on the budget (they are byte for byte those of tile-r9), and has not been
 run.
+
+4 Whole sign-off without the pending row
+========================================
+
+The whole run was made again on the same ``7_eco.odb`` and ``7_eco.gds``
+at commit fdc6b56, with the row for setup gone from ``signoff/pending``
+(``signoff run signoff/sched_tile.toml --record -j 4``, an output folder
+of its own, beside two top placements on six threads each). It took 68
+minutes and ends::
+
+    PASS  slack        30 of 30 items passed, 2294 s
+    PASS  ir           2 of 2 items passed, 2799 s
+    PASS  drc          3 of 3 items passed, 3219 s
+    PASS  gatesim      24 of 24 items passed, 3245 s
+    PASS  mutants      2 of 2 items passed, 3495 s
+    figures: bench_issue_rate=8 synth_cells=37475 die_area_um2=12635 core_area_um2=12102
+      cell_area_um2=6246.5 wire_length_um=4.3285e+05 power_mw=18.444 period_ns=1
+      setup_slack_ns=0.007563 hold_slack_ns=0.009823 timed_endpoints=14000
+      exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS sched_tile: 26 passed; not applicable: frozen, macros, antenna,
+      rebuilt, levels, goals, faults, record
+
+The tile is signed off: all 26 items pass, among them routing, DRC (the
+deck's 36 drawn windows of 144, as in every run), LVS (traced metal and
+vias, since the kit has no LVS deck), equivalence (with ``scan_en`` and
+``test_mode`` at 0), the gate-level bench, IR drop, power, slack at every
+corner in both modes, mutants and coverage. The figures are those of
+section 3, and ``runs/signoff.csv`` was rewritten with the same values.
+The notes the command prints with its verdicts are those of tile-r9.
+
+The sign-off holds for the tile's budgets: ``grp_*`` and ``tile_id*`` at
+330 ps. The top has yet to show that it brings them within that time.

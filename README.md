@@ -13,13 +13,12 @@ there are no macros. The specification is in `doc/` (reStructuredText):
 
 ![Routed tile in the frozen outline after the ECO, run tile-r9](runs/img/tile_r9_eco.png)
 
-The design is **not signed off**. The tile is routed to GDS in its frozen
-outline with an ECO round (runs tile-r9 and tile-r11, the same build), and
-with its `tile_id` and `grp_` inputs budgeted at 330 ps from the top's
-broadcast copies below the columns every timing check of its whole
-sign-off run passes (setup +7.6 ps, hold +9.8 ps); that run reads SIGNOFF
-FAIL only because the pending row for its setup was still listed, and a
-whole run without it has not been made. The top (run top-r20) has its
+The design is **not signed off**; the tile is. The tile is routed to GDS
+in its frozen outline with an ECO round (runs tile-r9 and tile-r11, the
+same build), and with its `tile_id` and `grp_` inputs budgeted at 330 ps
+from the top's broadcast copies below the columns its whole sign-off run
+reads **SIGNOFF PASS** (tile-r11 at commit fdc6b56: 26 items passed, setup
++7.6 ps, hold +9.8 ps). The top (run top-r20) has its
 clock trees and a global route, but the route overflows 6,706 at three
 passes and the timing on its parasitics is -251.8 ps, worst at the
 broadcast copies' inputs, so the top has no detailed route or GDS yet. The RTL is frozen at commit
@@ -34,7 +33,8 @@ bench and coverage results are from commit 7ff397c and the bench of
 tile's from tile-r8 (tile RTL of 7ff397c, flow of f93cbe7 to 1a4e657,
 signed off at commit bb0c9d0), tile-r9 (the same RTL, flow of
 913fcf4, signed off at commit 0d68909) and tile-r11 (the same build with
-the constraints of dce556e, signed off at commit e8fa76a), and the top's from top-r9 (RTL of
+the constraints of dce556e, whole sign-off runs at commits e8fa76a and
+fdc6b56, the second reading SIGNOFF PASS), and the top's from top-r9 (RTL of
 fa81f1b, flow of 2deea0f), top-r16 and top-r17 (the same RTL with the
 tile abstract of tile-r8), top-r19 (the same RTL with the tile of
 tile-r9 and the flow of commit 0d68909) and top-r20 (the same RTL and
@@ -67,7 +67,7 @@ runs from top-ir2 and top-ir3.
 | Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.696% VDD, 2.558% VSS, worst in the strip below each column's lowest tile (top-ir2 on top-r19: 2.648% and 2.500%, worst in the west column's channel); the sign-off check needs a routed top | top-ir3 (top-r20 placed) |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
-| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: 25 passed, every timing check met, failed on the stale pending row for setup (since removed; `--only slack` then passes) | tile-r11 |
+| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
 | Top global route | no overflow | 6,706 at three passes on the tree's database (13,643 in top-r19) | top-r20 |
 
@@ -87,13 +87,14 @@ and timing on the route's parasitics), the top's finish and view stages
 (not yet run), the flat timing script, the IR feed points of the top's
 bump map and the early top IR check (`make ir-early`, run on top-r19 and
 top-r20), whole sign-off runs of the tile, the tile's IR drop, and the
-frozen outline, derived and built by the flow.
+frozen outline, derived and built by the flow, and the tile's sign-off
+(SIGNOFF PASS, tile-r11).
 
 Open, each listed in `signoff/pending`: the top's size against the
 sign-off limit, the top's timing after placement (-154.5 ps against the
 -50 ps target since the broadcast copies moved below their tiles) and
 after the clock tree, its remaining global-route overflow, and so its detailed route, GDS, views and whole
-sign-off run, a whole tile sign-off run without the pending row for setup, flat timing of
+sign-off run, flat timing of
 the whole block, the top's IR run, and the top's chain length.
 
 ## Tools
