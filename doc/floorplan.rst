@@ -18,14 +18,24 @@ The strip holds the scoreboard, the steering stage, the distribution
 register and the AXI registers. The east region holds the dispatch input
 register and the steering queue, next to the dispatch pins. No region or
 fence is used. The placer groups the logic from the pin plan of section 3.
-After global placement, the copies of the distribution register, whose
-inputs come from every tile, are moved to the rows just below the
+Before global placement, the copies of the distribution register, whose
+inputs come from every tile, are fixed in the rows just below the
 ``wake_`` pins of their own tile, outside the tap halo, together with the
-buffers between them and the pins. Each flop of a column's copy of the
+cells between them and the pins. Each flop of a column's copy of the
 broadcast register drives the same ``grp_`` pin of every tile in the
-column, and it is moved below that pin of the column's lowest tile, into
-the strip, so that its wire rises straight up the column on M7. Detailed
-placement legalizes them there (``flow/top_wake_copies.tcl``).
+column, and it is fixed below that pin of the column's lowest tile, into
+the strip, so that its wire rises straight up the column on M7; a
+column's copy takes as many rows as hold it at a quarter of its area.
+Global placement then places the copies' input cones against them. The
+copies are freed after it, put at the same places again with the buffers
+that it added, and detailed placement legalizes them there
+(``flow/top_copy_places.tcl``, ``flow/top_anchors.tcl``,
+``flow/top_wake_copies.tcl``). The steering loop's registers and the
+scoreboard's entries are fixed in fields of the strip through global
+placement, and the top places at a target density of 0.35, lower than the
+tile's 0.62, to spread the scoreboard's read network (run records top-r20
+and top-r21, where 0.62 and 0.45 were routed; 0.35 is first placed in
+top-r22).
 
 Signals route on M1 to M7. M8 and M9 carry power only. The database die is
 the bounding box of the L, and the notch is closed inside it as described

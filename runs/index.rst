@@ -362,12 +362,35 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 117,628 after the tree
      - 18,206
      - 45.9% after the tree
+   * - top-r21b
+     - sched_top
+     - clock trees and global route (control at density 0.62)
+     - -306.5 (global route; -97.0 after the tree)
+     - -170.6
+     - -20.2 ps (SS)
+     - 8,095 (tree, 3 passes)
+     - not run
+     - 116,802 after the tree
+     - 18,027
+     - 45.8% after the tree
+   * - top-r21
+     - sched_top
+     - clock trees and global route
+     - -357.0 (global route; -123.7 after the tree)
+     - -596.2
+     - -39.4 ps (SS)
+     - 4,824 (tree, 3 passes)
+     - not run
+     - 119,180 after the tree
+     - 18,285
+     - 45.9% after the tree
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, top-r13 and top-r14, which share the
 record of top-r12, top-r16, which shares the record of top-r15, top-r18, a
 trial in the record of top-r17, tile-r10, a trial in the record of
-tile-r9, and top-r19c to top-r19f, trials in the record of top-r20. Each names the commit
+tile-r9, top-r19c to top-r19f, trials in the record of top-r20, and top-r21b, a
+control in the record of top-r21. Each names the commit
 or the working state it was made from.
 
 2 IR runs
@@ -430,6 +453,13 @@ drop inside the tiles.
      - 70.26 (top cells) and 8 x 18.44 (tiles)
      - 2.696%
      - 2.558%
+     - 2.0%
+   * - top-ir4
+     - sched_top
+     - top-r21, placed
+     - 68.87 (top cells) and 8 x 18.44 (tiles)
+     - 2.186%
+     - 1.951%
      - 2.0%
 
 3 Comparisons

@@ -591,12 +591,12 @@ for net in VDD VSS; do
   rail=0.0
   [ "$net" = VDD ] && rail="$volts"
   lower=$(echo "$net" | tr 'A-Z' 'a-z')
-  "$PYTHON_EXE" flow/ir_map.py "$out/$net.grid.csv" "$out/top_ir2_$lower.png" \
+  "$PYTHON_EXE" flow/ir_map.py "$out/$net.grid.csv" "$out/ir_map_$lower.png" \
     --title "sched_top $net, placed, top grid$title_note" --volts "$rail" \
     --die "$die_x0" "$die_y0" "$die_x1" "$die_y1" --notch "$notch_x0" "$notch_y0" "$notch_x1" "$notch_y1" \
     --limit-mv "$limit_mv" --bin-um 10 > "$out/map_$lower.log" 2>&1 || { cat "$out/map_$lower.log"; fail "no map of $net"; }
   cat "$out/map_$lower.log"
-  size=$(stat -c %s "$out/top_ir2_$lower.png" 2> /dev/null || echo 0)
+  size=$(stat -c %s "$out/ir_map_$lower.png" 2> /dev/null || echo 0)
   [ "$size" -gt 0 ] && [ "$size" -lt 300000 ] || fail "map of $net is $size bytes"
 done
 

@@ -18,10 +18,11 @@ in its frozen outline with an ECO round (runs tile-r9 and tile-r11, the
 same build), and with its `tile_id` and `grp_` inputs budgeted at 330 ps
 from the top's broadcast copies below the columns its whole sign-off run
 reads **SIGNOFF PASS** (tile-r11 at commit fdc6b56: 26 items passed, setup
-+7.6 ps, hold +9.8 ps). The top (run top-r20) has its
-clock trees and a global route, but the route overflows 6,706 at three
-passes and the timing on its parasitics is -251.8 ps, worst at the
-broadcast copies' inputs, so the top has no detailed route or GDS yet. The RTL is frozen at commit
++7.6 ps, hold +9.8 ps). The top (run top-r21) has its
+clock trees and a global route, but the route overflows 4,824 at three
+passes, in the scoreboard's field and under the steering queue's nets,
+and the timing on its parasitics is -357.0 ps (-123.7 ps on the trees'
+estimate), so the top has no detailed route or GDS yet. The RTL is frozen at commit
 fa81f1b, with one later change to the tile's pick and entry stages at
 commit 7ff397c (specification, section 9.3).
 
@@ -39,8 +40,10 @@ fa81f1b, flow of 2deea0f), top-r16 and top-r17 (the same RTL with the
 tile abstract of tile-r8), top-r19 (the same RTL with the tile of
 tile-r9 and the flow of commit 0d68909) and top-r20 (the same RTL and
 tile, placed with the flow of commit 25af105 and taken through the trees
-and global route with that of commit 7c8b905), and the top's early IR
-runs from top-ir2 and top-ir3.
+and global route with that of commit 7c8b905) and top-r21 (the same RTL
+and tile, placed with the flow of commit bba9193 and taken through the
+trees and global route with that of commit 2be564f), and the top's early
+IR runs from top-ir2, top-ir3 and top-ir4.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -55,21 +58,21 @@ runs from top-ir2 and top-ir3.
 | Tile slew | 0.32 ns | met after the ECO | tile-r9, whole sign-off of the ECO database |
 | Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r9, whole sign-off of the ECO database |
 | Tile gate-level bench | all pass | all pass (24 items) | tile-r9, whole sign-off of the ECO database |
-| Top WNS after placement, SS func | at or above -50 ps | -154.5 ps with the broadcast copies moved below their tiles after global placement (-9.4 ps in top-r19 with the copies in the channels) | top-r20 |
-| Top WNS after the clock tree, SS func | met | -175.7 ps on estimated parasitics (TNS -25.5 ns, hold met), -251.8 ps on the global route's (TNS -74.2 ns, hold -46.0 ps), worst at the broadcast copies' inputs; wakeup paths -57.4 ps (-248.9 ps in top-r19); registers 597.2 to 781.2 ps | top-r20 |
+| Top WNS after placement, SS func | at or above -50 ps | -89.2 ps with the copies fixed below their tiles through global placement at density 0.45 (-61.3 ps at 0.62 in top-r21b; -154.5 ps in top-r20 with the copies moved after it) | top-r21 |
+| Top WNS after the clock tree, SS func | met | -123.7 ps on estimated parasitics (TNS -6.9 ns, hold met with 7.0 ps), worst at the west column's broadcast copy; -357.0 ps on the overflowed global route's (TNS -596 ns, hold -39.4 ps), worst in the steering queue's ring; registers 596.5 to 774.1 ps | top-r21 |
 | Tile utilization | 52% after routing | 51.8% after the tree in the frozen outline (floorplan specification, 2.5) | tile-r9 |
-| SLVT share | at most 35% | 26.2% after the tree (tile), 10.2% after the tree (top) | tile-r11, top-r20 |
+| SLVT share | at most 35% | 26.2% after the tree (tile), 6.0% after placement (top) | tile-r11, top-r21 |
 | Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 45,759 after the tree | tile-r9 |
 | Top cells | 19,000 planned, at most 57,000 synthesized | 88,725 synthesized | top-r19 |
-| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r20 |
+| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r21 |
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
 | Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
-| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.696% VDD, 2.558% VSS, worst in the strip below each column's lowest tile (top-ir2 on top-r19: 2.648% and 2.500%, worst in the west column's channel); the sign-off check needs a routed top | top-ir3 (top-r20 placed) |
+| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.186% VDD, 1.951% VSS, worst below column B's lowest tile (top-ir3 on top-r20: 2.696% and 2.558%); the sign-off check needs a routed top | top-ir4 (top-r21 placed) |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | 6,706 at three passes on the tree's database (13,643 in top-r19) | top-r20 |
+| Top global route | no overflow | 4,824 at three passes on the tree's database (8,095 at density 0.62 in top-r21b, 6,706 in top-r20) | top-r21 |
 
 ## Status
 
@@ -81,19 +84,20 @@ constraints for both modes, the flow through placement at both levels,
 scan chains stitched by placement at both levels with the gate-level shift
 check and the shift power comparison, the tile's clock tree, routing,
 fill, GDS and ECO stage, the tile's view target (`make views`), the top's
-clock trees and global route stages (run on top-r20's placement, with a
-buffer at each tile clock pin, a reset gate for each distribution copy
-and timing on the route's parasitics), the top's finish and view stages
+clock trees and global route stages (run on top-r21's placement, with the
+copies fixed through global placement, a buffer at each tile clock pin,
+a reset gate for each distribution copy, timing on the route's
+parasitics and the owners of the overflowed bins' nets), the top's finish and view stages
 (not yet run), the flat timing script, the IR feed points of the top's
-bump map and the early top IR check (`make ir-early`, run on top-r19 and
-top-r20), whole sign-off runs of the tile, the tile's IR drop, and the
+bump map and the early top IR check (`make ir-early`, run on top-r19,
+top-r20 and top-r21), whole sign-off runs of the tile, the tile's IR drop, and the
 frozen outline, derived and built by the flow, and the tile's sign-off
 (SIGNOFF PASS, tile-r11).
 
 Open, each listed in `signoff/pending`: the top's size against the
-sign-off limit, the top's timing after placement (-154.5 ps against the
--50 ps target since the broadcast copies moved below their tiles) and
-after the clock tree, its remaining global-route overflow, and so its detailed route, GDS, views and whole
+sign-off limit, the top's timing after placement (-89.2 ps against the
+-50 ps target) and after the clock tree, its remaining global-route
+overflow, the unbuffered `test_mode` net (up to 3.8 ns of slew), and so its detailed route, GDS, views and whole
 sign-off run, flat timing of
 the whole block, the top's IR run, and the top's chain length.
 
