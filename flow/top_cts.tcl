@@ -165,8 +165,16 @@ source $flow_dir/fixed_budgets.tcl
 set_input_delay -clock clk     -max 0 [get_ports rst_n]
 set_input_delay -clock axi_clk -max 0 [get_ports axi_rst_n]
 
+# The SDC holds test_mode by case analysis in every mode, and repair left
+# the constant net alone in every top run, so the port drove its 12 sinks
+# (the reset gates' test bypass and the tiles' test_mode pins) across the
+# die without a buffer, at up to 3.8 ns of slew against 0.32 ns (top-r21).
+# The case is lifted for this repair alone; on top-r21's placement the same
+# repair then gave the port net its buffers.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Setup repair is bounded, because an unbounded repair after the tree
 # stalled on the tile. With the reset ports mended it reaches every failing
