@@ -163,8 +163,13 @@ horizontal track is free.
 top-r22 keeps the copies fixed and lowers the density to 0.35, and
 widens the scoreboard's field by 30 um to the west (commit 01a5435). A
 global route of top-r21's tree database with 50 passes runs in a folder
-of its own (``build/top_r21g50``). The ``test_mode`` net needs a buffer
-tree that the flow does not yet build.
+of its own (``build/top_r21g50``); it had reached its eleventh pass after
+half an hour and is not part of this record. From commit 01bd87e the tree
+stage lifts ``test_mode``'s case analysis for its design repair: in a
+trial session on top-r21's placed database that repair put a buffer on
+the port and inserted 15 buffers in all (219 slew and one capacitance
+violation found over the whole design); the slews left after it were not
+read, and no tree stage has run with it yet.
 
 5 Not run
 =========
