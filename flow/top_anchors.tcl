@@ -108,23 +108,40 @@ dict for {field spec} $anchor_fields {
     error "anchor field $field has no full row inside its box"
   }
 
-  # Registers go round the rows in name order, spread evenly along each row
-  set per_row [expr {int(ceil(double([llength $insts]) / [llength $rows]))}]
-  set step [expr {($x1 - $x0) * $dbu_per_um / $per_row}]
+  # The registers are spread over the box in a grid of equal pitch in x and
+  # y, filled row by row in name order, so that neighbours in name (the
+  # bits of one entry, then the next entry) sit side by side. Going round
+  # every row of the box put the 1,280 scoreboard registers into four
+  # columns of 424 rows each (per_row 4), and the route of top-r21
+  # overflowed in 10 um bands at those columns, 400 to 450 of 4,808 in
+  # each 10 x 20 um bin of them and nearly none between.
+  set rows_in_box [llength $rows]
+  set box_w [expr {double($x1 - $x0)}]
+  set box_h [expr {double([lindex $rows end 0] - [lindex $rows 0 0] + [[lindex $rows end 3] dy]) / $dbu_per_um}]
+  set pitch [expr {sqrt($box_w * $box_h / [llength $insts])}]
+  set row_pitch [expr {$box_h / $rows_in_box}]
+  set row_step [expr {max(1, int(round($pitch / $row_pitch)))}]
+  set used_rows [expr {($rows_in_box - 1) / $row_step + 1}]
+  set first_row [expr {(($rows_in_box - 1) - ($used_rows - 1) * $row_step) / 2}]
+  set per_row [expr {int(ceil(double([llength $insts]) / $used_rows))}]
+  set step [expr {$box_w * $dbu_per_um / $per_row}]
+  if {$step < [[[lindex $insts 0] getMaster] getWidth]} {
+    error "anchor field $field: $per_row registers do not fit in a row of the box"
+  }
   set index 0
   foreach inst $insts {
-    set row [lindex $rows [expr {$index % [llength $rows]}]]
+    set row [lindex $rows [expr {$first_row + ($index / $per_row) * $row_step}]]
     lassign $row y orient site_width bbox
-    set column [expr {$index / [llength $rows]}]
-    set x [expr {$x0 * $dbu_per_um + $column * $step}]
-    set x [expr {[$bbox xMin] + (($x - [$bbox xMin]) / $site_width) * $site_width}]
+    set column [expr {$index % $per_row}]
+    set x [expr {$x0 * $dbu_per_um + ($column + 0.5) * $step}]
+    set x [expr {[$bbox xMin] + int(($x - [$bbox xMin]) / $site_width) * $site_width}]
     $inst setOrient $orient
     $inst setLocation [expr {int($x)}] $y
     $inst setPlacementStatus FIRM
     lappend anchored $inst
     incr index
   }
-  puts "anchored [llength $insts] registers of $field in [llength $rows] rows of ($x0 $y0) to ($x1 $y1) um"
+  puts "anchored [llength $insts] registers of $field in $used_rows of [llength $rows] rows (every $row_step), $per_row a row, of ($x0 $y0) to ($x1 $y1) um"
 }
 
 # ----------------------------------------------------------------------------
