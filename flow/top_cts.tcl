@@ -151,6 +151,65 @@ puts [format "register arrival after %d balance buffers: clk %.1f ps, axi_clk %.
   $balance_count $clk_arrival $axi_arrival]
 
 # ----------------------------------------------------------------------------
+# Clock offsets of the copies
+# ----------------------------------------------------------------------------
+
+# The broadcast and distribution copies take their inputs from the steering
+# and wakeup logic, the deepest of the top, and drive only tile pins, which
+# they reach with time to spare. The tree clocked the west column's
+# broadcast copy about 80 ps before the steering registers (top-r21, -123.7
+# ps after the tree, with +69.6 ps or more on its paths to the tiles). So a
+# copy flop whose input fails gets one clock buffer more at a time, as long
+# as its output paths keep the margin below. On top-r21's tree 85 buffers
+# took the worst copy input from -123.7 to -95.2 ps. Repair below runs on
+# ideal clocks and does not see these offsets.
+set offset_cell    BUFx4_ASAP7_75t_L
+set offset_library [get_name [get_property [lindex [get_lib_cells $offset_cell] 0] library]]
+set offset_margin  65.0
+set offset_levels  8
+set offset_count   0
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set copy_flops [concat [get_cells -hierarchical u_broadcast.g_copy*_DFF_*] \
+  [get_cells -hierarchical u_wake_dist.g_copy*_DFF_*]]
+if {[llength $copy_flops] == 0} {
+  error "copy offsets: no copy flop found"
+}
+for {set level 1} {$level <= $offset_levels} {incr level} {
+  set by_net [dict create]
+  foreach flop $copy_flops {
+    set data_pin   [get_pins -of_objects $flop -filter "name == D"]
+    set output_pin [get_pins -of_objects $flop -filter "direction == output"]
+    if {[llength $data_pin] != 1 || [llength $output_pin] != 1} {
+      error "copy offsets: [get_full_name $flop] has no single data input and output"
+    }
+    if {[get_property $data_pin slack_max] >= 0.0 || [get_property $output_pin slack_max] < $offset_margin} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $flop -filter "name == CLK"]
+    dict lappend by_net [get_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  if {[dict size $by_net] == 0} {
+    break
+  }
+  set flops_moved 0
+  dict for {net pins} $by_net {
+    insert_buffer -buffer_cell $offset_library/$offset_cell -load_pins $pins \
+      -buffer_name copy_offset_$offset_count -net_name copy_offset_net_$offset_count
+    incr offset_count
+    incr flops_moved [llength $pins]
+  }
+  estimate_parasitics -placement
+  puts "copy offset level $level: $flops_moved flops behind [dict size $by_net] buffers"
+}
+unset_propagated_clock [all_clocks]
+unset ::clock_tree_built
+detailed_placement
+puts "copy offsets: $offset_count buffers"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
