@@ -65,6 +65,13 @@ do. Because one number serves both corners, hold on port paths is repaired
 at FF alone in those sessions. Sign-off and the stage reports read the SDC
 itself.
 
+These repair sessions time ideal clocks, so they see no skew. Before the
+top's repair, each copy flop of the broadcast and distribution registers
+whose input fails is clocked later by one buffer at a time, for as long as
+its paths to the tiles keep 65 ps (``flow/top_cts.tcl``). The copies drive
+only tile pins, and the tree of run top-r21 clocked the west column's
+broadcast copy about 80 ps before the steering registers that feed it.
+
 3 Top-level budgets
 ===================
 
