@@ -220,13 +220,15 @@ scan shift power stays below it.
 8 Test access
 =============
 
-The block has 41 scan chains on ``scan_in`` and ``scan_out``. Tile ``k``
-owns chains ``4k`` to ``4k+3``, chains 32 to 39 belong to the top's
-``clk`` domain, and chain 40 to the ``axi_clk`` domain. Each chain has one
+The block has 45 scan chains on ``scan_in`` and ``scan_out``. Tile ``k``
+owns chains ``4k`` to ``4k+3``, chains 32 to 43 belong to the top's
+``clk`` domain, and chain 44 to the ``axi_clk`` domain. Each chain has one
 clock domain, and no lockup latch is needed between domains. The chains are
 stitched after placement, and their lengths are taken from the stitched
 netlist. In the RTL the scan outputs are driven low and the scan inputs are
-not read.
+not read. ``tests/scan_shift_top.sh`` shifts a pattern through every chain
+of the top's and the tile's gate-level netlists together and checks it at
+every scan output.
 
 In shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clock
 ports run at 100 MHz. ``scan_en`` opens all segment clock gates. With
