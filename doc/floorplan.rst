@@ -36,10 +36,9 @@ placement, each spread over its field in a grid of equal pitch across and
 along the rows, in name order (the scoreboard in 27 rows of 48, about 4.5 um apart both ways).
 Set round every row of the field instead, the scoreboard's 1,280 registers
 stood in four columns, and the route of top-r21 overflowed in 10 um bands
-at those columns. The top places at a target density of 0.35, lower than the
-tile's 0.62, to spread the scoreboard's read network (run records top-r20
-and top-r21, where 0.62 and 0.45 were routed; 0.35 and the grid are first
-placed in top-r23).
+at those columns. The top places at a target density of 0.45, lower than the
+tile's 0.62, to spread the scoreboard's read network (run records top-r20,
+top-r21 and top-r23; at 0.35 the top placed 33 ps worse in top-r23).
 
 Signals route on M1 to M7. M8 and M9 carry power only. The database die is
 the bounding box of the L, and the notch is closed inside it as described

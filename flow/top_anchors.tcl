@@ -23,19 +23,14 @@
 # (top_copy_places.tcl), so that global placement puts their input cones
 # against them.
 #
-# The top places at a density of 0.35 instead of the tile's 0.62. At 0.62
+# The top places at a density of 0.45 instead of the tile's 0.62. At 0.62
 # the scoreboard's read network and entries filled x = 375 to 575 um of the
 # strip at about 55% in 25 um bins, while the strip west of x = 250 um held
-# 1%, and the global route of top-r20 overflowed there. With the copies
-# fixed, the route overflowed 8,095 at 0.62 (top-r21b) and 4,824 at 0.45
-# (top-r21), and what was left lay in the scoreboard's field, x = 400 to
-# 500 um and y = 0 to 150 um, owned by the one-hot read selects
-# (u_dispatch.read_lower and read_upper), the entries and their pending
-# bits, and the steering queue's nets along the strip's top
-# (5_1_congestion_nets.txt). The top's cells fill about a fifth of the
-# area that the tiles leave, so the density goes down once more, and the
-# scoreboard's field widens by 30 um to the west.
-set place_density 0.35
+# 1%, and the global route of top-r20 overflowed there (8,095 at 0.62 and
+# 4,824 at 0.45 in top-r21b and top-r21). With the fields as grids, 0.35
+# placed at -80.9 ps after 9,596 s of global placement (top-r23), against
+# -47.4 ps after 9,011 s at 0.45 (top-r23b).
+set place_density 0.45
 
 set anchor_fields {
   steer {
