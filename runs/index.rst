@@ -479,6 +479,9 @@ The records below compare figures of one database taken in two ways.
    * - flat-r1
      - tile-r5, routed
      - flat timing equals sign-off's in func and shift at SS and FF (-232.9 ps at SS in func); the whole block not run, top not routed
+   * - scan-top-r1
+     - top-r21 after the trees, with tile-r9's routed netlist
+     - scan shift of all 45 chains passes on reduced netlists in Icarus (388 s) and on the full netlists in Verilator (1,820 s); eight broken inputs fail
 
 4 Sign-off figures
 ==================
