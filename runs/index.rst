@@ -461,6 +461,13 @@ drop inside the tiles.
      - 2.186%
      - 1.951%
      - 2.0%
+   * - top-ir5
+     - sched_top
+     - top-r23b, placed
+     - 68.04 (top cells) and 8 x 18.44 (tiles)
+     - 2.192%
+     - 1.962%
+     - 2.0%
 
 3 Comparisons
 =============
