@@ -384,6 +384,28 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 119,180 after the tree
      - 18,285
      - 45.9% after the tree
+   * - top-r23
+     - sched_top
+     - placement (density 0.35, stopped)
+     - -80.9
+     - -1.8
+     - not run
+     - not run
+     - not run
+     - 115,257
+     - 17,629
+     - 45.7%
+   * - top-r23b
+     - sched_top
+     - clock trees; global route of the placed database
+     - -67.6 (after the tree; -47.4 placed)
+     - -2.2
+     - 9.8 ps (SS and FF)
+     - 72 (placed, 10 passes); 2,056 (3 passes)
+     - not run
+     - 118,935 after the tree
+     - 18,227
+     - 45.9% after the tree
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, top-r13 and top-r14, which share the

@@ -18,11 +18,11 @@ in its frozen outline with an ECO round (runs tile-r9 and tile-r11, the
 same build), and with its `tile_id` and `grp_` inputs budgeted at 330 ps
 from the top's broadcast copies below the columns its whole sign-off run
 reads **SIGNOFF PASS** (tile-r11 at commit fdc6b56: 26 items passed, setup
-+7.6 ps, hold +9.8 ps). The top (run top-r21) has its
-clock trees and a global route, but the route overflows 4,824 at three
-passes, in the scoreboard's field and under the steering queue's nets,
-and the timing on its parasitics is -357.0 ps (-123.7 ps on the trees'
-estimate), so the top has no detailed route or GDS yet. The RTL is frozen at commit
++7.6 ps, hold +9.8 ps). The top (run top-r23b) places at -47.4 ps and
+reads -67.6 ps after its clock trees on estimated parasitics. Its placed
+database routes globally with 72 overflow in ten passes (2,056 in three),
+but no global route of its trees has finished, so the top has no detailed
+route or GDS yet. The RTL is frozen at commit
 fa81f1b, with one later change to the tile's pick and entry stages at
 commit 7ff397c (specification, section 9.3).
 
@@ -42,8 +42,10 @@ tile-r9 and the flow of commit 0d68909) and top-r20 (the same RTL and
 tile, placed with the flow of commit 25af105 and taken through the trees
 and global route with that of commit 7c8b905) and top-r21 (the same RTL
 and tile, placed with the flow of commit bba9193 and taken through the
-trees and global route with that of commit 2be564f), and the top's early
-IR runs from top-ir2, top-ir3 and top-ir4.
+trees and global route with that of commit 2be564f), top-r23b (the same
+RTL and tile, with the flow of commit 20c1ff8 but for comments) and
+top-r23 (the same at density 0.35), and the top's early IR runs from
+top-ir2 to top-ir5.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -58,21 +60,22 @@ IR runs from top-ir2, top-ir3 and top-ir4.
 | Tile slew | 0.32 ns | met after the ECO | tile-r9, whole sign-off of the ECO database |
 | Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r9, whole sign-off of the ECO database |
 | Tile gate-level bench | all pass | all pass (24 items) | tile-r9, whole sign-off of the ECO database |
-| Top WNS after placement, SS func | at or above -50 ps | -89.2 ps with the copies fixed below their tiles through global placement at density 0.45 (-61.3 ps at 0.62 in top-r21b; -154.5 ps in top-r20 with the copies moved after it) | top-r21 |
-| Top WNS after the clock tree, SS func | met | -123.7 ps on estimated parasitics (TNS -6.9 ns, hold met with 7.0 ps), worst at the west column's broadcast copy; -357.0 ps on the overflowed global route's (TNS -596 ns, hold -39.4 ps), worst in the steering queue's ring; registers 596.5 to 774.1 ps | top-r21 |
+| Top WNS after placement, SS func | at or above -50 ps | -47.4 ps with the anchor fields as grids at density 0.45 (-80.9 ps at 0.35 in top-r23; -89.2 ps in top-r21) | top-r23b |
+| Top WNS after the clock tree, SS func | met | -67.6 ps on estimated parasitics (TNS -2.2 ns, hold met with 9.8 ps), worst at the tiles' `scan_in` pins fed by the top's chains, with the copies' clock offsets; registers 598.9 to 771.0 ps; 387 pins above the slew limit (-123.7 ps in top-r21) | top-r23b |
 | Tile utilization | 52% after routing | 51.8% after the tree in the frozen outline (floorplan specification, 2.5) | tile-r9 |
-| SLVT share | at most 35% | 26.2% after the tree (tile), 6.0% after placement (top) | tile-r11, top-r21 |
+| SLVT share | at most 35% | 26.2% after the tree (tile), 5.4% after placement (top) | tile-r11, top-r23b |
 | Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 45,759 after the tree | tile-r9 |
 | Top cells | 19,000 planned, at most 57,000 synthesized | 88,725 synthesized | top-r19 |
-| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r21 |
+| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r23b |
+| Scan shift of the whole block | every chain shifts | 45 chains pass on top-r21's trees with tile-r9's routed netlist (reduced netlists in Icarus, full ones in Verilator); not yet run on a routed top | scan-top-r1 |
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
 | Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
-| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.186% VDD, 1.951% VSS, worst below column B's lowest tile (top-ir3 on top-r20: 2.696% and 2.558%); the sign-off check needs a routed top | top-ir4 (top-r21 placed) |
+| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.192% VDD, 1.962% VSS, worst in column B's broadcast copy band (top-ir4 on top-r21: 2.186% and 1.951%); the sign-off check needs a routed top | top-ir5 (top-r23b placed) |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | 4,824 at three passes on the tree's database (8,095 at density 0.62 in top-r21b, 6,706 in top-r20) | top-r21 |
+| Top global route | no overflow | placed database: 72 at ten passes, 2,056 at three (top-r23b); the trees' database: 4,824 at three passes in top-r21, not yet finished for top-r23b | top-r23b, top-r21 |
 
 ## Status
 
@@ -83,7 +86,9 @@ with full line and branch coverage, the four-state reset check,
 constraints for both modes, the flow through placement at both levels,
 scan chains stitched by placement at both levels with the gate-level shift
 check and the shift power comparison, the tile's clock tree, routing,
-fill, GDS and ECO stage, the tile's view target (`make views`), the top's
+fill, GDS and ECO stage, the tile's view target (`make views`), the
+whole block's gate-level scan shift check (`tests/scan_shift_top.sh`, run
+on the top's trees), the top's
 clock trees and global route stages (run on top-r21's placement, with the
 copies fixed through global placement, a buffer at each tile clock pin,
 a reset gate for each distribution copy, timing on the route's
@@ -95,11 +100,11 @@ frozen outline, derived and built by the flow, and the tile's sign-off
 (SIGNOFF PASS, tile-r11).
 
 Open, each listed in `signoff/pending`: the top's size against the
-sign-off limit, the top's timing after placement (-89.2 ps against the
--50 ps target) and after the clock tree, its remaining global-route
-overflow, the unbuffered `test_mode` net (up to 3.8 ns of slew), and so its detailed route, GDS, views and whole
-sign-off run, flat timing of
-the whole block, the top's IR run, and the top's chain length.
+sign-off limit, the top's timing after the clock tree (-67.6 ps), the
+global route of its trees, and so its detailed route, GDS, views and whole
+sign-off run, flat timing of the whole block, the scan shift on the routed
+top, the top's IR (2.192% on VDD in the early run), and the top's chain
+length.
 
 ## Tools
 
