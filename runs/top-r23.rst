@@ -136,8 +136,9 @@ repair after the tree has reached them yet.
 
 The trees' database went to the route stage with its default of up to 50
 rip-up passes (``make grt``), since three passes on the placed database
-left 2,056 overflow and ten left 72. It was still in its passes when this
-record was written, so it has no figures here.
+left 2,056 overflow and ten left 72. It was stopped in its sixteenth pass,
+after an hour, with the overflow not yet cleared, so it has no figures
+here.
 
 A three-pass route of the trees, which the stage's chained ``make`` had
 started, was stopped at its start in favour of that run. A slip while
