@@ -189,8 +189,12 @@ $(B)/5_1_grt.odb: $(B)/stamps/route.sha
 	$(call run_stage,5_0_tile_obs_swap,OBS_STEP=swap $(TOP_STAGE_ENV) $(OPENROAD) flow/top_tile_obstructions.tcl)
 	$(call run_stage,5_1_grt,$(TOP_STAGE_ENV) $(OPENROAD) flow/top_global_route.tcl)
 
+# The top's detailed route runs on a thread count of its own, pinned like
+# NUM_THREADS, since on six threads it would not end within one session.
+TOP_ROUTE_THREADS := 12
+
 $(B)/5_2_route.odb: $(B)/5_1_grt.odb
-	$(call run_stage,5_2_route,$(TOP_STAGE_ENV) $(OPENROAD) flow/top_detail_route.tcl)
+	$(call run_stage,5_2_route,$(TOP_STAGE_ENV) NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/top_detail_route.tcl)
 else
 $(B)/stamps/route.sha: $(B)/4_cts.odb flow/global_route.tcl flow/detail_route.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
 	$(stamp)

@@ -239,9 +239,17 @@ Layer  Use                Width    Pitch    Spacing  First strap
 M1     rails              0.018    0.54     rows     row edges
 M2     rails              0.018    0.54     rows     row edges
 M7     straps, vertical   0.544    10.8     4.856    2.7 um from the core edge
-M8     straps, horizontal 1.6      12.5     4.65     2.0 um from the core edge
-M9     straps, vertical   1.6      25.0     6.4      VDD centered at x = 21 um
+M8     straps, horizontal 2.0      6.25     1.125    1.8 um from the core edge
+M9     straps, vertical   2.0      12.5     6.0      VDD centered at x = 21 um
 ====== ================== ======== ======== ======== ==========================
+
+M8 and M9 carry no signal, so their straps are as wide as the kit allows
+(2.0 um) and as close as two wide straps may stand. The first top runs,
+to top-r23b, had 1.6 um straps with M8 at a 12.5 um pitch and M9 at 25 um;
+on top-r23b's placement that grid dropped 2.192% on VDD, against 1.287%
+with the straps above (runs top-ir5 and top-ir6). M9 is laid as two
+stripe sets of 25 um pitch, the second 12.5 um over, since the grid
+generator wants a pitch of twice a pair's width and spacing.
 
 The M7 straps take about a tenth of the M7 tracks, which leaves the rest
 for the buses that climb over the tiles. The vias are listed below. Every

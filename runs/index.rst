@@ -490,6 +490,13 @@ drop inside the tiles.
      - 2.192%
      - 1.962%
      - 2.0%
+   * - top-ir6
+     - sched_top
+     - top-r23b, placed, grid laid again with M8 and M9 straps of 2.0 um (M8 pitch 6.25 um, M9 12.5 um)
+     - 68.04 (top cells) and 8 x 18.44 (tiles)
+     - 1.287%
+     - 1.312%
+     - 2.0%
 
 3 Comparisons
 =============
