@@ -397,11 +397,11 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 45.7%
    * - top-r23b
      - sched_top
-     - clock trees; global route of the placed database
-     - -67.6 (after the tree; -47.4 placed)
-     - -2.2
-     - 9.8 ps (SS and FF)
-     - 72 (placed, 10 passes); 2,056 (3 passes)
+     - clock trees; global route of the trees (50-pass stage)
+     - -67.6 (after the tree; -47.4 placed); -485.4 on the route's parasitics
+     - -2.2; -465.1 on the route's
+     - 9.8 ps (SS and FF); -98.4 ps on the route's
+     - 0 (trees, 19 passes); 72 (placed, 10 passes)
      - not run
      - 118,935 after the tree
      - 18,227

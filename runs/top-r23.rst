@@ -135,27 +135,78 @@ repair after the tree has reached them yet.
 ==========================
 
 The trees' database went to the route stage with its default of up to 50
-rip-up passes (``make grt``), since three passes on the placed database
-left 2,056 overflow and ten left 72. It was stopped in its sixteenth pass,
-after an hour, with the overflow not yet cleared, so it has no figures
-here.
+rip-up passes (``make grt`` in the worktree of top-r23b, six threads). A
+first run was stopped in its sixteenth pass; the second ran to the end:
 
-A three-pass route of the trees, which the stage's chained ``make`` had
-started, was stopped at its start in favour of that run. A slip while
-stopping top-r23 also ended top-r23b's first tree stage after its tile
-grid; the stage was run again from the same placed database.
+=============================== ============== ============== ==============
+Figure                          default        M4 0.10,       CUGR
+                                adjustments    M6 0.05
+=============================== ============== ============== ==============
+rip-up passes                   19             18             (own stages)
+overflow                        0              0              295,356
+route runtime                   4,976 s        4,518 s        317 s
+wire length                     3,355,283 um   3,330,912 um   4,108,341 um
+worst negative slack            -485.4 ps      -543.6 ps      -6,303.7 ps
+total negative slack            -465,068 ps    -448,407 ps    -4,555,581 ps
+worst hold slack, SS            -98.4 ps       -220.6 ps      -544.5 ps
+=============================== ============== ============== ==============
+
+The first column is the stage as committed (layer adjustments M2 0.25, M3
+0.2, M4 0.15, M5 0.1, M6 0.1, M7 0). The second lowers the reserve of the
+two horizontal layers that the ten-pass route of the placed database had
+left overflowing by one or two tracks a bin; it ran by hand with
+``GRT_ADJUSTMENTS``. The third is OpenROAD's other global router
+(``-use_cugr``), by hand; it ended with 295,356 overflow after its own
+three stages but wrote no congestion report, so the stage's marker count
+read 0 for it; that zero is wrong and the run is not used. Timing is
+func at SS on the route's parasitics, read by the stage. The placement
+estimate of the same database, read in the same session before routing,
+is -54.1 ps.
+
+The route with no overflow reads 430 ps worse than the estimate because
+the rip-up passes cleared the strip's crowded band at x = 410 to 450 um by
+detouring nets round it, critical ones too. On the worst path (the
+steering queue's ``head_q[3]`` to column C's broadcast copy,
+``u_broadcast.g_copy[2].op_q[592]``), the repeater net from 502, 117 um to
+414, 118 um, an 88 um span, has route guides of 106 um on M2, 94 um on M4,
+100 um on M5, 72 um on M6 and 206 um on M7, and the next repeater takes
+489 ps::
+
+     2   85.5   46.8  108.7 1446.0 v place50892/Y (BUFx6f_ASAP7_75t_L)
+     1   20.4   77.0  489.0 1935.0 v place50891/Y (BUFx6f_ASAP7_75t_L)
+     2   23.1   44.4   70.1 2005.1 v place50890/Y (BUFx6f_ASAP7_75t_L)
+     ...
+                            -485.4   slack (VIOLATED)
+
+Of the worst 100 endpoints, 49 are the resolve stage's registers (most
+of them ``cs_fixed_count``), 25 broadcast copies, 24 the steering queue's
+ring and 2 distribution copies; the worst slew is 1,694 ps at a broadcast copy's input. Such a
+route is far from the timing that detailed routing should start from, so
+no detailed route was started on it.
+
+A third route of the same database, timing-driven, reads the SDC before
+routing, keeps the worst tenth of the nets by slack on their short routes
+during the rip-up passes (``-critical_nets_percentage 10``) and weighs
+wire resistance in the layer assignment (``-resistance_aware``). It ran
+by hand on two threads with a copy of the stage that differs from the
+committed one only in reading the SDC a second time after the route. Its
+overflow fell to 404 after five passes, 108 after ten, 29 after fifteen
+and 2 after twenty; it was still routing at the time of this record.
 
 6 What follows
 ==============
 
-The route of the trees decides whether detailed routing can start. Left
-in the strip are the steering queue's nets and the scoreboard's entries
-at x = 420 to 430 um. The tiles' ``scan_in`` pins fed by the top's chains
-and the copies' inputs lead the timing, and 387 pins exceed the slew
-limit after the tree. The copy bands set the top's IR drop (top-ir5).
+When the timing-driven route ends without overflow and its timing is
+near the estimate, detailed routing starts from it
+(``flow/top_detail_route.tcl`` on twelve threads); on the measure of the
+tile's route (6,852 s on eight threads for 433,000 um of wire) the top's
+3.4 million um take most of a session. The strip's crowded band, the
+steering queue's nets and the scoreboard's entries at x = 410 to 450 um,
+is what the route has to go round. The tiles' ``scan_in`` pins fed by
+the top's chains and the copies' inputs lead the timing after the tree,
+and 387 pins exceed the slew limit after it.
 
 7 Not run
 =========
 
-Detailed route, GDS, views, sign-off and flat timing of these databases,
-and a global route of top-r23b's trees to the end.
+Detailed route, GDS, views, sign-off and flat timing of these databases.

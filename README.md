@@ -19,10 +19,11 @@ same build), and with its `tile_id` and `grp_` inputs budgeted at 330 ps
 from the top's broadcast copies below the columns its whole sign-off run
 reads **SIGNOFF PASS** (tile-r11 at commit fdc6b56: 26 items passed, setup
 +7.6 ps, hold +9.8 ps). The top (run top-r23b) places at -47.4 ps and
-reads -67.6 ps after its clock trees on estimated parasitics. Its placed
-database routes globally with 72 overflow in ten passes (2,056 in three),
-but no global route of its trees has finished, so the top has no detailed
-route or GDS yet. The RTL is frozen at commit
+reads -67.6 ps after its clock trees on estimated parasitics. The global
+route of its trees ends without overflow, but its rip-up passes detour
+critical nets round the strip's crowded band, and it reads -485.4 ps on
+its own parasitics, so no detailed route was started and the top has no
+GDS yet. A timing-driven route of the same database is being tried. The RTL is frozen at commit
 fa81f1b, with one later change to the tile's pick and entry stages at
 commit 7ff397c (specification, section 9.3).
 
@@ -45,7 +46,8 @@ and tile, placed with the flow of commit bba9193 and taken through the
 trees and global route with that of commit 2be564f), top-r23b (the same
 RTL and tile, with the flow of commit 20c1ff8 but for comments) and
 top-r23 (the same at density 0.35), and the top's early IR runs from
-top-ir2 to top-ir5.
+top-ir2 to top-ir6 (top-ir6 on top-r23b's placement with the grid of
+commit ae9f8fd laid again by a trial script).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -70,12 +72,12 @@ top-ir2 to top-ir5.
 | Scan shift of the whole block | every chain shifts | 45 chains pass on top-r21's trees with tile-r9's routed netlist (reduced netlists in Icarus, full ones in Verilator); not yet run on a routed top | scan-top-r1 |
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
 | Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
-| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 2.192% VDD, 1.962% VSS, worst in column B's broadcast copy band (top-ir4 on top-r21: 2.186% and 1.951%); the sign-off check needs a routed top | top-ir5 (top-r23b placed) |
+| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 1.287% VDD, 1.312% VSS with the M8 and M9 straps of 2.0 um that `flow/top_pdn.tcl` builds from commit ae9f8fd (2.192% and 1.962% with the grid of top-r23b, worst in column B's broadcast copy band); no top is yet built with that grid, and the sign-off check needs a routed top | top-ir6, top-ir5 (top-r23b placed) |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | placed database: 72 at ten passes, 2,056 at three (top-r23b); the trees' database: 4,824 at three passes in top-r21, not yet finished for top-r23b | top-r23b, top-r21 |
+| Top global route | no overflow | 0 after 19 passes on the trees' database, reading -485.4 ps on its parasitics (-54.1 ps on the placement estimate) from detours round the strip's crowded band | top-r23b |
 
 ## Status
 
@@ -89,22 +91,22 @@ check and the shift power comparison, the tile's clock tree, routing,
 fill, GDS and ECO stage, the tile's view target (`make views`), the
 whole block's gate-level scan shift check (`tests/scan_shift_top.sh`, run
 on the top's trees), the top's
-clock trees and global route stages (run on top-r21's placement, with the
-copies fixed through global placement, a buffer at each tile clock pin,
-a reset gate for each distribution copy, timing on the route's
-parasitics and the owners of the overflowed bins' nets), the top's finish and view stages
-(not yet run), the flat timing script, the IR feed points of the top's
-bump map and the early top IR check (`make ir-early`, run on top-r19,
-top-r20 and top-r21), whole sign-off runs of the tile, the tile's IR drop, and the
+clock trees and global route stages (run on top-r23b's placement to a
+route without overflow, with the copies fixed through global placement, a
+buffer at each tile clock pin, a reset gate for each distribution copy,
+timing on the route's parasitics and the owners of the overflowed bins'
+nets), the top's detailed route, finish and view stages (not yet run), the flat timing script, the IR feed points of the top's
+bump map and the early top IR check (`make ir-early`, run on top-r19 to
+top-r23b), the top's grid with 2.0 um straps on M8 and M9, whole sign-off runs of the tile, the tile's IR drop, and the
 frozen outline, derived and built by the flow, and the tile's sign-off
 (SIGNOFF PASS, tile-r11).
 
 Open, each listed in `signoff/pending`: the top's size against the
-sign-off limit, the top's timing after the clock tree (-67.6 ps), the
-global route of its trees, and so its detailed route, GDS, views and whole
-sign-off run, flat timing of the whole block, the scan shift on the routed
-top, the top's IR (2.192% on VDD in the early run), and the top's chain
-length.
+sign-off limit, the top's timing after the clock tree (-67.6 ps) and on
+its global route (-485.4 ps, from detours), and so its detailed route,
+GDS, views and whole sign-off run, flat timing of the whole block, the scan shift on the routed
+top, the top's IR (1.287% on VDD in the early run with the new grid, not
+yet built into a top), and the top's chain length.
 
 ## Tools
 
