@@ -59,8 +59,25 @@ foreach {layer adjustment} $top_route_adjustments {
 set congestion_report $report_dir/5_1_congestion.rpt
 file delete -force $congestion_report $build_dir/5_1_grt.odb $build_dir/5_1_grt_overflow.odb
 set congestion_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 50}]
+
+# The route is timing-driven. In top-r23b the rip-up passes cleared the
+# overflow by detouring nets round the strip's crowded band at x = 410 to
+# 450 um, critical ones too: a 90 um repeater net of the steering select
+# took about 580 um of route, and the route read -485.4 ps against -54.1
+# ps on the placement estimate. The worst tenth of the nets by slack (from
+# the placement estimate, read here first) keep their short routes during
+# the rip-up passes, and the layer assignment weighs wire resistance, so
+# that long nets go up to M5 to M7.
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
+estimate_parasitics -placement
+set critical_nets [expr {[info exists ::env(GRT_CRITICAL_PCT)] ? $::env(GRT_CRITICAL_PCT) : 10}]
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose \
-  -congestion_iterations $congestion_iterations
+  -congestion_iterations $congestion_iterations -congestion_report_iter_step 5 \
+  -critical_nets_percentage $critical_nets -resistance_aware
 
 set markers 0
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
@@ -74,11 +91,6 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 # resistance (32 ohm/um), while the top's long wires go to M5 to M7 (12 to
 # 19 ohm/um). The global route's layers are read here, before any detailed
 # route, whether or not the route overflows.
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-foreach sdc $sdc_files {
-  read_sdc $sdc
-}
 estimate_parasitics -global_routing
 
 set timing_file $report_dir/5_1_grt_timing.txt

@@ -406,6 +406,17 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 118,935 after the tree
      - 18,227
      - 45.9% after the tree
+   * - top-r23b, timing-driven route
+     - sched_top
+     - global route of the trees, timing-driven and resistance-aware
+     - -68.2 on the route's parasitics
+     - -3.3
+     - -3.4 ps on the route's
+     - 0 (20 passes)
+     - not run
+     - 118,935 after the tree
+     - 18,227
+     - 45.9% after the tree
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, top-r13 and top-r14, which share the

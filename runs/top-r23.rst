@@ -184,27 +184,56 @@ ring and 2 distribution copies; the worst slew is 1,694 ps at a broadcast copy's
 route is far from the timing that detailed routing should start from, so
 no detailed route was started on it.
 
-A third route of the same database, timing-driven, reads the SDC before
-routing, keeps the worst tenth of the nets by slack on their short routes
-during the rip-up passes (``-critical_nets_percentage 10``) and weighs
-wire resistance in the layer assignment (``-resistance_aware``). It ran
-by hand on two threads with a copy of the stage that differs from the
-committed one only in reading the SDC a second time after the route. Its
-overflow fell to 404 after five passes, 108 after ten, 29 after fifteen
-and 2 after twenty; it was still routing at the time of this record.
+A third route of the same database is timing-driven: it reads the SDC
+before routing, keeps the worst tenth of the nets by slack on their short
+routes during the rip-up passes (``-critical_nets_percentage 10``) and
+weighs wire resistance in the layer assignment (``-resistance_aware``). It
+ran by hand on two threads in ``build/top_r23b_td`` with a copy of the
+stage that differs from the one committed with this record only in reading
+the SDC a second time after the route. Its overflow fell to 404 after five
+passes, 108 after ten, 29 after fifteen and 2 after twenty; after its
+twentieth pass had started, the route ran on for about an hour in the
+router's 3D maze routing (a stack sample of the process), 7,784 s of route
+in all:
+
+=============================== ==============
+Figure                          timing-driven
+=============================== ==============
+rip-up passes                   20
+overflow                        0
+wire length                     3,206,827 um
+worst negative slack            -68.2 ps
+total negative slack            -3,260.5 ps
+worst hold slack, SS            -3.4 ps
+pins above the slew limit       869
+pins above the capacitance limit 28
+=============================== ==============
+
+The route now reads close to the placement estimate (-54.1 ps) and the
+tree's (-67.6 ps), with 4% less wire, and M5 carries less and M6 more. Of
+the worst 100 endpoints, 74 are the resolve stage's registers, 15 the
+dispatch registers, 6 the steering queue's ring, 3 broadcast copies, one a
+distribution copy and one the steering register. The worst path runs from
+the dispatch register ``u_dispatch.in_valid[4]`` through the resolve
+stage's affinity chain of OA21 cells to ``u_resolve.cs_affinity_prev[42]``,
+and its launch clock arrives 99 ps after its capture clock (666.8 against
+567.5 ps of insertion). The detours have moved to nets off the critical
+paths: 869 pins are above the 320 ps slew limit, the worst 1,012 ps at
+the resolve stage's ``cs_payload`` inputs.
 
 6 What follows
 ==============
 
-When the timing-driven route ends without overflow and its timing is
-near the estimate, detailed routing starts from it
-(``flow/top_detail_route.tcl`` on twelve threads); on the measure of the
-tile's route (6,852 s on eight threads for 433,000 um of wire) the top's
-3.4 million um take most of a session. The strip's crowded band, the
-steering queue's nets and the scoreboard's entries at x = 410 to 450 um,
-is what the route has to go round. The tiles' ``scan_in`` pins fed by
-the top's chains and the copies' inputs lead the timing after the tree,
-and 387 pins exceed the slew limit after it.
+The timing-driven route (``build/top_r23b_td/5_1_grt.odb``) is the start
+for the top's detailed route (``flow/top_detail_route.tcl`` on twelve
+threads). By the tile's measure (6,852 s on eight threads for 433,000 um
+of wire) the top's 3.2 million um take most of a session, so it was not
+started in this one. Its slew violations, from nets detoured off the
+critical paths, are repaired on the route's parasitics before or after the
+detailed route. The strip's crowded band, the steering queue's nets and
+the scoreboard's entries at x = 410 to 450 um, is what the route has to go
+round. top-r24, the first top with the grid of top-ir6, was started from
+the commit of top-ir6 and had not passed its trees at this record.
 
 7 Not run
 =========

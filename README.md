@@ -20,10 +20,12 @@ from the top's broadcast copies below the columns its whole sign-off run
 reads **SIGNOFF PASS** (tile-r11 at commit fdc6b56: 26 items passed, setup
 +7.6 ps, hold +9.8 ps). The top (run top-r23b) places at -47.4 ps and
 reads -67.6 ps after its clock trees on estimated parasitics. The global
-route of its trees ends without overflow, but its rip-up passes detour
-critical nets round the strip's crowded band, and it reads -485.4 ps on
-its own parasitics, so no detailed route was started and the top has no
-GDS yet. A timing-driven route of the same database is being tried. The RTL is frozen at commit
+route of its trees ends without overflow; as first run its rip-up passes
+detoured critical nets round the strip's crowded band (-485.4 ps on its
+own parasitics), and timing-driven and resistance-aware (commit of this
+record) it reads -68.2 ps, with 869 pins above the slew limit. The top's
+detailed route, which takes most of a session, has not been started, so
+the top has no GDS yet. The RTL is frozen at commit
 fa81f1b, with one later change to the tile's pick and entry stages at
 commit 7ff397c (specification, section 9.3).
 
@@ -77,7 +79,7 @@ commit ae9f8fd laid again by a trial script).
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | 0 after 19 passes on the trees' database, reading -485.4 ps on its parasitics (-54.1 ps on the placement estimate) from detours round the strip's crowded band | top-r23b |
+| Top global route | no overflow | 0 after 20 passes on the trees' database, timing-driven and resistance-aware, reading -68.2 ps (TNS -3.3 ns, hold -3.4 ps) on its parasitics with 869 pins above the slew limit; -485.4 ps when not timing-driven, from detours round the strip's crowded band | top-r23b |
 
 ## Status
 
@@ -103,7 +105,7 @@ frozen outline, derived and built by the flow, and the tile's sign-off
 
 Open, each listed in `signoff/pending`: the top's size against the
 sign-off limit, the top's timing after the clock tree (-67.6 ps) and on
-its global route (-485.4 ps, from detours), and so its detailed route,
+its global route (-68.2 ps, 869 slew violations), its detailed route,
 GDS, views and whole sign-off run, flat timing of the whole block, the scan shift on the routed
 top, the top's IR (1.287% on VDD in the early run with the new grid, not
 yet built into a top), and the top's chain length.
