@@ -22,8 +22,8 @@ reads **SIGNOFF PASS** (tile-r11 at commit fdc6b56: 26 items passed, setup
 reads -67.6 ps after its clock trees on estimated parasitics. The global
 route of its trees ends without overflow; as first run its rip-up passes
 detoured critical nets round the strip's crowded band (-485.4 ps on its
-own parasitics), and timing-driven and resistance-aware (commit of this
-record) it reads -68.2 ps, with 869 pins above the slew limit. The top's
+own parasitics), and timing-driven and resistance-aware (commit 0e85428)
+it reads -68.2 ps, with 869 pins above the slew limit. The top's
 detailed route, which takes most of a session, has not been started, so
 the top has no GDS yet. The RTL is frozen at commit
 fa81f1b, with one later change to the tile's pick and entry stages at
@@ -46,7 +46,8 @@ tile, placed with the flow of commit 25af105 and taken through the trees
 and global route with that of commit 7c8b905) and top-r21 (the same RTL
 and tile, placed with the flow of commit bba9193 and taken through the
 trees and global route with that of commit 2be564f), top-r23b (the same
-RTL and tile, with the flow of commit 20c1ff8 but for comments) and
+RTL and tile, with the flow of commit 20c1ff8 but for comments, and the
+timing-driven global route of commit 0e85428) and
 top-r23 (the same at density 0.35), and the top's early IR runs from
 top-ir2 to top-ir6 (top-ir6 on top-r23b's placement with the grid of
 commit ae9f8fd laid again by a trial script).
