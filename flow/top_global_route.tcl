@@ -83,6 +83,39 @@ set markers 0
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   set markers [regexp -all -line {^violation type} [exec cat $congestion_report]]
 }
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance repair on the route's parasitics
+# ----------------------------------------------------------------------------
+
+# Once the critical nets keep their short routes, other nets take the
+# detours: the timing-driven route of top-r23b left 841 pins above the slew
+# limit and 28 above the capacitance limit on its parasitics. repair_design
+# buffers them, the new cells are legalized, and only the changed nets are
+# routed again. On that route it left 74 and 0, in 421 s, with setup at
+# -65.8 ps (from -68.2 ps) and TNS at -9.9 ns (from -3.1 ns); hold falls
+# from -9.7 to -31.5 ps and is left to the hold stage after the detailed
+# route (run top-r23b, timing-driven route).
+set slew_before -
+set cap_before -
+set repair_seconds -
+set repair_report $report_dir/5_1_repair_congestion.rpt
+file delete -force $repair_report
+if {$markers == 0} {
+  estimate_parasitics -global_routing
+  set slew_before [sta::max_slew_violation_count]
+  set cap_before [sta::max_capacitance_violation_count]
+  set repair_start [clock seconds]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $repair_report -allow_congestion
+  set repair_seconds [expr {[clock seconds] - $repair_start}]
+  if {[file exists $repair_report] && [file size $repair_report] > 0} {
+    set markers [regexp -all -line {^violation type} [exec cat $repair_report]]
+    set congestion_report $repair_report
+  }
+}
 # ----------------------------------------------------------------------------
 # Timing on the global route
 # ----------------------------------------------------------------------------
@@ -110,6 +143,11 @@ puts $summary [format "%-28s %s" "source stage" $source_stage]
 puts $summary [format "%-28s %s" "top layer" $route_top_layer]
 puts $summary [format "%-28s %s" "layer adjustments" $top_route_adjustments]
 puts $summary [format "%-28s %8d" "congestion markers" $markers]
+puts $summary [format "%-28s %8s" "slew pins before repair" $slew_before]
+puts $summary [format "%-28s %8s" "cap pins before repair" $cap_before]
+puts $summary [format "%-28s %8s" "repair and reroute (s)" $repair_seconds]
+puts $summary [format "%-28s %8d" "slew pins after repair" [sta::max_slew_violation_count]]
+puts $summary [format "%-28s %8d" "cap pins after repair" [sta::max_capacitance_violation_count]]
 close $summary
 
 # ----------------------------------------------------------------------------

@@ -209,6 +209,12 @@ pins above the slew limit       869
 pins above the capacitance limit 28
 =============================== ==============
 
+The figures above are the stage's own report, whose session read the SDC
+before and again after the route. A session of its own on the saved route
+that read the SDC once, as the committed stage does, reads -68.2 ps, TNS
+-3,076.0 ps, hold -9.7 ps, 841 pins above the slew limit and 28 above the
+capacitance limit; the difference in hold was not traced.
+
 The route now reads close to the placement estimate (-54.1 ps) and the
 tree's (-67.6 ps), with 4% less wire, and M5 carries less and M6 more. Of
 the worst 100 endpoints, 74 are the resolve stage's registers, 15 the
@@ -221,16 +227,36 @@ and its launch clock arrives 99 ps after its capture clock (666.8 against
 paths: 869 pins are above the 320 ps slew limit, the worst 1,012 ps at
 the resolve stage's ``cs_payload`` inputs.
 
+In that session a trial script then repaired slew and capacitance on the
+route's parasitics (``repair_design -slew_margin 10 -cap_margin 10``
+between ``global_route -start_incremental`` and ``-end_incremental``, with
+``detailed_placement`` for the new cells), which the route stage does
+from commit 37a1e0c on:
+
+=============================== ============== ==============
+Figure                          before         after
+=============================== ============== ==============
+worst negative slack            -68.2 ps       -65.8 ps
+total negative slack            -3,076.0 ps    -9,852.4 ps
+worst hold slack, SS            -9.7 ps        -31.5 ps
+pins above the slew limit       841            74
+pins above the capacitance limit 28            0
+=============================== ============== ==============
+
+It took 421 s on four threads and wrote no congestion marker. After it, 11
+of the worst 20 endpoints are broadcast copies. Its database
+(``5_1b_grt_repair.odb``) is kept beside the route's.
+
 6 What follows
 ==============
 
-The timing-driven route (``build/top_r23b_td/5_1_grt.odb``) is the start
-for the top's detailed route (``flow/top_detail_route.tcl`` on twelve
+The timing-driven route with the repair
+(``build/top_r23b_td/5_1b_grt_repair.odb``) is the start for the top's
+detailed route (``flow/top_detail_route.tcl`` on twelve
 threads). By the tile's measure (6,852 s on eight threads for 433,000 um
 of wire) the top's 3.2 million um take most of a session, so it was not
-started in this one. Its slew violations, from nets detoured off the
-critical paths, are repaired on the route's parasitics before or after the
-detailed route. The strip's crowded band, the steering queue's nets and
+started in this one. Its hold misses go to the hold stage after the
+detailed route, and its setup to the ECO stage. The strip's crowded band, the steering queue's nets and
 the scoreboard's entries at x = 410 to 450 um, is what the route has to go
 round. top-r24, the first top with the grid of top-ir6, was started from
 the commit of top-ir6 and had not passed its trees at this record.
