@@ -231,7 +231,7 @@ In that session a trial script then repaired slew and capacitance on the
 route's parasitics (``repair_design -slew_margin 10 -cap_margin 10``
 between ``global_route -start_incremental`` and ``-end_incremental``, with
 ``detailed_placement`` for the new cells), which the route stage does
-from commit 37a1e0c on:
+from commit 54a66ee on:
 
 =============================== ============== ==============
 Figure                          before         after
