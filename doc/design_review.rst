@@ -168,7 +168,9 @@ fix in this design or the reason for none, and the run that covers it.
      - The strip height is set from its track count, and the broadcast
        register sits near the middle of the three tile columns to keep
        each riser short (floorplan specification).
-     - global route of the top with no overflow (not yet run)
+     - global route of the top with no overflow: reached on the trees'
+       database of top-r23b after 19 rip-up passes, and timing-driven after
+       20 at -68.2 ps (record top-r23, section 5)
    * - R16
      - Cross-tile wakeup was counted as three cycles, which needs a register
        on ``wake_`` and slows cross-tile chains to one op every three

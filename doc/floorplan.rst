@@ -57,6 +57,16 @@ capacity there. The tile's hand-off views keep their own obstruction.
 On the placement of top-r16 the three-pass overflow fell from 161,603
 to 16,273 (run top-r17).
 
+The top's global route is timing-driven: it reads the constraints before
+routing, keeps the worst tenth of the nets by slack on their short routes
+through the rip-up passes, and weighs wire resistance when it assigns
+layers. Without that, the passes cleared the strip's crowded band at x =
+410 to 450 um by detouring critical nets round it, and the route of
+top-r23b's trees read -485.4 ps, against -68.2 ps timing-driven (run
+record top-r23, section 5). The nets that take the detours instead are
+buffered on the route's parasitics for slew and capacitance, and only the
+changed nets are routed again.
+
 2 Outline
 =========
 
