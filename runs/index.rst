@@ -417,6 +417,17 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 118,935 after the tree
      - 18,227
      - 45.9% after the tree
+   * - top-r24
+     - sched_top
+     - clock trees, with the grid of top-ir6
+     - -67.6 (after the tree; -47.4 placed)
+     - -2.2
+     - 9.8 ps (SS and FF)
+     - not run
+     - not run
+     - 118,935 after the tree
+     - 18,227
+     - 45.9% after the tree
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, top-r13 and top-r14, which share the

@@ -25,7 +25,8 @@ detoured critical nets round the strip's crowded band (-485.4 ps on its
 own parasitics), and timing-driven and resistance-aware (commit 0e85428)
 it reads -68.2 ps, with 869 pins above the slew limit. The top's
 detailed route, which takes most of a session, has not been started, so
-the top has no GDS yet. The RTL is frozen at commit
+the top has no GDS yet. top-r24, built with the new grid of commit
+ae9f8fd, repeats top-r23b's placement and trees exactly. The RTL is frozen at commit
 fa81f1b, with one later change to the tile's pick and entry stages at
 commit 7ff397c (specification, section 9.3).
 
@@ -47,7 +48,8 @@ and global route with that of commit 7c8b905) and top-r21 (the same RTL
 and tile, placed with the flow of commit bba9193 and taken through the
 trees and global route with that of commit 2be564f), top-r23b (the same
 RTL and tile, with the flow of commit 20c1ff8 but for comments, and the
-timing-driven global route of commit 0e85428) and
+timing-driven global route of commit 0e85428), top-r24 (the same with
+the flow of commit ae9f8fd, through the trees) and
 top-r23 (the same at density 0.35), and the top's early IR runs from
 top-ir2 to top-ir6 (top-ir6 on top-r23b's placement with the grid of
 commit ae9f8fd laid again by a trial script).
@@ -75,7 +77,7 @@ commit ae9f8fd laid again by a trial script).
 | Scan shift of the whole block | every chain shifts | 45 chains pass on top-r21's trees with tile-r9's routed netlist (reduced netlists in Icarus, full ones in Verilator); not yet run on a routed top | scan-top-r1 |
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
 | Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
-| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 1.287% VDD, 1.312% VSS with the M8 and M9 straps of 2.0 um that `flow/top_pdn.tcl` builds from commit ae9f8fd (2.192% and 1.962% with the grid of top-r23b, worst in column B's broadcast copy band); no top is yet built with that grid, and the sign-off check needs a routed top | top-ir6, top-ir5 (top-r23b placed) |
+| Static IR drop, top | 2.0% | early run on the placed top at the bump map: 1.287% VDD, 1.312% VSS with the M8 and M9 straps of 2.0 um that `flow/top_pdn.tcl` builds from commit ae9f8fd (2.192% and 1.962% with the grid of top-r23b, worst in column B's broadcast copy band); top-r24 is built with that grid through its trees, which equal top-r23b's, and the sign-off check needs a routed top | top-ir6, top-ir5 (top-r23b placed) |
 | Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
@@ -108,8 +110,8 @@ Open, each listed in `signoff/pending`: the top's size against the
 sign-off limit, the top's timing after the clock tree (-67.6 ps) and on
 its global route (-68.2 ps, 869 slew violations), its detailed route,
 GDS, views and whole sign-off run, flat timing of the whole block, the scan shift on the routed
-top, the top's IR (1.287% on VDD in the early run with the new grid, not
-yet built into a top), and the top's chain length.
+top, the top's IR (1.287% on VDD in the early run with the new grid,
+which top-r24 has through its trees), and the top's chain length.
 
 ## Tools
 
