@@ -61,7 +61,7 @@ worst VSS point is an input buffer at the east edge (``input659`` at
 3 What follows
 ==============
 
-The routed top-r23b keeps the old grid, so its sign-off drop is expected
-near top-ir5's. The next top built from this commit gets grid v4 from
-``flow/top_pdn.tcl``; its early IR run and the sign-off check on its
-routed database are not yet run.
+top-r23b and its global routes keep the old grid. top-r24, built from
+this record's commit, has grid v4 from ``flow/top_pdn.tcl`` (record
+top-r24); its early IR run and the sign-off check on a routed database are
+not yet run.
