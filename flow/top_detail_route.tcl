@@ -17,15 +17,13 @@ if {![grt::have_routes]} {
 # Route
 # ----------------------------------------------------------------------------
 
-# The guides were made with M8 open at no capacity, so the router is held
-# to the signal layers explicitly. Its passes can be capped, because a top
-# that is not met is routed once to reach the GDS and views in one session.
+# The router takes its layers from set_routing_layers above (this OpenROAD
+# refuses -bottom_routing_layer, DRT-0509). Its passes can be capped, because
+# a top that is not met is routed once to reach the GDS and views.
 set route_passes [expr {[info exists ::env(DRT_PASSES)] ? $::env(DRT_PASSES) : 64}]
 detailed_route \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -output_maze $build_dir/5_2_maze.log \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_passes \
   -drc_report_iter_step 5 \
   -verbose 1
