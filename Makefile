@@ -234,6 +234,20 @@ endif
 # ECO and hand-off views of the routed tile
 # ----------------------------------------------------------------------------
 
+ifeq ($(LEVEL),sched_top)
+# The top's ECO reads the finish stage's database and SPEF, and its detailed
+# route runs over the whole die, so it takes the route's thread count.
+eco: $(B)/7_eco.gds
+
+$(B)/stamps/eco.sha: $(B)/6_final.odb flow/top_eco.tcl flow/hold_cells.tcl flow/stream_gds.py flow/settings.tcl $(SDC_FILES) $(TILE_GDS) FORCE
+	$(stamp)
+
+$(B)/7_eco.odb $(B)/7_eco.spef $(B)/7_eco.gds &: $(B)/stamps/eco.sha
+	$(call run_stage,7_eco,$(TOP_STAGE_ENV) TILE_GDS=$(TILE_GDS) NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/top_eco.tcl)
+	$(call run_stage,7_clock_ss,STAGE=7_eco CORNER=SS $(TOP_STAGE_ENV) $(OPENROAD) flow/top_clock_report.tcl)
+	$(call run_stage,7_clock_ff,STAGE=7_eco CORNER=FF $(TOP_STAGE_ENV) $(OPENROAD) flow/top_clock_report.tcl)
+endif
+
 ifeq ($(LEVEL),sched_tile)
 eco: $(B)/7_eco.gds
 
@@ -294,17 +308,19 @@ ifeq ($(LEVEL),sched_top)
 
 views: $(foreach corner,ss tt ff,$(B)/views/sched_top_$(corner).lib)
 
-$(B)/stamps/top_views.sha: $(B)/6_final.odb $(B)/6_final.gds flow/top_views.tcl flow/settings.tcl $(SDC_FILES) FORCE
+TOP_VIEW_STAGE ?= 7_eco
+
+$(B)/stamps/top_views.sha: $(B)/$(TOP_VIEW_STAGE).odb $(B)/$(TOP_VIEW_STAGE).gds flow/top_views.tcl flow/settings.tcl $(SDC_FILES) FORCE
 	$(stamp)
 
 $(B)/views/sched_top_ss.lib: $(B)/stamps/top_views.sha
-	$(call run_stage,7_views_ss,CORNER=SS $(TOP_STAGE_ENV) $(OPENROAD) flow/top_views.tcl)
+	$(call run_stage,7_views_ss,CORNER=SS STAGE=$(TOP_VIEW_STAGE) $(TOP_STAGE_ENV) $(OPENROAD) flow/top_views.tcl)
 
 $(B)/views/sched_top_tt.lib: $(B)/stamps/top_views.sha
-	$(call run_stage,7_views_tt,CORNER=TT $(TOP_STAGE_ENV) $(OPENROAD) flow/top_views.tcl)
+	$(call run_stage,7_views_tt,CORNER=TT STAGE=$(TOP_VIEW_STAGE) $(TOP_STAGE_ENV) $(OPENROAD) flow/top_views.tcl)
 
 $(B)/views/sched_top_ff.lib: $(B)/stamps/top_views.sha
-	$(call run_stage,7_views_ff,CORNER=FF $(TOP_STAGE_ENV) $(OPENROAD) flow/top_views.tcl)
+	$(call run_stage,7_views_ff,CORNER=FF STAGE=$(TOP_VIEW_STAGE) $(TOP_STAGE_ENV) $(OPENROAD) flow/top_views.tcl)
 endif
 
 # ----------------------------------------------------------------------------
