@@ -20,20 +20,25 @@ if {![grt::have_routes]} {
 # The router takes its layers from set_routing_layers above (this OpenROAD
 # refuses -bottom_routing_layer, DRT-0509). Its passes can be capped, because
 # a top that is not met is routed once to reach the GDS and views.
+# -droute_end_iter names the last pass, counted from 0: DRT_PASSES=1 once
+# gave two passes.
 set route_passes [expr {[info exists ::env(DRT_PASSES)] ? $::env(DRT_PASSES) : 64}]
+if {![string is integer -strict $route_passes] || $route_passes < 1} {
+  error "DRT_PASSES must be a whole number of passes, at least 1"
+}
+file delete -force $report_dir/5_2_route_drc.rpt
 detailed_route \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -output_maze $build_dir/5_2_maze.log \
-  -droute_end_iter $route_passes \
+  -droute_end_iter [expr {$route_passes - 1}] \
   -drc_report_iter_step 5 \
   -verbose 1
 
 check_antennas -report_file $report_dir/5_2_antennas.rpt
 
-set markers 0
-if {[file exists $report_dir/5_2_route_drc.rpt]} {
-  set markers [regexp -all -line {^violation type} [exec cat $report_dir/5_2_route_drc.rpt]]
-}
+# The router writes its report also when it leaves no violation, so a
+# missing report stops the stage
+set markers [regexp -all -line {^violation type} [exec cat $report_dir/5_2_route_drc.rpt]]
 set routed [design_is_routed]
 set summary [open $report_dir/5_2_route.txt w]
 puts $summary [format "%-28s %8d" "router passes allowed" $route_passes]

@@ -180,12 +180,18 @@ foreach name $touched {
 puts "nets routed again: [llength $touched]"
 global_route -end_incremental
 
+# -droute_end_iter names the last pass, counted from 0
+set route_passes [expr {[info exists ::env(DRT_PASSES)] ? $::env(DRT_PASSES) : 64}]
+if {![string is integer -strict $route_passes] || $route_passes < 1} {
+  error "DRT_PASSES must be a whole number of passes, at least 1"
+}
+
 # The router reads its layers from set_routing_layers, as in the route stage.
 # The report of an earlier run must not be read as this one's.
 file delete -force $report_dir/7_eco_drc.rpt
 detailed_route \
   -output_drc $report_dir/7_eco_drc.rpt \
-  -droute_end_iter [expr {[info exists ::env(DRT_PASSES)] ? $::env(DRT_PASSES) : 64}] \
+  -droute_end_iter [expr {$route_passes - 1}] \
   -verbose 1
 if {![design_is_routed]} {
   error "the top has unrouted nets after the ECO"
