@@ -181,13 +181,14 @@ ifeq ($(LEVEL),sched_top)
 # Both stages can pass 12 GB, so make is run under the machine's lock. The
 # tiles' M6 obstruction moves to the top first, in two sessions, so that the
 # global router leaves M7 over the tiles its whole capacity.
-$(B)/stamps/route.sha: $(B)/4_cts.odb flow/top_tile_obstructions.tcl flow/top_global_route.tcl flow/congestion_map.py flow/congestion_nets.tcl flow/top_detail_route.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
+$(B)/stamps/route.sha: $(B)/4_cts.odb flow/top_tile_obstructions.tcl flow/top_global_route.tcl flow/top_route_layers.tcl flow/top_grt_repair.tcl flow/congestion_map.py flow/congestion_nets.tcl flow/top_detail_route.tcl flow/settings.tcl $(SDC_FILES) $(BLOCK_VIEWS) FORCE
 	$(stamp)
 
 $(B)/5_1_grt.odb: $(B)/stamps/route.sha
 	$(call run_stage,5_0_tile_obs_copy,OBS_STEP=copy $(TOP_STAGE_ENV) $(OPENROAD) flow/top_tile_obstructions.tcl)
 	$(call run_stage,5_0_tile_obs_swap,OBS_STEP=swap $(TOP_STAGE_ENV) $(OPENROAD) flow/top_tile_obstructions.tcl)
 	$(call run_stage,5_1_grt,$(TOP_STAGE_ENV) $(OPENROAD) flow/top_global_route.tcl)
+	$(call run_stage,5_1b_grt_repair,$(TOP_STAGE_ENV) $(OPENROAD) flow/top_grt_repair.tcl)
 
 # The top's detailed route runs on a thread count of its own, pinned like
 # NUM_THREADS, since on six threads it would not end within one session.

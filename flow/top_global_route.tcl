@@ -34,21 +34,7 @@ set_wire_rc -clock -layer M5
 # Layers and adjustments
 # ----------------------------------------------------------------------------
 
-# The global router blocks its top layer over any block that is obstructed
-# up to the layer below, so with M7 on top the tiles' M6 obstruction took
-# every M7 track over them. The route is given M8 too, with no capacity, so
-# M7 stays open over the tiles and M8 carries no signal.
-set route_top_layer [expr {[info exists ::env(GRT_TOP_LAYER)] ? $::env(GRT_TOP_LAYER) : "M8"}]
-set_routing_layers -signal $min_routing_layer-$route_top_layer -clock M4-$route_top_layer
-
-# M7 is the only signal layer over the tiles and reaches no cell pin, so it
-# keeps every track. The reserve shrinks going up from M2, where the cells'
-# pins are reached and the stock 0.25 stays.
-set top_route_adjustments [expr {[info exists ::env(GRT_ADJUSTMENTS)] ? $::env(GRT_ADJUSTMENTS) : \
-  "M2 $global_route_adjustment M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.0 M8 1.0"}]
-foreach {layer adjustment} $top_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source $flow_dir/top_route_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Route
@@ -57,7 +43,7 @@ foreach {layer adjustment} $top_route_adjustments {
 # Congestion is allowed here only so that its report is written, and any
 # overflow then stops the stage.
 set congestion_report $report_dir/5_1_congestion.rpt
-file delete -force $congestion_report $build_dir/5_1_grt.odb $build_dir/5_1_grt_overflow.odb
+file delete -force $congestion_report $build_dir/5_1_grt_route.odb $build_dir/5_1_grt_overflow.odb
 set congestion_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 50}]
 
 # The route is timing-driven. In top-r23b the rip-up passes cleared the
@@ -84,38 +70,9 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   set markers [regexp -all -line {^violation type} [exec cat $congestion_report]]
 }
 
-# ----------------------------------------------------------------------------
-# Slew and capacitance repair on the route's parasitics
-# ----------------------------------------------------------------------------
+# Slew and capacitance are repaired on this route's parasitics by the next
+# stage (top_grt_repair.tcl), in a session of its own.
 
-# Once the critical nets keep their short routes, other nets take the
-# detours: the timing-driven route of top-r23b left 841 pins above the slew
-# limit and 28 above the capacitance limit on its parasitics. repair_design
-# buffers them, the new cells are legalized, and only the changed nets are
-# routed again. On that route it left 74 and 0, in 421 s, with setup at
-# -65.8 ps (from -68.2 ps) and TNS at -9.9 ns (from -3.1 ns); hold falls
-# from -9.7 to -31.5 ps and is left to the hold stage after the detailed
-# route (run top-r23b, timing-driven route).
-set slew_before -
-set cap_before -
-set repair_seconds -
-set repair_report $report_dir/5_1_repair_congestion.rpt
-file delete -force $repair_report
-if {$markers == 0} {
-  estimate_parasitics -global_routing
-  set slew_before [sta::max_slew_violation_count]
-  set cap_before [sta::max_capacitance_violation_count]
-  set repair_start [clock seconds]
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $repair_report -allow_congestion
-  set repair_seconds [expr {[clock seconds] - $repair_start}]
-  if {[file exists $repair_report] && [file size $repair_report] > 0} {
-    set markers [regexp -all -line {^violation type} [exec cat $repair_report]]
-    set congestion_report $repair_report
-  }
-}
 # ----------------------------------------------------------------------------
 # Timing on the global route
 # ----------------------------------------------------------------------------
@@ -143,11 +100,8 @@ puts $summary [format "%-28s %s" "source stage" $source_stage]
 puts $summary [format "%-28s %s" "top layer" $route_top_layer]
 puts $summary [format "%-28s %s" "layer adjustments" $top_route_adjustments]
 puts $summary [format "%-28s %8d" "congestion markers" $markers]
-puts $summary [format "%-28s %8s" "slew pins before repair" $slew_before]
-puts $summary [format "%-28s %8s" "cap pins before repair" $cap_before]
-puts $summary [format "%-28s %8s" "repair and reroute (s)" $repair_seconds]
-puts $summary [format "%-28s %8d" "slew pins after repair" [sta::max_slew_violation_count]]
-puts $summary [format "%-28s %8d" "cap pins after repair" [sta::max_capacitance_violation_count]]
+puts $summary [format "%-28s %8d" "slew pins" [sta::max_slew_violation_count]]
+puts $summary [format "%-28s %8d" "cap pins" [sta::max_capacitance_violation_count]]
 close $summary
 
 # ----------------------------------------------------------------------------
@@ -182,5 +136,4 @@ if {$markers > 0} {
   error "global route overflows, $markers congestion markers in $congestion_report"
 }
 
-write_guides $build_dir/5_1_grt.guide
-write_db $build_dir/5_1_grt.odb
+write_db $build_dir/5_1_grt_route.odb
