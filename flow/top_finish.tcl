@@ -35,6 +35,23 @@ global_connect
 # Final views
 # ----------------------------------------------------------------------------
 
+# The tree stage names each tile clock pin's buffer and its output net
+# alike (u_tile1_clk_pin66380), which Verilog forbids in one scope, so
+# Icarus refused the written netlist. Such nets take a suffix here.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    set name [$net getName]
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      error "net $name, named as an instance, could not be renamed"
+    }
+    incr renamed
+  }
+}
+puts "finish: $renamed nets named as instances renamed"
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $build_dir/6_final.odb
@@ -55,6 +72,7 @@ if {![file exists $build_dir/6_final.spef]} {
 # ----------------------------------------------------------------------------
 
 set summary [open $report_dir/6_finish.txt w]
+puts $summary [format "%-28s %d" "nets renamed" $renamed]
 puts $summary [format "%-28s %s" "tile GDS" $tile_gds]
 puts $summary [format "%-28s %s" "tile GDS date" [clock format [file mtime $tile_gds] -gmt 1]]
 close $summary

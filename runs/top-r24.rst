@@ -32,16 +32,52 @@ register arrival 642.6 against 642.7 ps). The new straps on M8 and M9 do
 not change placement or the trees, and the flow repeats exactly at six
 threads.
 
-2 What follows
+2 Global route with the repair in its session
+=============================================
+
+The trees' database went to the route stage of commit 9ff597d
+(``make grt``, six threads), whose session routes, then repairs slew and
+capacitance on the route's parasitics and routes the changed nets again:
+
+=================================== ==============
+Figure                              top-r24
+=================================== ==============
+rip-up passes                       21
+overflow                            0
+global route runtime                7,097 s
+wire length                         3,205,930 um
+pins above the slew limit, before   850
+pins above the cap limit, before    22
+buffers inserted, cells resized     524, 423
+repair and incremental route        5,250 s
+pins above the slew limit, after    1,975
+pins above the cap limit, after     17
+worst negative slack, after         -1,484.9 ps
+total negative slack, after         -280,239.1 ps
+worst hold slack, SS, after         -187.2 ps
+=================================== ==============
+
+The route itself repeats top-r23b's timing-driven route (3,206,827 um).
+The repair made it worse: the 20 worst endpoints are broadcast copies
+(``u_broadcast.g_copy[1].op_q[216]`` at -1,484.9 ps, arrival 2,667.3 ps),
+and the incremental route of the changed nets took 5,250 s against 421 s
+for the same steps in a session of their own on top-r23b's saved route
+(record top-r23, section 5). The in-session result was not traced
+further; the database is kept as ``5_1_grt_insession.odb`` and is not
+used. From commit d864619 the repair is a stage of its own
+(``flow/top_grt_repair.tcl``) that reads the saved route, as the trial
+did, and top-r24's route is run again with it.
+
+3 What follows
 ==============
 
 The database after the trees (``build/top_r24/4_cts.odb``) goes to the
-timing-driven route stage of commit 54a66ee, and then to the detailed
+route and repair stages of commit d864619, and then to the detailed
 route. Its early IR run (``make ir-early`` on its placed database) and
 the sign-off IR check on its routed database are not yet run; top-ir6
 measured the same grid on the same placement.
 
-3 Not run
+4 Not run
 =========
 
-Global and detailed route, GDS, sign-off, flat timing and IR of top-r24.
+Detailed route, GDS, sign-off, flat timing and IR of top-r24.
