@@ -103,12 +103,63 @@ foreach sdc $sdc_files {
 read_parasitics
 puts "flat_timing: constraints read, [memory]"
 
+# A driver with no load has no wire, so the extractor writes no parasitics
+# for it: at the top the 27 unread input ports of the interface
+# specification (5.1) and gates whose loads all went to the copy gates'
+# clones. Such drivers are listed and left out of the count; every driver
+# with a load must have parasitics.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   error "flat_timing: no parasitic annotation report"
 }
+proc load_count {name} {
+  # A port's net carries the port's name
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  foreach load [get_ports -quiet -of_objects $net] {
+    if {[get_property $load direction] eq "output"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set unannotated 0
+set unloaded {}
+set in_list 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set in_list 1
+    continue
+  }
+  if {[regexp {^Found} $line]} {
+    set in_list 0
+    continue
+  }
+  set name [string trim $line]
+  if {!$in_list || $name eq ""} {
+    continue
+  }
+  if {[load_count $name] == 0} {
+    lappend unloaded $name
+  } else {
+    incr unannotated
+  }
+}
+if {$unannotated + [llength $unloaded] != $listed} {
+  error "flat_timing: $listed unannotated drivers reported, [expr {$unannotated + [llength $unloaded]}] read"
+}
+set unloaded_file [open $out_dir/unloaded_drivers.txt w]
+puts $unloaded_file [join $unloaded \n]
+close $unloaded_file
 
 # ----------------------------------------------------------------------------
 # Boundary pins and their owners
@@ -162,7 +213,7 @@ proc ns {seconds} {
 }
 
 set summary [dict create level $level mode $mode corner $corner tiles [llength $tiles] \
-  unannotated_drivers $unannotated]
+  unannotated_drivers $unannotated unloaded_unannotated [llength $unloaded]]
 dict set summary setup_wns_ps      [ps [sta::worst_slack_cmd max]]
 dict set summary setup_tns_ns      [ns [sta::total_negative_slack_cmd max]]
 dict set summary setup_violations  [sta::endpoint_violation_count max]
