@@ -417,13 +417,24 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 118,935 after the tree
      - 18,227
      - 45.9% after the tree
+   * - top-r23b, detailed route
+     - sched_top
+     - detailed route capped at two passes, fill, GDS, whole sign-off run (record top-r23, sections 6 to 10)
+     - -65.8 on the repaired route's parasitics; -188.8 flat, extracted
+     - -9.9 on the route's; -159.4 to -180.7 flat (top and one tile)
+     - -31.5 ps on the route's; -38.8 to -50.9 ps flat at SS
+     - 0
+     - 196,264 router violations, in the strip's crowded band
+     - 118,935 after the tree
+     - 18,227
+     - 45.9% after the tree
    * - top-r24
      - sched_top
-     - clock trees, with the grid of top-ir6
-     - -67.6 (after the tree; -47.4 placed)
-     - -2.2
-     - 9.8 ps (SS and FF)
-     - not run
+     - clock trees, with the grid of top-ir6; global route with the repair in its session (not used)
+     - -67.6 (after the tree; -47.4 placed); -1,484.9 after the in-session repair
+     - -2.2; -280.2 after the repair
+     - 9.8 ps (SS and FF); -187.2 ps after the repair
+     - 0 (21 passes)
      - not run
      - 118,935 after the tree
      - 18,227

@@ -247,21 +247,128 @@ It took 421 s on four threads and wrote no congestion marker. After it, 11
 of the worst 20 endpoints are broadcast copies. Its database
 (``5_1b_grt_repair.odb``) is kept beside the route's.
 
-6 What follows
-==============
+6 Detailed route
+================
 
-The timing-driven route with the repair
-(``build/top_r23b_td/5_1b_grt_repair.odb``) is the start for the top's
-detailed route (``flow/top_detail_route.tcl`` on twelve
-threads). By the tile's measure (6,852 s on eight threads for 433,000 um
-of wire) the top's 3.2 million um take most of a session, so it was not
-started in this one. Its hold misses go to the hold stage after the
-detailed route, and its setup to the ECO stage. The strip's crowded band, the steering queue's nets and
-the scoreboard's entries at x = 410 to 450 um, is what the route has to go
-round. top-r24, the first top with the grid of top-ir6, was started from
-the commit of top-ir6 and had not passed its trees at this record.
+The repaired timing-driven route (``5_1b_grt_repair.odb``, copied to
+``5_1_grt.odb`` in ``build/top_r23b_td``) went to the detailed route
+stage by hand on twelve threads, with the stage of commit 6ceccc8 (its
+first form stopped at once: this OpenROAD refuses
+``-bottom_routing_layer``). A first start with the default of 64 passes
+was stopped after 20 minutes, when its first pass read 20% done with
+35,556 violations: at that pace the passes would not end within the
+session. It was started again with ``DRT_PASSES=1``, which the router
+takes as the last pass counted from 0, so it ran two passes (commit
+2035ff3 makes the setting count passes):
 
-7 Not run
-=========
+=============================== ==============
+Figure                          top-r23b
+=============================== ==============
+pass 0                          6,363 s, 285,462 violations
+pass 1                          7,642 s, 196,264 violations
+whole stage                     14,010 s (3 h 53 min), peak 35.0 GB
+wire length                     2,848,194 um
+vias                            2,432,963
+all nets routed                 yes
+markers in the router's report  50,641 (at most 10,000 of a kind)
+=============================== ==============
 
-Detailed route, GDS, views, sign-off and flat timing of these databases.
+The router's report lists at most 10,000 markers of each kind: shorts,
+metal spacing and the two end-of-line rules each reach that cap, then
+cut spacing (7,725), cut shorts (2,118) and rechecks (786). By layer,
+M2 holds 19,253 of the listed markers, M3 13,700, M4 5,143 and V3 4,743;
+M7 holds 32. 50,003 of them lie below y = 150 um, in the strip (119.9 um
+tall), and there 45,560 at x = 350 to 550 um: the crowded band of the
+scoreboard's entries, the steering queue and the broadcast copies that
+the global route had detoured round (section 5). The global route left
+no overflow there with its reserves (M2 0.25, M3 0.2), but the cells'
+pins and the lowest layers are too dense for the detailed router. The
+stage wrote its database and report and then stopped with an error after
+its last line (``Ambiguous command name "es"``, a stray input, not traced).
+
+The database is dirty by design of this pass; it is taken on to fill,
+GDS, views and a whole sign-off run so that every stage after the route
+runs once.
+
+7 Finish and GDS
+================
+
+``flow/top_finish.tcl`` (commit 339d018, six threads, 248 s) places fill,
+writes the database, netlist and DEF, extracts the SPEF and streams the
+GDS with the tiles merged from tile-r11's GDS. Its first run (commit
+2035ff3) wrote a netlist that Icarus refused: the tree stage names each
+tile clock pin's buffer and its output net alike
+(``u_tile1_clk_pin66380``), which Verilog forbids in one scope. The stage
+now renames such nets (eight).
+
+.. image:: img/top_r23b_route.png
+
+The picture (``flow/layout_picture.py``, layers M2 to M7) shows the L of
+the block with the tiles merged; the dense wiring at the bottom right is
+the strip's crowded band.
+
+8 Scan shift of the routed top
+==============================
+
+``tests/scan_shift_top.sh build/sched_top/6_final.v
+build/sched_tile/7_eco.v`` (commit 339d018) on the routed top and tile-r11's
+routed tile netlist: it traced all 45 chains of the interface
+specification (4 per tile, 860 or 859 flops; 11 top chains of 1,259 and one
+of 1,260 on ``clk``; 91 flops on ``axi_clk``), reduced the netlists to
+20,029 of 472,366 top instances (fill included) and 4,661 of 108,121 tile
+instances, and shifted a pattern through every chain for 2,584 cycles at
+10 ns in Icarus, with 0 wrong bits at every scan output: SCAN SHIFT PASS in
+353 s.
+
+9 Flat timing
+=============
+
+``tests/flat_timing.sh`` with the routed top (``6_final.v``, ``6_final.spef``)
+and tile-r11's routed tile (``7_eco.v``, ``7_eco.spef``), one tile read flat
+per session. In the first run (commit 339d018) each session stopped on its
+annotation check after timing, with 35 drivers without parasitics: the 27
+unread input ports of the interface specification (5.1) and eight AND2
+gates of the distribution copies whose loads had all moved to the copy
+gates' clones and whose buffers were then removed
+(``flow/top_copy_gates.tcl`` removes a gate left without loads before it
+removes the idle buffers behind it, so these eight stay). None of these
+drivers has a load, so none has a wire. From commit 18a7f02 the check lists
+such drivers and counts only those with a load; it still fails on a SPEF
+cut in half (``tests/flat_timing_negative.sh``). The figures of the four
+sessions that ran (func at SS) are:
+
+=========== ========== ========== ========== =========== =========== ==========
+Tile flat   WNS (ps)   TNS (ns)   hold (ps)  across,     across,     tile hold
+                                             setup (ps)  hold (ps)   (ps)
+=========== ========== ========== ========== =========== =========== ==========
+u_tile0     -188.8     -164.8     -50.9      -70.1       72.2        18.2
+u_tile2     -188.8     -167.2     -44.2      -121.1      71.7        18.0
+u_tile4     -188.8     -159.4     -38.8      -78.8       18.6        18.2
+u_tile6     -188.8     -180.7     -49.2      -111.4      71.2        18.1
+=========== ========== ========== ========== =========== =========== ==========
+
+The worst paths are the top's own: ``u_steer.u_queue.head_q[4]`` to column
+C's broadcast copy ``u_broadcast.g_copy[2].op_q[708]`` (-188.8 ps), the
+resolve stage's ``cs_fixed_count`` registers and the steering queue's
+ring, all in the strip's crowded band where the router left its
+violations. Paths into and out of a tile read -70.1 to -121.1 ps flat.
+
+11 What follows
+===============
+
+The detailed router cannot finish in the strip's crowded band at x = 350
+to 550 um: its first pass left 285,462 violations there and its second
+196,264, at about two hours a pass on twelve threads. The global route
+has no overflow there, so the band's cells and pins are too dense for the
+lowest layers rather than short of tracks in the global grid. Before the
+next detailed route the band needs fewer pins per area (cell padding or a
+lower density in the scoreboard's and the steering queue's fields) or a
+larger M2 and M3 reserve in the global route, judged at global route on
+top-r24. The top's ECO stage (``flow/top_eco.tcl``, commit bcc5e65) then
+takes hold (-50.9 ps flat) and the last setup misses; it has not run.
+
+12 Not run
+==========
+
+The top's ECO stage, its views and the sign-off IR of the top's new grid
+(top-r24 is not yet detail-routed).

@@ -18,17 +18,21 @@ in its frozen outline with an ECO round (runs tile-r9 and tile-r11, the
 same build), and with its `tile_id` and `grp_` inputs budgeted at 330 ps
 from the top's broadcast copies below the columns its whole sign-off run
 reads **SIGNOFF PASS** (tile-r11 at commit fdc6b56: 26 items passed, setup
-+7.6 ps, hold +9.8 ps). The top (run top-r23b) places at -47.4 ps and
-reads -67.6 ps after its clock trees on estimated parasitics. The global
-route of its trees ends without overflow; as first run its rip-up passes
-detoured critical nets round the strip's crowded band (-485.4 ps on its
-own parasitics), and timing-driven and resistance-aware (commit 0e85428)
-it reads -68.2 ps, with 869 pins above the slew limit. The top's
-detailed route, which takes most of a session, has not been started, so
-the top has no GDS yet. top-r24, built with the new grid of commit
-ae9f8fd, repeats top-r23b's placement and trees exactly. The RTL is frozen at commit
-fa81f1b, with one later change to the tile's pick and entry stages at
-commit 7ff397c (specification, section 9.3).
++7.6 ps, hold +9.8 ps). The top (run top-r23b) places at -47.4 ps, reads
+-67.6 ps after its clock trees on estimated parasitics and -65.8 ps on its
+timing-driven global route after slew repair, with no overflow. Its
+detailed route was capped at two passes to reach the GDS within one
+session (commit 6ceccc8): all nets are routed but 196,264 violations are
+left, nearly all on M2 to M4 in the strip's crowded band. The top has been
+taken through fill and GDS with the tiles merged (commit 339d018), the
+scan shift of every chain on the routed netlists passes, flat timing of
+the routed top reads -188.8 ps at SS in func, and its first whole sign-off
+run is recorded in runs/top-r23 (section 10). top-r24, built with the new
+grid of commit ae9f8fd, repeats top-r23b's placement and trees exactly and
+is being routed again with the repair in a stage of its own (commit
+d864619). The RTL is frozen at commit fa81f1b, with one later change to
+the tile's pick and entry stages at commit 7ff397c (specification,
+section 9.3).
 
 ## Targets and results
 
@@ -48,7 +52,11 @@ and global route with that of commit 7c8b905) and top-r21 (the same RTL
 and tile, placed with the flow of commit bba9193 and taken through the
 trees and global route with that of commit 2be564f), top-r23b (the same
 RTL and tile, with the flow of commit 20c1ff8 but for comments, and the
-timing-driven global route of commit 0e85428), top-r24 (the same with
+timing-driven global route of commit 0e85428, the repair of the trial
+that commit d864619 makes a stage, the detailed route of commit 6ceccc8
+capped at two passes, the finish stage and scan shift check of commit
+339d018, the flat timing of commits 339d018 and 18a7f02 and the whole
+sign-off run named in its record), top-r24 (the same with
 the flow of commit ae9f8fd, through the trees) and
 top-r23 (the same at density 0.35), and the top's early IR runs from
 top-ir2 to top-ir6 (top-ir6 on top-r23b's placement with the grid of
@@ -74,15 +82,16 @@ commit ae9f8fd laid again by a trial script).
 | Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 45,759 after the tree | tile-r9 |
 | Top cells | 19,000 planned, at most 57,000 synthesized | 88,725 synthesized | top-r19 |
 | Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r23b |
-| Scan shift of the whole block | every chain shifts | 45 chains pass on top-r21's trees with tile-r9's routed netlist (reduced netlists in Icarus, full ones in Verilator); not yet run on a routed top | scan-top-r1 |
+| Scan shift of the whole block | every chain shifts | 45 chains pass on the routed top-r23b with tile-r11's routed netlist (reduced netlists in Icarus, 353 s); on top-r21's trees also in Verilator with the full netlists | top-r23b (record top-r23, section 8), scan-top-r1 |
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
 | Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
 | Static IR drop, top | 2.0% | early run on the placed top at the bump map: 1.287% VDD, 1.312% VSS with the M8 and M9 straps of 2.0 um that `flow/top_pdn.tcl` builds from commit ae9f8fd (2.192% and 1.962% with the grid of top-r23b, worst in column B's broadcast copy band); top-r24 is built with that grid through its trees, which equal top-r23b's, and the sign-off check needs a routed top | top-ir6, top-ir5 (top-r23b placed) |
-| Flat timing | recorded | tile alone equals sign-off; whole block not run (top not routed) | flat-r1 |
+| Flat timing | recorded | routed top-r23b with tile-r11, one tile flat a session: -188.8 ps at SS in func (the top's own paths in the strip's crowded band), hold -38.8 to -50.9 ps, paths across a tile's pins -70.1 to -121.1 ps (func at SS, four tiles) | top-r23b (record top-r23, section 9) |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
-| Top global route | no overflow | 0 after 20 passes on the trees' database, timing-driven and resistance-aware, reading -68.2 ps (TNS -3.3 ns, hold -3.4 ps) on its parasitics with 869 pins above the slew limit; -485.4 ps when not timing-driven, from detours round the strip's crowded band | top-r23b |
+| Top global route | no overflow | 0 after 20 passes on the trees' database, timing-driven and resistance-aware, reading -68.2 ps on its parasitics with 841 pins above the slew limit, and -65.8 ps with 74 after the slew repair in a session of its own (hold -31.5 ps); -485.4 ps when not timing-driven | top-r23b |
+| Top detailed route | no violation | capped at two passes (about 2 h each on twelve threads): all nets routed, 196,264 violations left, nearly all on M2 to M4 in the strip's crowded band | top-r23b (record top-r23, section 6) |
 
 ## Status
 
@@ -95,23 +104,25 @@ scan chains stitched by placement at both levels with the gate-level shift
 check and the shift power comparison, the tile's clock tree, routing,
 fill, GDS and ECO stage, the tile's view target (`make views`), the
 whole block's gate-level scan shift check (`tests/scan_shift_top.sh`, run
-on the top's trees), the top's
-clock trees and global route stages (run on top-r23b's placement to a
-route without overflow, with the copies fixed through global placement, a
-buffer at each tile clock pin, a reset gate for each distribution copy,
-timing on the route's parasitics and the owners of the overflowed bins'
-nets), the top's detailed route, finish and view stages (not yet run), the flat timing script, the IR feed points of the top's
-bump map and the early top IR check (`make ir-early`, run on top-r19 to
-top-r23b), the top's grid with 2.0 um straps on M8 and M9, whole sign-off runs of the tile, the tile's IR drop, and the
-frozen outline, derived and built by the flow, and the tile's sign-off
-(SIGNOFF PASS, tile-r11).
+on the routed top), the top's clock trees, global route and repair stages
+(run on top-r23b's placement to a route without overflow), the top's
+detailed route, finish and GDS stages (run once on top-r23b, the detailed
+route capped at two passes), the top's ECO stage (`make eco
+LEVEL=sched_top`, not yet run) and view stage, the flat timing script (run
+on the routed top), the IR feed points of the top's bump map and the early
+top IR check (`make ir-early`, run on top-r19 to top-r23b), the top's grid
+with 2.0 um straps on M8 and M9, whole sign-off runs of both levels, the
+tile's IR drop, the frozen outline, derived and built by the flow, and the
+tile's sign-off (SIGNOFF PASS, tile-r11).
 
 Open, each listed in `signoff/pending`: the top's size against the
-sign-off limit, the top's timing after the clock tree (-67.6 ps) and on
-its global route (-68.2 ps, 869 slew violations), its detailed route,
-GDS, views and whole sign-off run, flat timing of the whole block, the scan shift on the routed
-top, the top's IR (1.287% on VDD in the early run with the new grid,
-which top-r24 has through its trees), and the top's chain length.
+sign-off limit, the top's detailed route (196,264 violations left in the
+strip's crowded band after two passes), the top's timing (-65.8 ps on its
+repaired global route, -188.8 ps flat on the routed top, hold -50.9 ps),
+the top's IR (1.287% on VDD in the early run with the new grid, which
+top-r24 has and top-r23b has not), the top's chain length and the items of
+the top's whole sign-off run that fail with them (record top-r23,
+section 10).
 
 ## Tools
 
@@ -136,7 +147,10 @@ netlist, and shows the project's own checks failing on bad inputs.
     make flat                          # flat timing of the whole block
     make abstract LEVEL=sched_tile     # tile LEF and Liberty for the top
     make place LEVEL=sched_top         # top through placement
-    make finish LEVEL=sched_top        # top fill and GDS with the tiles merged (needs a routed top)
+    make grt LEVEL=sched_top           # top global route and its slew repair (about 2 h)
+    make route LEVEL=sched_top         # top detailed route on twelve threads (DRT_PASSES caps the passes)
+    make finish LEVEL=sched_top        # top fill and GDS with the tiles merged
+    make eco LEVEL=sched_top           # scripted ECO on the routed top (setup, slew, hold)
     make views LEVEL=sched_top         # top hand-off views, one corner a session
     make ir-early                      # early top IR at the bump map on the placed top (fails above 2.0%)
     make ir-early-negative             # the same check against bad inputs
