@@ -39,8 +39,10 @@ if {[file exists $build_dir/$stage.spef]} {
 set suffix [string tolower $corner]
 write_timing_model -library_name ${level}_$suffix -cell_name $level $view_dir/${level}_$suffix.lib
 
+# The other corners write their timing model only. A bare return at the
+# script's level is an error in OpenROAD, so the session exits here.
 if {$corner ne "SS"} {
-  return
+  exit 0
 }
 
 # ----------------------------------------------------------------------------
