@@ -307,6 +307,15 @@ The picture (``flow/layout_picture.py``, layers M2 to M7) shows the L of
 the block with the tiles merged; the dense wiring at the bottom right is
 the strip's crowded band.
 
+The view stage (``flow/top_views.tcl`` with ``STAGE=6_final``, one corner
+a session, by hand, 323 s at SS and 266 s and 265 s at TT and FF) wrote
+the three timing models, the abstract with the notch obstructed on 18
+layers, the netlist, SPEF, SDC and GDS. Its first TT session stopped with
+an error after writing its model, at a ``return`` outside a procedure;
+from commit 93da7ad the TT and FF sessions exit there, and both ran again
+cleanly. ``make views LEVEL=sched_top`` reads the ECO stage's database by
+default (``TOP_VIEW_STAGE``).
+
 8 Scan shift of the routed top
 ==============================
 
@@ -334,24 +343,38 @@ gates' clones and whose buffers were then removed
 removes the idle buffers behind it, so these eight stay). None of these
 drivers has a load, so none has a wire. From commit 18a7f02 the check lists
 such drivers and counts only those with a load; it still fails on a SPEF
-cut in half (``tests/flat_timing_negative.sh``). The figures of the four
-sessions that ran (func at SS) are:
+cut in half (``tests/flat_timing_negative.sh``, run again on commit
+18a7f02: its three bad inputs fail as expected). With it the sessions
+count 0 drivers without parasitics and list the 35. The run of commit
+18a7f02 started one invocation per tile, eight side by side; at func and
+SS every tile's session ran:
 
 =========== ========== ========== ========== =========== =========== ==========
 Tile flat   WNS (ps)   TNS (ns)   hold (ps)  across,     across,     tile hold
                                              setup (ps)  hold (ps)   (ps)
 =========== ========== ========== ========== =========== =========== ==========
 u_tile0     -188.8     -164.8     -50.9      -70.1       72.2        18.2
+u_tile1     -188.8     -164.8     -55.2      -73.6       43.9        18.3
 u_tile2     -188.8     -167.2     -44.2      -121.1      71.7        18.0
+u_tile3     -188.8     -159.6     -47.6      -51.0       75.6        18.2
 u_tile4     -188.8     -159.4     -38.8      -78.8       18.6        18.2
+u_tile5     -188.8     -160.5     -42.5      -49.6       66.0        18.3
 u_tile6     -188.8     -180.7     -49.2      -111.4      71.2        18.1
+u_tile7     -188.8     -178.5     -45.2      -103.8      56.1        18.0
 =========== ========== ========== ========== =========== =========== ==========
+
+The machine then ran short of memory (the sign-off run's design rule
+check took 10.5 GB beside eight sessions of 2 to 2.4 GB), so the
+invocations of u_tile1, u_tile2, u_tile5 and u_tile6 were stopped in
+their second session; the other four ran on to func at FF and shift at SS
+and FF (below).
 
 The worst paths are the top's own: ``u_steer.u_queue.head_q[4]`` to column
 C's broadcast copy ``u_broadcast.g_copy[2].op_q[708]`` (-188.8 ps), the
 resolve stage's ``cs_fixed_count`` registers and the steering queue's
 ring, all in the strip's crowded band where the router left its
-violations. Paths into and out of a tile read -70.1 to -121.1 ps flat.
+violations. Paths into and out of a tile read -49.6 to -121.1 ps flat, and the tile's
+own worst hold is 18.0 ps.
 
 11 What follows
 ===============
@@ -370,5 +393,5 @@ takes hold (-50.9 ps flat) and the last setup misses; it has not run.
 12 Not run
 ==========
 
-The top's ECO stage, its views and the sign-off IR of the top's new grid
-(top-r24 is not yet detail-routed).
+The top's ECO stage, and the sign-off IR of the top's new grid (top-r24
+is not yet detail-routed).
