@@ -376,6 +376,43 @@ ring, all in the strip's crowded band where the router left its
 violations. Paths into and out of a tile read -49.6 to -121.1 ps flat, and the tile's
 own worst hold is 18.0 ps.
 
+10 Whole sign-off run
+=====================
+
+``signoff run signoff/sched_top.toml --record -j 4 --out
+build/signoff_top_r23b`` (signoff 1.6d, commit 339d018, with tile-r11's
+PASS run copied to ``build/signoff/sched_tile`` for the levels check) on
+the finish database and GDS of sections 6 and 7. A first start was
+stopped after its first checks, when the scan shift check showed the
+netlist's duplicate names (section 7). At this record the run is still
+going; the checks it has judged:
+
+=============== ====== =========================================================
+Check           Result Items
+=============== ====== =========================================================
+lock            PASS   2 of 2
+design          PASS   14 of 14
+size            OPEN   88,653 cells against 57,000 (pending)
+structure       FAIL   24 constant outputs and 27 unread inputs not listed
+equiv           PASS   6 of 6, with the scan controls at 0
+coverage        PASS   3 of 3
+bench           PASS   16 of 16
+gatesim         PASS   24 of 24, the bench on the routed netlists
+rtl             PASS   6 of 6
+mutants         PASS   2 of 2
+grid            PASS   7 of 7
+placement       PASS   4 of 4
+rebuilt, frozen N/A    nothing listed
+antenna         N/A    the kit has no antenna rules
+=============== ====== =========================================================
+
+The constant outputs and unread inputs are those that the interface
+specification fixes (4.1 and 5: ``disp_credit`` is 0 or 8, responses are
+OKAY or SLVERR, every register field is in byte 0). From commit 18a7f02
+the configuration lists them under ``[[allow]]`` with that reason, and
+``--only structure`` on the same database then passes (7 of 7, run
+``build/signoff_top_structure``).
+
 11 What follows
 ===============
 
