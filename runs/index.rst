@@ -430,11 +430,11 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 45.9% after the tree
    * - top-r24
      - sched_top
-     - clock trees, with the grid of top-ir6; global route with the repair in its session (not used)
-     - -67.6 (after the tree; -47.4 placed); -1,484.9 after the in-session repair
-     - -2.2; -280.2 after the repair
-     - 9.8 ps (SS and FF); -187.2 ps after the repair
-     - 0 (21 passes)
+     - clock trees, with the grid of top-ir6; global route with the repair in its session (not used); global route and repair stage of commit d864619
+     - -67.6 (after the tree; -47.4 placed); -1,484.9 after the in-session repair; -60.9 on the route's parasitics, -159.6 after the repair stage
+     - -2.2; -280.2 after the in-session repair; -2.4, -6.6 after the repair stage
+     - 9.8 ps (SS and FF); -187.2 ps after the in-session repair; -8.6, -31.1 ps after the repair stage
+     - 0 (21 passes); 0
      - not run
      - 118,935 after the tree
      - 18,227

@@ -307,6 +307,26 @@ The picture (``flow/layout_picture.py``, layers M2 to M7) shows the L of
 the block with the tiles merged; the dense wiring at the bottom right is
 the strip's crowded band.
 
+The project's clock report (``flow/top_clock_report.tcl`` on the finish
+database with its SPEF, func) reads at the registers of the top's port
+and tile paths:
+
+============================== ======================= =======================
+Sinks                          SS: count, min to max   FF: min to max
+============================== ======================= =======================
+clk registers                  15,109, 544.2-742.5 ps  339.1-485.6 ps
+axi_clk registers              91, 557.9-612.1 ps      330.3-379.4 ps
+fed by input ports             4,086, 545.7-742.5 ps   330.3-485.6 ps
+driving output ports           17, 558.3-615.8 ps      331.3-389.3 ps
+driving tile inputs            3,625, 554.3-742.5 ps   342.9-485.6 ps
+fed by tile outputs            840, 554.3-735.6 ps     342.9-485.6 ps
+tile clock pins                8, 312.2-407.4 ps       201.4-284.4 ps
+tile registers (pin + view)    8, 488.2-583.4 ps       312.1-395.1 ps
+============================== ======================= =======================
+
+The mean clk register arrival is 597.8 ps at SS and 376.0 ps at FF, and
+the tile views' insertion delay 176.0 and 110.6 ps.
+
 The view stage (``flow/top_views.tcl`` with ``STAGE=6_final``, one corner
 a session, by hand, 323 s at SS and 266 s and 265 s at TT and FF) wrote
 the three timing models, the abstract with the notch obstructed on 18

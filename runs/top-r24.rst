@@ -68,16 +68,40 @@ used. From commit d864619 the repair is a stage of its own
 (``flow/top_grt_repair.tcl``) that reads the saved route, as the trial
 did, and top-r24's route is run again with it.
 
-3 What follows
+3 Global route and the repair in a session of its own
+=====================================================
+
+The route and repair stages of commit d864619 (``make grt``, six threads)
+ran again on the trees' database:
+
+=================================== ============== ==============
+Figure (func, SS, route parasitics) before repair  after repair
+=================================== ============== ==============
+worst negative slack                -60.9 ps       -159.6 ps
+total negative slack                -2,400.4 ps    -6,605.3 ps
+worst hold slack                    -8.6 ps        -31.1 ps
+pins above the slew limit           850            67
+pins above the capacitance limit    22             0
+=================================== ============== ==============
+
+The route took 7,029 s (stage) with no overflow, and the repair stage
+571 s, of which 329 s repair and incremental route, with no congestion
+marker. Setup after the repair is worse than top-r23b's trial (-65.8 ps)
+at a few endpoints only: column C's broadcast copy ``tile_q[13]`` at
+-159.6 ps, then -92.2 ps and below, with ``u_tile7/scan_in[3]`` at
+-63.4 ps. The route before the repair is kept as ``5_1_grt_route.odb``
+and the repaired one as ``5_1_grt.odb``.
+
+4 What follows
 ==============
 
-The database after the trees (``build/top_r24/4_cts.odb``) goes to the
-route and repair stages of commit d864619, and then to the detailed
-route. Its early IR run (``make ir-early`` on its placed database) and
+The repaired route (``build/top_r24/5_1_grt.odb``) is the start for the
+detailed route once the strip's crowded band, where top-r23b's router
+left its violations (record top-r23, section 6), has been given room. Its early IR run (``make ir-early`` on its placed database) and
 the sign-off IR check on its routed database are not yet run; top-ir6
 measured the same grid on the same placement.
 
-4 Not run
+5 Not run
 =========
 
 Detailed route, GDS, sign-off, flat timing and IR of top-r24.
