@@ -389,6 +389,30 @@ invocations of u_tile1, u_tile2, u_tile5 and u_tile6 were stopped in
 their second session; the other four ran on to func at FF and shift at SS
 and FF (below).
 
+The four invocations that ran to the end (3,093 to 3,345 s each) give,
+for both modes and corners:
+
+====== ====== =========== ============ ============== ============== ===========
+Mode   Corner WNS (ps)    hold (ps)    across, setup  across, hold   tile hold
+                                       (ps)           (ps)           (ps)
+====== ====== =========== ============ ============== ============== ===========
+func   SS     -188.8      -38.8 to     -51.0 to       18.6 to 75.6   18.0 to
+                          -50.9        -103.8                        18.2
+func   FF     +35.0 to    -23.1 to     +119.2 to      -20.1 to 37.4  6.4 to 6.6
+              +47.1       -34.2        +281.4
+shift  SS     +6,525.1 to -69.1 to     +6,525.1 to    18.6 to 75.6   18.0 to
+              +6,765.7    -81.3        +6,835.7                      18.2
+shift  FF     +6,865.2 to -45.6 to     +7,140.1 to    -20.1 to 37.4  6.4 to 6.6
+              +6,877.3    -56.7        +7,307.7
+====== ====== =========== ============ ============== ============== ===========
+
+The ranges are over u_tile0, u_tile3, u_tile4 and u_tile7. The worst hold
+in shift at SS is ``axi_rst_n`` to the control reset synchronizer's first
+flop (-81.3 ps, the port on ``clk`` and the flop on ``axi_clk``), then the
+scan inputs of column C's broadcast copy (-50.9 ps). A path across
+u_tile4's pins misses hold by 20.1 ps at FF. Inside each tile, hold is met
+(6.4 ps at FF).
+
 The worst paths are the top's own: ``u_steer.u_queue.head_q[4]`` to column
 C's broadcast copy ``u_broadcast.g_copy[2].op_q[708]`` (-188.8 ps), the
 resolve stage's ``cs_fixed_count`` registers and the steering queue's

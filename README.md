@@ -86,7 +86,7 @@ commit ae9f8fd laid again by a trial script).
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
 | Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
 | Static IR drop, top | 2.0% | early run on the placed top at the bump map: 1.287% VDD, 1.312% VSS with the M8 and M9 straps of 2.0 um that `flow/top_pdn.tcl` builds from commit ae9f8fd (2.192% and 1.962% with the grid of top-r23b, worst in column B's broadcast copy band); top-r24 is built with that grid through its trees, which equal top-r23b's, and the sign-off check needs a routed top | top-ir6, top-ir5 (top-r23b placed) |
-| Flat timing | recorded | routed top-r23b with tile-r11, one tile flat a session: -188.8 ps at SS in func (the top's own paths in the strip's crowded band), hold -38.8 to -55.2 ps, paths across a tile's pins -49.6 to -121.1 ps (func at SS, every tile) | top-r23b (record top-r23, section 9) |
+| Flat timing | recorded | routed top-r23b with tile-r11, one tile flat a session: -188.8 ps at SS in func (the top's own paths in the strip's crowded band), hold -38.8 to -55.2 ps, paths across a tile's pins -49.6 to -121.1 ps (func at SS, every tile); func at FF meets setup with hold at -34.2 ps, and shift misses hold by up to 81.3 ps (four tiles run in every mode and corner) | top-r23b (record top-r23, section 9) |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
 | Whole sign-off, top | SIGNOFF PASS | not yet run | |
