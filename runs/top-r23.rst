@@ -428,8 +428,12 @@ build/signoff_top_r23b`` (signoff 1.6d, commit 339d018, with tile-r11's
 PASS run copied to ``build/signoff/sched_tile`` for the levels check) on
 the finish database and GDS of sections 6 and 7. A first start was
 stopped after its first checks, when the scan shift check showed the
-netlist's duplicate names (section 7). At this record the run is still
-going; the checks it has judged:
+netlist's duplicate names (section 7). The run was stopped at 00:19,
+after 56 minutes, in its design rule check: KLayout had finished 60 of 528
+windows in 42 minutes on four cores, about 40 s a window, so the check
+alone would have taken about six hours on this dirty route. The run
+therefore has no verdict and wrote no figures to ``runs/signoff.csv``.
+The checks it had judged:
 
 =============== ====== =========================================================
 Check           Result Items

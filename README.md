@@ -27,10 +27,13 @@ left, nearly all on M2 to M4 in the strip's crowded band. The top has been
 taken through fill and GDS with the tiles merged (commit 339d018), the
 scan shift of every chain on the routed netlists passes, flat timing of
 the routed top reads -188.8 ps at SS in func, and its first whole sign-off
-run is recorded in runs/top-r23 (section 10). top-r24, built with the new
-grid of commit ae9f8fd, repeats top-r23b's placement and trees exactly and
-is being routed again with the repair in a stage of its own (commit
-d864619). The RTL is frozen at commit fa81f1b, with one later change to
+run passed the gate-level bench, equivalence, grid and placement but was
+stopped in its design rule check, which would take about six hours on
+this route, so it has no verdict (runs/top-r23, section 10). top-r24,
+built with the new grid of commit ae9f8fd, repeats top-r23b's placement
+and trees exactly, and its global route with the repair in a stage of its
+own (commit d864619) has no overflow and reads -159.6 ps at one broadcast
+copy. The RTL is frozen at commit fa81f1b, with one later change to
 the tile's pick and entry stages at commit 7ff397c (specification,
 section 9.3).
 
@@ -89,7 +92,7 @@ commit ae9f8fd laid again by a trial script).
 | Flat timing | recorded | routed top-r23b with tile-r11, one tile flat a session: -188.8 ps at SS in func (the top's own paths in the strip's crowded band), hold -38.8 to -55.2 ps, paths across a tile's pins -49.6 to -121.1 ps (func at SS, every tile); func at FF meets setup with hold at -34.2 ps, and shift misses hold by up to 81.3 ps (four tiles run in every mode and corner) | top-r23b (record top-r23, section 9) |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
-| Whole sign-off, top | SIGNOFF PASS | not yet run | |
+| Whole sign-off, top | SIGNOFF PASS | no verdict: the run on the routed top-r23b was stopped in its design rule check (60 of 528 windows in 42 minutes); of the checks judged before, structure failed on the interface's fixed ports (listed since commit 18a7f02, then passing) and size is open; design, equivalence, coverage, bench, gate-level bench, RTL, mutants, grid, placement and power pass | top-r23b (record top-r23, section 10) |
 | Top global route | no overflow | 0 after 20 passes on the trees' database, timing-driven and resistance-aware, reading -68.2 ps on its parasitics with 841 pins above the slew limit, and -65.8 ps with 74 after the slew repair in a session of its own (hold -31.5 ps); -485.4 ps when not timing-driven | top-r23b |
 | Top detailed route | no violation | capped at two passes (about 2 h each on twelve threads): all nets routed, 196,264 violations left, nearly all on M2 to M4 in the strip's crowded band | top-r23b (record top-r23, section 6) |
 
@@ -111,17 +114,18 @@ route capped at two passes), the top's ECO stage (`make eco
 LEVEL=sched_top`, not yet run) and view stage, the flat timing script (run
 on the routed top), the IR feed points of the top's bump map and the early
 top IR check (`make ir-early`, run on top-r19 to top-r23b), the top's grid
-with 2.0 um straps on M8 and M9, whole sign-off runs of both levels, the
+with 2.0 um straps on M8 and M9, whole sign-off runs of the tile, the
 tile's IR drop, the frozen outline, derived and built by the flow, and the
 tile's sign-off (SIGNOFF PASS, tile-r11).
 
 Open, each listed in `signoff/pending`: the top's size against the
-sign-off limit, the top's detailed route (196,264 violations left in the
-strip's crowded band after two passes), the top's timing (-65.8 ps on its
-repaired global route, -188.8 ps flat on the routed top, hold -50.9 ps),
-the top's IR (1.287% on VDD in the early run with the new grid, which
-top-r24 has and top-r23b has not), the top's chain length and the items of
-the top's whole sign-off run that fail with them (record top-r23,
+sign-off limit, the top's detailed route and design rule check (196,264
+router violations left in the strip's crowded band after two passes), the
+top's timing (-65.8 ps on its repaired global route; -188.8 ps flat on the
+routed top at SS in func, hold down to -55.2 ps in func and -81.3 ps in
+shift), the top's IR (1.287% on VDD in the early run with the new grid,
+which top-r24 has and top-r23b has not), the top's chain length, and a
+whole sign-off run of the top that reaches a verdict (record top-r23,
 section 10).
 
 ## Tools
