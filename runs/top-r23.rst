@@ -468,7 +468,23 @@ The detailed router cannot finish in the strip's crowded band at x = 350
 to 550 um: its first pass left 285,462 violations there and its second
 196,264, at about two hours a pass on twelve threads. The global route
 has no overflow there, so the band's cells and pins are too dense for the
-lowest layers rather than short of tracks in the global grid. Before the
+lowest layers rather than short of tracks in the global grid. A probe of
+the routed database (cells in the strip, y below 120 um, by their lower
+left corner, taps left out) reads the strip's cell area by 50 um slice:
+
+================ ============= =============
+x (um)           cell area     share of the
+                 (um2)         slice
+================ ============= =============
+0 to 250         1,169         1 to 6%
+250 to 400       4,863         26 to 29%
+400 to 550       7,358         40 to 42%
+550 to 600       1,338         22%
+================ ============= =============
+
+The strip west of x = 250 um, under column A, is nearly empty, while the
+band at 400 to 550 um, where the router left its violations, holds half
+of the strip's cell area at 41%. Before the
 next detailed route the band needs fewer pins per area (cell padding or a
 lower density in the scoreboard's and the steering queue's fields) or a
 larger M2 and M3 reserve in the global route, judged at global route on
