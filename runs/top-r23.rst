@@ -461,6 +461,18 @@ the configuration lists them under ``[[allow]]`` with that reason, and
 ``--only structure`` on the same database then passes (7 of 7, run
 ``build/signoff_top_structure``).
 
+The checks that the whole run had not reached, but the design rule check,
+were then started with ``--only`` and eight cores in a run of their own
+(``build/signoff_top_r23b_rest``, commit e13a998). Its crossing check
+failed on the configuration's entry for shift mode alone (scheme other,
+``rst_n`` and ``axi_rst_n``): the sign-off searches no crossing in shift
+mode, and the entry's ``axi_rst_n`` matched none. From commit 5902afa the
+entry is dropped, its reason kept as a comment, and ``--only crossings``
+passes (4 of 4, 326 s, run ``build/signoff_top_crossings``). The
+routing check of that run, which the sign-off makes with OpenROAD's
+detailed router on the routed database, was still running at 01:06, 46
+minutes after the run's start.
+
 11 What follows
 ===============
 
