@@ -468,10 +468,10 @@ failed on the configuration's entry for shift mode alone (scheme other,
 ``rst_n`` and ``axi_rst_n``): the sign-off searches no crossing in shift
 mode, and the entry's ``axi_rst_n`` matched none. From commit 5902afa the
 entry is dropped, its reason kept as a comment, and ``--only crossings``
-passes (4 of 4, 326 s, run ``build/signoff_top_crossings``). The
-routing check of that run, which the sign-off makes with OpenROAD's
-detailed router on the routed database, was still running at 01:06, 46
-minutes after the run's start.
+passes (4 of 4, 326 s, run ``build/signoff_top_crossings``). Of the
+other checks of that run, the layout-versus-schematic check failed (6 of
+7 items) with 1,393 shorts, VDD to VSS among them, which are the router's
+shorts in the crowded band; the rest were still running at 01:25.
 
 11 What follows
 ===============
