@@ -92,7 +92,7 @@ commit ae9f8fd laid again by a trial script).
 | Flat timing | recorded | routed top-r23b with tile-r11, one tile flat a session: -188.8 ps at SS in func (the top's own paths in the strip's crowded band), hold -38.8 to -55.2 ps, paths across a tile's pins -49.6 to -121.1 ps (func at SS, every tile); func at FF meets setup with hold at -34.2 ps, and shift misses hold by up to 81.3 ps (four tiles run in every mode and corner) | top-r23b (record top-r23, section 9) |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
-| Whole sign-off, top | SIGNOFF PASS | no verdict: the run on the routed top-r23b was stopped in its design rule check (60 of 528 windows in 42 minutes); of the checks judged before, structure failed on the interface's fixed ports (listed since commit 18a7f02, then passing) and size is open; design, equivalence, coverage, bench, gate-level bench, RTL, mutants, grid, placement and power pass | top-r23b (record top-r23, section 10) |
+| Whole sign-off, top | SIGNOFF PASS | no verdict: the run on the routed top-r23b was stopped in its design rule check (60 of 528 windows in 42 minutes); design, equivalence, coverage, bench, gate-level bench, RTL, mutants, grid, placement and power pass; size is open; structure and crossings failed on the configuration and pass since commits 18a7f02 and 5902afa; layout versus schematic finds 1,393 shorts from the capped route | top-r23b (record top-r23, section 10) |
 | Top global route | no overflow | 0 after 20 passes on the trees' database, timing-driven and resistance-aware, reading -68.2 ps on its parasitics with 841 pins above the slew limit, and -65.8 ps with 74 after the slew repair in a session of its own (hold -31.5 ps); -485.4 ps when not timing-driven | top-r23b |
 | Top detailed route | no violation | capped at two passes (about 2 h each on twelve threads): all nets routed, 196,264 violations left, nearly all on M2 to M4 in the strip's crowded band | top-r23b (record top-r23, section 6) |
 
