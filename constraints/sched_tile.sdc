@@ -103,6 +103,8 @@ set issue_outputs [get_ports {issue_valid issue_op*}]
 set_output_delay {*}$outside -max 780 $issue_outputs
 set_output_delay {*}$outside -min 0   $issue_outputs
 
+# Up to 623 um of wire to the farthest distribution copy (tile 2 to the copy
+# of tile 7 in the frozen outline): (623 x 0.75 + 25) x 1.05 = 517 ps, 520 ps
 set wake_outputs [get_ports issue_wake_*]
-set_output_delay {*}$outside -max 420 $wake_outputs
+set_output_delay {*}$outside -max 520 $wake_outputs
 set_output_delay {*}$outside -min 0   $wake_outputs

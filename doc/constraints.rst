@@ -128,7 +128,8 @@ late derate                                     1.05
 The ``grp_`` inputs leave the column's copy of the broadcast register.
 Each copy sits in the strip below the lowest tile of its column, and its
 wires rise straight up the column on M7, to at most 260 um for tile 7 at
-the top of the west column. The outside delay is (117 + 260 x 0.75) x
+the top of the west column (three row steps of the frozen outline, 245.4
+um, and the copy's rows in the strip). The outside delay is (117 + 260 x 0.75) x
 1.05 = 328 ps, rounded to 330 ps. ``tile_id`` is tied at the top and is
 compared with ``grp_tile``, so it takes the same budget. ``rst_in``
 comes from the strip over up to 350 um of repeated wire, and its outside
@@ -147,8 +148,10 @@ they arrive and cannot also afford the long wire. A ``wake_`` input
 crosses about 30 um from its copy, so its outside delay is (117 + 30 x
 0.75) x 1.05 = 146 ps, rounded to 150 ps. The long wire moves to the
 copies' inputs instead: ``issue_wake_valid`` and ``issue_wake_tag`` reach
-the farthest copy over up to 500 um, and their outside delay is
-(500 x 0.75 + 25) x 1.05 = 420 ps.
+every copy, the farthest over two column steps and three row steps of the
+frozen outline (floorplan specification, section 2.5), from tile 2 to the
+copy of tile 7: 2 x 188.730 + 3 x 81.810 = 623 um. Their outside delay is
+(623 x 0.75 + 25) x 1.05 = 517 ps, rounded to 520 ps.
 
 ``issue_valid`` and ``issue_op`` go to the top's issue ports, which have
 an output budget of 500 ps. With up to 350 um of wire to the port, the
@@ -163,7 +166,7 @@ Ports                                                Input max  Output max
 ``tile_id``, ``grp_*``                               330 ps
 ``rst_in``                                           400 ps
 ``wake_*``                                           150 ps
-``issue_wake_valid``, ``issue_wake_tag``                        420 ps
+``issue_wake_valid``, ``issue_wake_tag``                        520 ps
 ``issue_valid``, ``issue_op``                                   780 ps
 ``scan_in`` (func, impl)                             400 ps
 ``scan_out`` (func, impl)                                       400 ps

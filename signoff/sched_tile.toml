@@ -48,7 +48,7 @@ input_ns = [0.0, 0.33]
 
 [[timing.port]]
 name      = "issue_wake_*"
-output_ns = [0.0, 0.42]
+output_ns = [0.0, 0.52]
 
 [[timing.port]]
 name      = "issue_op*"
