@@ -128,8 +128,14 @@ set_output_delay {*}$control -min 0   $axi_outputs
 # ----------------------------------------------------------------------------
 
 if {$mode eq "shift"} {
-  set_input_delay {*}$outside -max 2000 [get_ports {rst_n axi_rst_n}]
-  set_input_delay {*}$outside -min 0    [get_ports {rst_n axi_rst_n}]
+  # With test_mode high each reset port drives its domain's resets directly,
+  # so the tester times each against the clock of the flops it reaches:
+  # rst_n against clk, axi_rst_n against axi_clk (its synchronizer and the
+  # control registers)
+  set_input_delay {*}$outside -max 2000 [get_ports rst_n]
+  set_input_delay {*}$outside -min 0    [get_ports rst_n]
+  set_input_delay {*}$control -max 2000 [get_ports axi_rst_n]
+  set_input_delay {*}$control -min 0    [get_ports axi_rst_n]
 } else {
   # The resets are asynchronous and reach only the first synchronizer stage,
   # so the port-to-stage wire is bounded to half a clk period. Their input

@@ -30,8 +30,9 @@ for {set chain 0} {$chain < $axi_chain} {incr chain} {
 set_input_delay {*}$outside -max [dict get {func 400 impl 400 shift 2000} $mode] $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
 
-# Scan outputs are observed in shift mode only. In the other modes they get
-# the whole period, so functional timing never binds on them.
+# Scan outputs are observed in shift mode only. In the other modes they keep
+# the 400 ps of the scan inputs, as the tile's scan outputs do, so that the
+# chains' last flops reach their ports within an ordinary output budget.
 set_output_delay {*}$outside -max [dict get {func 400 impl 400 shift 2000} $mode] $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 

@@ -86,17 +86,25 @@ Ports                                    Clock     Input max  Output max
 ``cmpl_valid``, ``cmpl_tag``             clk       550 ps
 ``issue_valid``, ``issue_op``            clk                  500 ps
 ``s_axi_*``                              axi_clk   800 ps     800 ps
-``scan_in[43:0]``, ``scan_out[43:0]``    clk       400 ps     0 ps (func)
-``scan_in[44]``, ``scan_out[44]``        axi_clk   400 ps     0 ps (func)
+``scan_in[43:0]``, ``scan_out[43:0]``    clk       400 ps     400 ps
+``scan_in[44]``, ``scan_out[44]``        axi_clk   400 ps     400 ps
 scan ports, shift mode                   as above  2000 ps    2000 ps
-``scan_en`` (impl)                       clk       400 ps
-``rst_n``, ``axi_rst_n`` (shift)         clk       2000 ps
+``scan_en`` (impl)                       clk       0 ps
+``rst_n`` (shift)                        clk       2000 ps
+``axi_rst_n`` (shift)                    axi_clk   2000 ps
 ======================================== ========= ========== ============
 
 ``disp_credit`` has no budget of its own in the specification. It goes to
 the same sender as the issue ports take theirs from, so it is given the
-issue budget of 500 ps. The scan outputs are observed in shift mode only,
-so in the other modes they get the whole period.
+issue budget of 500 ps. The scan ports are used in shift mode only; in
+func and impl mode they keep 400 ps both ways, as the tile's do, so that
+the chains' end flops reach their ports within an ordinary budget.
+``scan_en`` changes only between shift cycles, so in impl mode its tree to
+the scan flops is given the whole functional cycle (0 ps outside; with 400
+ps it missed by up to 211 ps over the top's scan flops in run top-r19). In
+shift mode each reset port is timed against the clock of the flops it
+reaches, since ``test_mode`` bypasses the synchronizers: ``rst_n`` against
+``clk`` and ``axi_rst_n`` against ``axi_clk``.
 
 4 Tile budgets
 ==============
