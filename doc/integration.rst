@@ -232,8 +232,9 @@ every scan output.
 
 In shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clock
 ports run at 100 MHz. ``scan_en`` opens all segment clock gates. With
-``test_mode`` high the reset synchronizers are bypassed and the reset ports
-drive the internal resets directly. The tester then controls them.
+``test_mode`` high the reset ports drive the internal resets directly, as
+the interface specification, section 6.3, gives, and the tester controls
+them.
 
 9 What the block does not do
 ============================
@@ -247,5 +248,5 @@ The block has these limits:
 * An op issues once and is never replayed. A load miss only delays the
   completion tag, and the readers wait for it.
 * The control port is AXI4-Lite with one read and one write outstanding.
-  All register fields are in byte 0.
+  Every writable register field is in byte 0.
 * Only the functional and shift modes are timed.

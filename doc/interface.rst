@@ -232,7 +232,7 @@ and 32 data bits, one read and one write outstanding at most.
   ``s_axi_rresp`` are 0 while their valid is low.
 * A read and a write accepted at the same edge to the same register: the
   read returns the value from before the write.
-* Every register field lives in byte 0. A write changes a field only when
+* Every writable register field lives in byte 0. A write changes a field only when
   ``s_axi_wstrb[0]`` is high; the other strobe bits are not used.
 * An address with bit 1 or bit 0 set, an unmapped address, and a write to
   a read-only register complete with SLVERR and change nothing.
@@ -247,9 +247,10 @@ Offset Name             Type Reset  Fields
 ====== ================ ==== ====== ========================================
 0x000  TILE_DISABLE     RW   0x00   [7:0] tile ``k`` takes no new op
 0x004  FULL_THRESHOLD   RW   21     [4:0] occupancy at which a tile takes no
-                                    new op; a written value above 21 is
-                                    stored as 21
-0x008  LEAVE_THRESHOLD  RW   4      [4:0] occupancy difference at which an
+                                    new op, from bits 4:0 of the written
+                                    data, stored as 21 when above 21; bits
+                                    31:5 are ignored
+0x008  LEAVE_THRESHOLD  RW   6      [4:0] occupancy difference at which an
                                     op leaves its producer's tile
 0x00C  CONFIG           RO   note   [7:0] entries per segment (6),
                                     [15:8] admission limit (21),
@@ -259,7 +260,13 @@ Offset Name             Type Reset  Fields
 ====== ================ ==== ====== ========================================
 
 The admission limit is ``4 * ENTRIES - 3`` = 21 at the built size of 6
-entries per segment.
+entries per segment. The fields of FULL_THRESHOLD, LEAVE_THRESHOLD and
+OCCUPANCY are as wide as the admission limit needs: bits 4:0 up to
+``ENTRIES`` = 8, and bits 5:0 at 9 and 10, where the limit is 33 and 37.
+The reset value of LEAVE_THRESHOLD keeps a chain of single-cycle ops,
+issuing one op per cycle, in its producer's tile, whose steering count
+then holds the five ops between the steer stage and the distribution
+register.
 
 5.3 Timing between the clocks
 -----------------------------
@@ -325,6 +332,7 @@ not supported.
 6.3 Test mode
 -------------
 
-With ``test_mode`` high, each reset synchronizer is bypassed and the reset
-port drives the internal reset directly, so scan can control it. With
+With ``test_mode`` high, each reset synchronizer and the tiles' reset
+register are bypassed and the reset port drives the internal reset
+directly, so scan can control it. With
 ``scan_en`` high, every segment clock gate is open.

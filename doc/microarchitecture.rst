@@ -15,7 +15,9 @@ them cycle for cycle at the ports.
 Cycle numbers and port names are those of the interface specification.
 ``E`` is the number of entries per segment (``ENTRIES``, 6 as built) and
 ``A = 4E - 3`` (21) is the admission limit of a tile. Counts are 4 bits
-wide and saturate at 15. Ranks and steering counts are 5 bits wide.
+wide and saturate at 15. Steering counts and the threshold registers are
+wide enough to hold ``A`` (5 bits up to ``E`` = 8, 6 bits at 9 and 10),
+and the tile's ranks take the same width.
 
 2 Pipeline
 ==========
@@ -63,13 +65,15 @@ and a held bit ``held[r]``. A core reset sets every entry to (0, 0). At the
 end of each cycle every entry is updated by the first rule that applies:
 
 1. written by an op of the group in the count stage (the youngest op with
-   that destination wins): (``dcnt``, ``dheld`` of that op, 3.4);
+   that destination wins): (``rcnt``, ``dheld`` of that op, 3.4);
 2. matched by a valid distributed tag of this cycle (the eight issue tags
    or the four completion tags at the distribution register, 3.8): (0, 0);
 3. otherwise ``cnt`` falls by one, stopping at 0, and ``held`` is kept.
 
-The resolve stage reads the entries as they stand at the start of its
-cycle.
+An entry therefore holds, in each cycle, the count that a reader in the
+count stage in that cycle takes from the producer. The resolve stage reads
+the entries as they stand at the start of its cycle, and the count stage
+uses the value read one cycle later, one lower.
 
 3.3 Resolve stage
 -----------------
@@ -95,15 +99,20 @@ Each valid source ``s`` of op ``i`` gives a value ``(c_s, h_s)``:
   held_j)``;
 * in-group producer ``j`` of a long-latency class: ``(lat_j, 1)``, where
   ``lat_j`` is ``j``'s latency field limited to 15;
-* previous-group producer ``k``: ``(dcnt_k, dheld_k)`` as ``k`` wrote them;
-* otherwise the scoreboard entry as read.
+* previous-group producer ``k``: ``(rcnt_k, dheld_k)`` as ``k`` wrote them;
+* otherwise the scoreboard entry as read, ``(max(0, cnt - 1), held)``.
 
 The op's ``count`` is the largest ``c_s`` (0 with no valid source), its
 ``held`` bit is the OR of the ``h_s``, and ``hold_src`` is the lowest
-``s`` with ``h_s`` set (0 if not held). Its scoreboard values are
-``dcnt = min(15, count + 1)`` and ``dheld = held`` for a single-cycle
-class, and ``dcnt = lat``, ``dheld = 1`` for a long-latency class. They
-are written only when ``dest_valid`` is set.
+``s`` with ``h_s`` set (0 if not held). A reader of its destination in
+the same group takes ``dcnt = min(15, count + 1)`` and ``dheld = held``
+for a single-cycle class, and ``dcnt = lat``, ``dheld = 1`` for a
+long-latency class. A reader in a later group reaches the count stage at
+least one cycle later, when the source is one cycle nearer, so the op
+records ``rcnt = max(0, dcnt - 1)`` with ``dheld`` for the next group and
+writes them to the scoreboard when ``dest_valid`` is set. A chain of
+single-cycle ops whose links are one or more groups apart thus keeps its
+counts from growing, and each link issues one cycle after its producer.
 
 A long-latency destination counts its predicted latency only: a reader
 waits for the completion tag in any case, and the count just chooses the
@@ -144,8 +153,9 @@ start of the cycle, ``D`` the disable mask, ``F`` the full threshold and
 4. Remainder: ``rem_t`` is ``cap_t`` less the grants to tile ``t``. The
    slot list has 16 places, in the order (tile ``b``, first), (``b+1``,
    first) up to (``b+7``, first), then the same tiles second, tiles taken
-   modulo 8, where ``b`` is the rotation pointer. Place (``t``, first) is
-   free if ``rem_t >= 1`` and (``t``, second) if ``rem_t = 2``.
+   modulo 8, where ``b`` is the rotation pointer. A core reset sets ``b``
+   to 0. Place (``t``, first) is free if ``rem_t >= 1`` and (``t``,
+   second) if ``rem_t = 2``.
 5. Second pass: the remaining ops that were not granted, in slot order,
    take the free places of the list in order, one each, while places last.
 6. Placement: an op is placed if it has a tile from either pass and every

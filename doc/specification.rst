@@ -234,6 +234,13 @@ two in a tile in one cycle and two entries may cross each boundary per
 cycle, which absorbs an uneven spread of ops over the tiles. This crossing
 bandwidth bounds the design.
 
+The full rate holds for eight chains of single-cycle ops, one op of each
+in every group, whose links are one, two or more groups apart: affinity
+keeps each chain in its tile, and each link issues one cycle after its
+producer, seven cycles after its dispatch. It also holds for the chain
+storm of section 9.1. A lone chain of single-cycle ops issues one op per
+cycle in its tile at the reset values of the control registers.
+
 6.2 Credit pool
 ---------------
 
@@ -256,7 +263,9 @@ A tile holds ``4E`` ops. The planned size is ``E`` = 6 (24 entries per
 tile, 192 in the block), and the accepted range is 6 to 10. ``E`` is chosen
 after the first synthesis, with the tile's instance count against the
 requirements' estimate. The capacity scales with ``E`` and the issue rate
-does not.
+does not. ``ENTRIES`` is a package parameter, and the widths of ranks,
+steering counts and the threshold and occupancy registers follow it, so
+every size in the range builds.
 
 The three kept entries are reserved for the oldest op, which leaves
 ``A = 4E - 3`` = 21 ordinary entries. Steering counts the ops it has placed
@@ -373,8 +382,8 @@ specification, section 2.1, assigns the 45 chains to the scan ports.
 
 Clock gates are kit ICG cells behind a wrapper, one per segment at least,
 with their test enable on ``scan_en``. With ``test_mode`` high the reset
-synchronizers are bypassed and the reset ports control the internal resets
-directly.
+ports control the internal resets directly (interface specification,
+section 6.3).
 
 The shift power is taken from a gate-level simulation that shifts through
 all chains, and it must stay under the chain-storm power.

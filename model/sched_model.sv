@@ -43,6 +43,7 @@ module sched_model
 
   localparam int KEPT        = ENTRIES - 1;
   localparam int QUEUE_DEPTH = 5;
+  localparam int LEAVE_RESET = 6;
 
   typedef struct packed {
     logic         valid;
@@ -57,7 +58,7 @@ module sched_model
   typedef struct packed {
     logic         valid;
     logic [103:0] payload;
-    logic [4:0]   rank;
+    logic [RANK_W-1:0] rank;
     logic [3:0]   count;
     logic         held;
     logic [1:0]   hold_src;
@@ -86,6 +87,10 @@ module sched_model
 
   function automatic logic [3:0] inc_sat(input logic [3:0] c);
     return (c == 4'd15) ? 4'd15 : c + 4'd1;
+  endfunction
+
+  function automatic logic [3:0] dec_sat(input logic [3:0] c);
+    return (c == 4'd0) ? 4'd0 : c - 4'd1;
   endfunction
 
   function automatic int seg_of(input logic [3:0] c);
@@ -132,7 +137,7 @@ module sched_model
   logic [2:0]   last_tile [8];
 
   // Steering counts, rotation pointer, credits
-  logic [4:0]   steer_cnt [8];
+  logic [RANK_W-1:0] steer_cnt [8];
   bit           steer_keep [8];
   logic [2:0]   rotate;
   logic [3:0]   credit_reg;
@@ -161,11 +166,11 @@ module sched_model
 
   // Control values copied into the core domain
   logic [7:0]   core_disable;
-  logic [4:0]   core_full;
-  logic [4:0]   core_leave;
+  logic [RANK_W-1:0] core_full;
+  logic [RANK_W-1:0] core_leave;
 
   // Values published to the control domain
-  logic [4:0]   pub_cnt [8];
+  logic [RANK_W-1:0] pub_cnt [8];
   logic         pub_rst;
 
   // ==========================================================================
@@ -190,8 +195,8 @@ module sched_model
 
   logic         axi_stage1, axi_stage2;
   logic [7:0]   reg_disable;
-  logic [4:0]   reg_full;
-  logic [4:0]   reg_leave;
+  logic [RANK_W-1:0] reg_full;
+  logic [RANK_W-1:0] reg_leave;
   logic         wr_pending, rd_pending;
   logic [1:0]   wr_resp, rd_resp;
   logic [31:0]  rd_data;
@@ -210,8 +215,8 @@ module sched_model
   initial begin
     rst_stage1 = 1'b0; rst_stage2 = 1'b0; tile_rst = 1'b1;
     axi_stage1 = 1'b0; axi_stage2 = 1'b0;
-    core_disable = '0; core_full = 5'd21; core_leave = 5'd4;
-    reg_disable = '0; reg_full = 5'd21; reg_leave = 5'd4;
+    core_disable = '0; core_full = RANK_W'(ADMISSION); core_leave = RANK_W'(LEAVE_RESET);
+    reg_disable = '0; reg_full = RANK_W'(ADMISSION); reg_leave = RANK_W'(LEAVE_RESET);
     model_error = 1'b0;
     reset_top();
     reset_tiles();
@@ -389,7 +394,7 @@ module sched_model
             nxt[s][e] = count_step(cur[s][e], match);
           end
           if (sel_slot >= 0 && int'(cur[s][e].rank) > sel_rank)
-            nxt[s][e].rank = cur[s][e].rank - 5'd1;
+            nxt[s][e].rank = cur[s][e].rank - RANK_W'(1);
         end
       end
     end
@@ -425,7 +430,7 @@ module sched_model
           arrived[chosen]++;
           nxt[chosen][slot].valid = 1'b1;
           nxt[chosen][slot].payload = p;
-          nxt[chosen][slot].rank = 5'(n_valid - (sel_slot >= 0 ? 1 : 0) + arrivals);
+          nxt[chosen][slot].rank = RANK_W'(n_valid - (sel_slot >= 0 ? 1 : 0) + arrivals);
           nxt[chosen][slot].count = c;
           nxt[chosen][slot].held = h;
           nxt[chosen][slot].hold_src = pick_hsrc[t][a];
@@ -530,14 +535,14 @@ module sched_model
     // Ranks must stay a permutation of 0 to n-1
     begin
       automatic int n = 0;
-      automatic bit [31:0] seen = '0;
+      automatic bit [63:0] seen = '0;
       for (int s = 0; s < 4; s++)
         for (int e = 0; e < ENTRIES; e++)
           if (ent[t][s][e].valid) begin
             n++;
             seen[ent[t][s][e].rank] = 1'b1;
           end
-      if (seen != (32'(1) << n) - 32'd1) flag($sformatf("tile %0d ranks are inconsistent", t));
+      if (seen != (64'(1) << n) - 64'd1) flag($sformatf("tile %0d ranks are inconsistent", t));
     end
   endtask
 
@@ -684,7 +689,7 @@ module sched_model
               hsv = prev_dheld[j];
             end
             2'd3: begin
-              cs = rs_sb_cnt[i][s];
+              cs = dec_sat(rs_sb_cnt[i][s]);
               hsv = rs_sb_held[i][s];
             end
             default: ;
@@ -785,7 +790,7 @@ module sched_model
       end
       for (int i = 0; i < 8; i++)
         if (rs_valid[i] && rs_op[i][F_DEST_VALID]) begin
-          sb_cnt[op_dest(rs_op[i][103:0])] = dcnt[i];
+          sb_cnt[op_dest(rs_op[i][103:0])] = dec_sat(dcnt[i]);
           sb_held[op_dest(rs_op[i][103:0])] = dheld[i];
         end
 
@@ -805,7 +810,7 @@ module sched_model
         automatic int n = int'(steer_cnt[t]);
         for (int i = 0; i < 8; i++) if (placed[i] && int'(place_tile[i]) == t) n++;
         if (ds_issue_valid[t]) n--;
-        steer_cnt[t] = 5'(n);
+        steer_cnt[t] = RANK_W'(n);
       end
       begin
         automatic int advance = 0;
@@ -851,7 +856,7 @@ module sched_model
 
       // Previous group values for the next count stage
       for (int i = 0; i < 8; i++) begin
-        prev_dcnt[i] = dcnt[i];
+        prev_dcnt[i] = dec_sat(dcnt[i]);
         prev_dheld[i] = dheld[i];
       end
 
@@ -933,8 +938,8 @@ module sched_model
     if (in_reset) begin
       reset_axi();
       reg_disable <= '0;
-      reg_full <= 5'd21;
-      reg_leave <= 5'd4;
+      reg_full <= RANK_W'(ADMISSION);
+      reg_leave <= RANK_W'(LEAVE_RESET);
     end else begin
       // Write channel
       if (bvalid_q && s_axi_bready) bvalid_q = 1'b0;
@@ -961,13 +966,13 @@ module sched_model
         if (ra[1:0] == 2'b00) begin
           case (ra)
             12'h000: begin rd_resp = 2'b00; rd_data = {24'd0, reg_disable}; end
-            12'h004: begin rd_resp = 2'b00; rd_data = {27'd0, reg_full}; end
-            12'h008: begin rd_resp = 2'b00; rd_data = {27'd0, reg_leave}; end
+            12'h004: begin rd_resp = 2'b00; rd_data = 32'(reg_full); end
+            12'h008: begin rd_resp = 2'b00; rd_data = 32'(reg_leave); end
             12'h00C: begin rd_resp = 2'b00; rd_data = {8'd0, 8'(CREDITS), 8'(ADMISSION), 8'(ENTRIES)}; end
             default: begin
               if (ra >= 12'h010 && ra <= 12'h02C && !pub_rst) begin
                 rd_resp = 2'b00;
-                rd_data = {27'd0, pub_cnt[3'((ra - 12'h010) >> 2)]};
+                rd_data = 32'(pub_cnt[3'((ra - 12'h010) >> 2)]);
               end
             end
           endcase
@@ -982,8 +987,8 @@ module sched_model
           if (s_axi_wstrb[0]) begin
             case (wa)
               12'h000: reg_disable <= s_axi_wdata[7:0];
-              12'h004: reg_full <= (s_axi_wdata[4:0] > 5'd21) ? 5'd21 : s_axi_wdata[4:0];
-              default: reg_leave <= s_axi_wdata[4:0];
+              12'h004: reg_full <= (s_axi_wdata[RANK_W-1:0] > RANK_W'(ADMISSION)) ? RANK_W'(ADMISSION) : s_axi_wdata[RANK_W-1:0];
+              default: reg_leave <= s_axi_wdata[RANK_W-1:0];
             endcase
           end
         end

@@ -11,11 +11,11 @@ package sched_pkg;
   parameter int CMPL_TAGS  = 4;
   parameter int TAG_W      = 8;
   parameter int COUNT_W    = 4;
-  parameter int RANK_W     = 5;
   parameter int PAYLOAD_W  = 104;
   parameter int OP_W       = 112;
   parameter int CREDITS    = 48;
   parameter int ADMISSION  = 4 * ENTRIES - 3;
+  parameter int RANK_W     = $clog2(ADMISSION + 1);
   parameter int SCAN_TILE  = 4;
   parameter int SCAN_TOP   = 45;
 

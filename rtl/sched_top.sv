@@ -209,8 +209,8 @@ module sched_top
   // ==========================================================================
 
   logic [TILES-1:0]                         ctrl_disable;
-  logic [4:0]                               ctrl_full;
-  logic [4:0]                               ctrl_leave;
+  logic [RANK_W-1:0]                        ctrl_full;
+  logic [RANK_W-1:0]                        ctrl_leave;
 
   logic [SLOTS-1:0]                         place_valid;
   logic [SLOTS-1:0][2:0]                    place_tile;

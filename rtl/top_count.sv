@@ -155,6 +155,7 @@ module top_count
   logic [SLOTS-1:0][THERM_W-1:0] op_count_therm;
   logic [SLOTS-1:0][THERM_W-1:0] dest_count;
   logic [SLOTS-1:0]              dest_held;
+  logic [SLOTS-1:0][THERM_W-1:0] next_count;
 
   always_comb begin
     logic [SLOTS-1:0][THERM_W-1:0]              base_count;
@@ -224,6 +225,14 @@ module top_count
     op_held        = held;
   end
 
+  // Readers in later groups reach this stage a cycle or more later, so the
+  // previous-group record and the scoreboard take the count one lower
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      next_count[i] = dest_count[i] >> 1;
+    end
+  end
+
   // ==========================================================================
   // Outputs
   // ==========================================================================
@@ -233,14 +242,14 @@ module top_count
       op_count[i]      = therm_to(op_count_therm[i]);
       write_valid[i] = cs_write[i];
       write_tag[i]   = cs_dest[i];
-      write_count[i] = therm_to(dest_count[i]);
+      write_count[i] = therm_to(next_count[i]);
       write_held[i]  = dest_held[i];
     end
   end
 
   // Read only through a previous-group match, which needs a valid op
   always_ff @(posedge clk) begin
-    prev_count_q <= dest_count;
+    prev_count_q <= next_count;
     prev_held_q  <= dest_held;
   end
 

@@ -29,8 +29,8 @@ module top_ctrl
 
   input  logic [TILES-1:0][RANK_W-1:0] occupancy,
   output logic [TILES-1:0]             ctrl_disable,
-  output logic [4:0]                   ctrl_full,
-  output logic [4:0]                   ctrl_leave
+  output logic [RANK_W-1:0]            ctrl_full,
+  output logic [RANK_W-1:0]            ctrl_leave
 );
 
   // ==========================================================================
@@ -43,8 +43,10 @@ module top_ctrl
   localparam logic [9:0] WORD_CONFIG  = 10'h003;
   localparam logic [9:0] WORD_OCCUPY  = 10'h004;
 
-  localparam logic [4:0] FULL_RESET  = 5'(ADMISSION);
-  localparam logic [4:0] LEAVE_RESET = 5'd4;
+  // A chain issuing every cycle keeps five ops in flight in its tile's
+  // steering count, so six is the least that keeps it in its tile
+  localparam logic [RANK_W-1:0] FULL_RESET  = RANK_W'(ADMISSION);
+  localparam logic [RANK_W-1:0] LEAVE_RESET = RANK_W'(6);
 
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(CREDITS), 8'(ADMISSION), 8'(ENTRIES)};
 
@@ -52,8 +54,8 @@ module top_ctrl
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
   logic [TILES-1:0] disable_q;
-  logic [4:0]       full_q;
-  logic [4:0]       leave_q;
+  logic [RANK_W-1:0] full_q;
+  logic [RANK_W-1:0] leave_q;
 
   // Fields sit in byte 0, so the upper data and strobe bits are not used
   logic unused_write_bits;
@@ -87,10 +89,10 @@ module top_ctrl
         disable_q <= s_axi_wdata[TILES-1:0];
       end
       if (write_word == WORD_FULL) begin
-        full_q <= (s_axi_wdata[4:0] > FULL_RESET) ? FULL_RESET : s_axi_wdata[4:0];
+        full_q <= (s_axi_wdata[RANK_W-1:0] > FULL_RESET) ? FULL_RESET : s_axi_wdata[RANK_W-1:0];
       end
       if (write_word == WORD_LEAVE) begin
-        leave_q <= s_axi_wdata[4:0];
+        leave_q <= s_axi_wdata[RANK_W-1:0];
       end
     end
   end

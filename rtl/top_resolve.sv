@@ -82,6 +82,7 @@ module top_resolve
         logic               long_hit;
         logic [COUNT_W-1:0] long_latency;
         logic [COUNT_W-1:0] value;
+        logic               aged;
 
         tag  = in_payload[i][F_SRC0 + TAG_W*s +: TAG_W];
         live = in_valid[i] & in_payload[i][F_SRC_VALID + s];
@@ -116,11 +117,14 @@ module top_resolve
         group_source[i][s] = group_hit & single;
         prev_source[i][s]  = prev_hit;
 
+        // A scoreboard value is used a cycle after it is read, one lower
+        aged = 1'b0;
         if (long_hit) begin
           value            = long_latency;
           fixed_held[i][s] = 1'b1;
         end else if (live && !(|group_match) && !(|prev_match)) begin
           value            = board_count[SOURCES*i+s];
+          aged             = 1'b1;
           fixed_held[i][s] = board_held[SOURCES*i+s];
         end else begin
           value            = '0;
@@ -128,7 +132,7 @@ module top_resolve
         end
 
         for (int n = 0; n < THERM_W; n++) begin
-          fixed_count[i][n] = fixed_count[i][n] | (value > COUNT_W'(n));
+          fixed_count[i][n] = fixed_count[i][n] | (aged ? value > COUNT_W'(n + 1) : value > COUNT_W'(n));
         end
 
         // Affinity: lowest source fed by a single-cycle producer

@@ -16,8 +16,8 @@ module top_steer
   input  logic [SLOTS-1:0][SLOTS-1:0]     group_pref,
 
   input  logic [TILES-1:0]                ctrl_disable,
-  input  logic [4:0]                      ctrl_full,
-  input  logic [4:0]                      ctrl_leave,
+  input  logic [RANK_W-1:0]               ctrl_full,
+  input  logic [RANK_W-1:0]               ctrl_leave,
   input  logic [TILES-1:0]                tile_issued,
 
   output logic [SLOTS-1:0]                place_valid,
@@ -32,8 +32,9 @@ module top_steer
 
   localparam int TILE_W = 3;
 
-  localparam logic [4:0] FULL_RESET  = 5'(ADMISSION);
-  localparam logic [4:0] LEAVE_RESET = 5'd4;
+  localparam logic [RANK_W-1:0] FULL_RESET  = RANK_W'(ADMISSION);
+  localparam logic [RANK_W-1:0] LEAVE_RESET = RANK_W'(6);
+  localparam int                WIDE        = RANK_W + 1;
 
   // Record of one op in the steer group and the queue
   localparam int R_COUNT      = PAYLOAD_W;
@@ -137,7 +138,7 @@ module top_steer
   logic [SLOTS-1:0]               remain_q;
   logic [TILES-1:0][RANK_W-1:0]   occupancy_q;
   logic [TILES-1:0]               enabled_q;
-  logic [4:0]                     leave_q;
+  logic [RANK_W-1:0]              leave_q;
   logic [TILES-1:0]               keep_q;
   logic [TILES-1:0]               cap_one_q;
   logic [TILES-1:0]               cap_two_q;
@@ -410,7 +411,7 @@ module top_steer
   // signals of the loop, only select among them. A tile's second free place
   // is used only after its first, so the number is 0, 1 or 2.
   logic [TILES-1:0]             enabled_next;
-  logic [4:0]                   full_next;
+  logic [RANK_W-1:0]            full_next;
   logic [TILES-1:0][6:0]        below_full;
   logic [TILES-1:0]             cap_one_next;
   logic [TILES-1:0]             cap_two_next;
@@ -427,7 +428,7 @@ module top_steer
       logic [2:0][RANK_W-1:0]      occupancy_choice;
 
       for (int k = 0; k < 7; k++) begin
-        below_full[t][k] = {1'b0, occupancy_q[t]} + 6'(k) < {1'b0, full_next} + 6'd1;
+        below_full[t][k] = {1'b0, occupancy_q[t]} + WIDE'(k) < {1'b0, full_next} + WIDE'(1);
       end
 
       // Count change plus one, from 0 (issue only) to 3 (two ops placed)
@@ -466,8 +467,8 @@ module top_steer
       enabled_q   <= '1;
       leave_q     <= LEAVE_RESET;
       keep_q      <= '1;
-      cap_one_q   <= {TILES{FULL_RESET > 5'd0}};
-      cap_two_q   <= {TILES{FULL_RESET > 5'd1}};
+      cap_one_q   <= {TILES{FULL_RESET > RANK_W'(0)}};
+      cap_two_q   <= {TILES{FULL_RESET > RANK_W'(1)}};
       rotate_q    <= TILES'(1);
       pref_q      <= '0;
       prev_tile_q <= {SLOTS{TILES'(1)}};
