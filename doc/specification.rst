@@ -407,11 +407,15 @@ The runs are listed below with their plusargs.
 =========================== ==================================================
 Run                         Content
 =========================== ==================================================
-``+test=workload``          chain storm with all tiles full and each
-                            issuing in each cycle, all tag buses toggling,
-                            sender that registers ``disp_credit``
-``+test=mixed``             single-cycle chains in one tile and across tiles,
-                            long completion delays with ready ops behind
+``+test=workload``          eight chains of single-cycle ops with links one
+                            and then two groups apart, then the chain storm
+                            with all tiles full and each issuing in each
+                            cycle, all tag buses toggling, sender that
+                            registers ``disp_credit``
+``+test=mixed``             eight chains with links one group apart and
+                            in-group links, single-cycle chains in one tile
+                            and across tiles, long completion delays with
+                            ready ops behind
 ``+test=admission``         a tile held at its admission limit with two ops
                             per cycle for it
 ``+test=control``           disable and threshold changes in mid-traffic
@@ -421,13 +425,16 @@ Run                         Content
 ``+test=cmpl_race``         completion tags while the consumer is in flight
 ``+test=old_op``            a long-lived old op while later ops pass it
 ``+test=tag_reuse``         tag reuse after a wrong-path long-latency op
-``+test=group_chain``       eight dependent ops in one group
+``+test=group_chain``       a lone chain at the reset register values, then
+                            eight dependent ops in one group
 ``+test=random +seed=N``    random traffic with back-to-back AXI accesses
 =========================== ==================================================
 
-The chain-storm run prints ``FIGURE issue_rate``, the ops issued per cycle
-over its steady window, which must be at least 8.0. Its activity sets the
-power for the IR and power checks. The design review lists the run that
+The workload run prints ``FIGURE issue_rate``, the lowest of the rates of
+its three storms over their steady windows, and each must be at least 8.0.
+The lone chain must issue one op per cycle. The chain storm with full
+tiles sets the power for the IR and power checks (``+power_storm`` runs it
+alone). The design review lists the run that
 covers each finding.
 
 9.2 Sign-off
@@ -471,3 +478,16 @@ and the pick register to the segment op registers (run tile-r7). The
 hold source's ready-table bit is now read over the pick and entry cycles
 (microarchitecture specification, section 4.4). The behavior that the
 model and the testbench check is unchanged.
+
+A second change, at commit cfef169, mends three behaviors that the
+testbench did not exercise, with the model and the testbench changed with
+it. Counts taken from a producer one or more groups earlier are one lower
+(microarchitecture specification, sections 3.2 and 3.4), because eight
+chains of single-cycle ops with links one or two groups apart issued 5.0
+and 6.36 ops per cycle as their counts grew by one per link.
+``LEAVE_THRESHOLD`` resets to 6 (interface specification, section 5.2),
+because at 4 a lone chain left its tile every few links and issued 0.91
+ops per cycle. The widths of ranks, steering counts and the threshold and
+occupancy registers follow ``ENTRIES`` (section 6.3), because at 9 and 10
+entries the top's 5-bit fields could not hold the admission limit. The
+netlist of the tile is unchanged, and the top's was rebuilt.

@@ -78,3 +78,8 @@ output_ns = [0.0, 2.0]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# Power at the chain storm with full tiles; +power_storm leaves out the
+# workload run's storms with links one and two groups apart
+[power]
+workload = "test=workload +power_storm"

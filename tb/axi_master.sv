@@ -3,7 +3,9 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module axi_master (
+module axi_master
+  import sched_pkg::*;
+(
   input  logic        clk,
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -44,10 +46,18 @@ module axi_master (
   int          bready_delay = 0;
   int          rready_delay = 0;
 
+  // Reset values of the interface specification, 5.2. The threshold fields
+  // are the narrowest that hold the admission limit.
+  localparam int FULL_RESET  = ADMISSION;
+  localparam int LEAVE_RESET = 6;
+  localparam int FIELD_W     = $clog2(ADMISSION + 1);
+
+  localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(CREDITS), 8'(ADMISSION), 8'(ENTRIES)};
+
   // Register mirror
   logic [7:0]  mirror_disable = 8'h00;
-  logic [4:0]  mirror_full = 5'd21;
-  logic [4:0]  mirror_leave = 5'd4;
+  int          mirror_full = FULL_RESET;
+  int          mirror_leave = LEAVE_RESET;
 
   // Channel state
   logic        wr_busy = 1'b0, wr_accepted = 1'b0;
@@ -112,9 +122,9 @@ module axi_master (
     rd_expect_data = '0;
     case (a)
       12'h000: rd_expect_data = {24'd0, mirror_disable};
-      12'h004: rd_expect_data = {27'd0, mirror_full};
-      12'h008: rd_expect_data = {27'd0, mirror_leave};
-      12'h00C: rd_expect_data = 32'h0030_1506;
+      12'h004: rd_expect_data = 32'(mirror_full);
+      12'h008: rd_expect_data = 32'(mirror_leave);
+      12'h00C: rd_expect_data = CONFIG_VALUE;
       default: begin
         if (a[1:0] == 2'b00 && a >= 12'h010 && a <= 12'h02C) rd_expect_known = 1'b0;
         else rd_expect_resp = 2'b10;
@@ -123,11 +133,12 @@ module axi_master (
   endtask
 
   task automatic apply_write(input logic [11:0] a, input logic [31:0] d, input logic [3:0] s);
+    int field = int'(d[FIELD_W-1:0]);
     if (!s[0]) return;
     case (a)
       12'h000: mirror_disable = d[7:0];
-      12'h004: mirror_full = (d[4:0] > 5'd21) ? 5'd21 : d[4:0];
-      12'h008: mirror_leave = d[4:0];
+      12'h004: mirror_full = (field > ADMISSION) ? ADMISSION : field;
+      12'h008: mirror_leave = field;
       default: ;
     endcase
   endtask
@@ -142,7 +153,7 @@ module axi_master (
     if (!axi_rst_n) begin
       awvalid = 1'b0; wvalid = 1'b0; arvalid = 1'b0; bready = 1'b0; rready = 1'b0;
       wr_busy = 1'b0; wr_accepted = 1'b0; rd_busy = 1'b0; rd_accepted = 1'b0;
-      mirror_disable = 8'h00; mirror_full = 5'd21; mirror_leave = 5'd4;
+      mirror_disable = 8'h00; mirror_full = FULL_RESET; mirror_leave = LEAVE_RESET;
       aw_fire = 1'b0; ar_fire = 1'b0; b_fire = 1'b0; r_fire = 1'b0;
       b_wait = 0; r_wait = 0;
     end else if (axi_clk) begin

@@ -6,7 +6,7 @@
 module sched_tb;
   import sched_pkg::*;
 
-  localparam int MAXOP = 1 << 16;
+  localparam int MAXOP = 1 << 17;
   localparam int NONE  = -1;
   localparam int READY = -2;
   localparam int INT   = 0;
@@ -241,6 +241,8 @@ module sched_tb;
   longint       win_sent = 0;
   int           win_gaps = 0;
   int           win_cmpl_cycles = 0;
+  int           storm_links = 0;
+  int           storm_crossed = 0;
 
   // Ready-op latency
   int           latency_next = 0;
@@ -973,8 +975,8 @@ module sched_tb;
 
     static task restore_registers();
       u_axi.write(12'h000, 32'h0);
-      u_axi.write(12'h004, 32'd21);
-      u_axi.write(12'h008, 32'd4);
+      u_axi.write(12'h004, 32'(u_axi.FULL_RESET));
+      u_axi.write(12'h008, 32'(u_axi.LEAVE_RESET));
       axi_wait();
     endtask
 
@@ -1290,6 +1292,121 @@ module sched_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Chain storms
+    // ------------------------------------------------------------------------
+
+    static function void window_clear();
+      win_cycles = 0;
+      win_issued = 0;
+      win_sent = 0;
+      win_gaps = 0;
+      win_cmpl_cycles = 0;
+    endfunction
+
+    // Opens the window settle cycles after the first op is sent and returns its end
+    static function int window_step(input int first, input int settle, input int window, input int win_end);
+      if (win_end < 0 && op_state[first] != 0 && cyc >= op_disp[first] + settle) begin
+        win_on = 1'b1;
+        return cyc + window;
+      end
+      if (win_end >= 0 && cyc >= win_end) win_on = 1'b0;
+      return win_end;
+    endfunction
+
+    // Full groups of single-cycle ops in which slot i reads slot i of the group
+    // distance groups back. With inner set, slot i also reads slot i - 1 of its
+    // own group in about one case in four. Ops sent inside the window must issue
+    // exactly seven cycles after dispatch to count as on time.
+    static task chain_storm(input int distance, input bit inner, input int settle, input int window,
+                            output real rate, output int late, output int fastest, output int slowest);
+      int last [3][8];
+      int first = next_id;
+      int win_end = -1;
+      int win_start = -1;
+      int g = 0;
+
+      window_clear();
+      while (win_end < 0 || win_on) begin
+        if (grp_fifo.size() < 16) begin
+          gb_clear();
+          for (int i = 0; i < 8; i++) begin
+            automatic int link = (g >= distance) ? last[g % distance][i] : READY;
+            automatic int own = (inner && i > 0 && rand_int(0, 3) == 0) ? gb[i-1] : NONE;
+            gb[i] = mk_op((rand_int(0, 3) == 0) ? STORE : INT, 0, link, own);
+          end
+          for (int i = 0; i < 8; i++) last[g % distance][i] = gb[i];
+          gb_push();
+          g++;
+        end else begin
+          tick();
+        end
+        win_end = window_step(first, settle, window, win_end);
+        if (win_on && win_start < 0) win_start = cyc;
+      end
+      rate = real'(win_issued) / real'(win_cycles);
+      drain();
+
+      late = 0;
+      fastest = NEVER;
+      slowest = 0;
+      storm_links = 0;
+      storm_crossed = 0;
+      for (int id = first; id < next_id; id++)
+        if (op_disp[id] >= win_start && op_disp[id] < win_end) begin
+          automatic int lat = op_issue[id] - op_disp[id];
+          if (lat != 7) late++;
+          if (lat < fastest) fastest = lat;
+          if (lat > slowest) slowest = lat;
+          for (int s = 0; s < 2; s++)
+            if (op_prod[id][s] >= first) begin
+              storm_links++;
+              if (op_tile[op_prod[id][s]] != op_tile[id]) storm_crossed++;
+            end
+        end
+    endtask
+
+    // One op per group in slot 0, each reading the op before. Every link must
+    // issue the cycle after its producer, which holds only while the chain stays
+    // in its tile.
+    static task lone_chain();
+      int first = next_id;
+      int prev = READY;
+      int win_end = -1;
+      int win_start = -1;
+      int slow = 0;
+      int moves = 0;
+      int links = 0;
+      real rate;
+
+      window_clear();
+      while (win_end < 0 || win_on) begin
+        if (grp_fifo.size() < 16) begin
+          gb_clear();
+          gb[0] = mk_op(INT, 0, prev);
+          prev = gb[0];
+          gb_push();
+        end else begin
+          tick();
+        end
+        win_end = window_step(first, 50, 1000, win_end);
+        if (win_on && win_start < 0) win_start = cyc;
+      end
+      rate = real'(win_issued) / real'(win_cycles);
+      drain();
+
+      for (int id = first + 1; id < next_id; id++)
+        if (op_issue[id] >= win_start && op_issue[id] < win_end) begin
+          links++;
+          if (op_issue[id] != op_issue[id-1] + 1) slow++;
+          if (op_tile[id] != op_tile[id-1]) moves++;
+        end
+      $display("CHECK lone chain: %0.3f ops per cycle over %0d cycles, %0d of %0d links later than the next cycle, %0d tile changes",
+               rate, win_cycles, slow, links, moves);
+      if (win_issued != longint'(win_cycles) || slow > 0)
+        fail($sformatf("lone chain issued %0.3f ops per cycle, %0d links late", rate, slow));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
 
@@ -1298,6 +1415,30 @@ module sched_tb;
       int chain [3][8];
       int occ_min = 99, occ_max = 0;
       int start_cycle;
+      real rate [3];
+      real lowest;
+      int late, fastest, slowest;
+      string fault = "";
+      int first_storm;
+
+      // Power runs (+power_storm) take the storm with full tiles alone
+      first_storm = $test$plusargs("power_storm") ? 3 : 1;
+
+      // Chain storms one and two groups apart, each from reset values
+      for (int distance = first_storm; distance <= 2; distance++) begin
+        chain_storm(distance, 1'b0, 300, 3000, rate[distance-1], late, fastest, slowest);
+        $display("CHECK storm %0d apart: %0.3f ops per cycle over %0d cycles, %0d ops sent",
+                 distance, rate[distance-1], win_cycles, win_sent);
+        $display("CHECK storm %0d apart: dispatch to issue %0d to %0d cycles, %0d ops of the window not at 7, %0d of %0d links across tiles",
+                 distance, fastest, slowest, late, storm_crossed, storm_links);
+        if (fault == "" && rate[distance-1] < 8.0)
+          fault = $sformatf("storm %0d apart issued %0.3f ops per cycle", distance, rate[distance-1]);
+        if (fault == "" && late > 0)
+          fault = $sformatf("storm %0d apart: %0d ops not issued 7 cycles after dispatch", distance, late);
+        core_reset(16);
+        ticks(14);
+      end
+      window_clear();
 
       // Every tile: one load whose tag is held back and 15 ops waiting on it
       gb_clear();
@@ -1351,17 +1492,32 @@ module sched_tb;
       $display("CHECK workload: %0d cycles without all eight ports issuing, completion tags in %0d of %0d cycles",
                win_gaps, win_cmpl_cycles, win_cycles);
       $display("CHECK workload: occupancy reads between %0d and %0d", occ_min, occ_max);
-      $display("FIGURE issue_rate %0.1f", real'(win_issued) / real'(win_cycles));
+      rate[2] = real'(win_issued) / real'(win_cycles);
+      $display("CHECK storm 3 apart: %0.3f ops per cycle over %0d cycles", rate[2], win_cycles);
+
+      // The figure is the slowest storm
+      lowest = rate[2];
+      for (int k = first_storm - 1; k < 2; k++) if (rate[k] < lowest) lowest = rate[k];
+      $display("FIGURE issue_rate %0.3f", lowest);
       if (win_cycles < 1000) fail("workload window too short");
       if (occ_min < ADMISSION - 1) fail($sformatf("workload tiles not full, occupancy %0d", occ_min));
       if (win_sent != 8 * win_cycles) fail("R3 sender did not sustain eight ops per cycle");
+      if (fault == "" && rate[2] < 8.0) fault = $sformatf("storm 3 apart issued %0.3f ops per cycle", rate[2]);
       drain();
+      if (fault != "") fail(fault);
     endtask
 
     static task test_mixed();
       int x, y, p, c, burst_last;
       int chain [6];
       int loads [8];
+      real rate;
+      int late, fastest, slowest;
+
+      // Storm one group apart with in-group links, from reset values, measured only
+      chain_storm(1, 1'b1, 300, 3000, rate, late, fastest, slowest);
+      $display("CHECK mix: %0.3f ops per cycle over %0d cycles, dispatch to issue %0d to %0d cycles, %0d of %0d links across tiles",
+               rate, win_cycles, fastest, slowest, storm_crossed, storm_links);
 
       // Ready op into an idle block
       gb_clear();
@@ -1471,8 +1627,9 @@ module sched_tb;
     endtask
 
     static task test_admission();
-      int load, occ;
+      int load, occ, placed;
       int older [$];
+      int pairs [$];
 
       // R1: tile 3 alone, two ops per group, all waiting on one load
       axi_write(12'h000, 32'hF7);
@@ -1485,17 +1642,26 @@ module sched_tb;
         gb_clear();
         gb[1] = mk_op(INT, 0, load);
         gb[6] = mk_op(STORE, 0, load, READY, NONE, 1'b0);
+        pairs.push_back(gb[1]);
         gb_push();
       end
       ticks(80);
       u_axi.read(12'h01C);
       axi_wait();
       occ = int'(u_axi.log_data[$]);
-      if (occ != ADMISSION) fail($sformatf("R1 occupancy of tile 3 is %0d at the limit", occ));
+      if (occ != ADMISSION) fail($sformatf("R1 occupancy of tile 3 is %0d at the limit of %0d", occ, ADMISSION));
+
+      // The limit is odd, so the tile holds the pairs whose credits came back and one op more
+      placed = 0;
+      foreach (pairs[k])
+        if (op_state[pairs[k]] != 0 && group_back[op_group[pairs[k]]] >= 0) placed++;
+      if (placed != ADMISSION / 2)
+        fail($sformatf("R1 %0d pairs placed in tile 3, expected %0d for a limit of %0d", placed, ADMISSION / 2,
+                       ADMISSION));
       if (recv_total - sent_total >= longint'(SLOTS) || grp_fifo.size() == 0)
         fail("R1 sender not stalled on credits behind the full tile");
-      $display("CHECK R1 admission: tile 3 holds %0d, sender stalled with %0d groups in flight",
-               occ, group_inflight.size());
+      $display("CHECK R1 admission: tile 3 holds %0d (%0d pairs and one op), sender stalled with %0d groups in flight",
+               occ, placed, group_inflight.size());
       $display("CHECK R1 admission: model steering queue reached %0d of %0d groups", u_model.queue_max,
                u_model.QUEUE_DEPTH);
       release_cmpl(load, 1);
@@ -1507,7 +1673,7 @@ module sched_tb;
       op_cmpl_delay[load] = -1;
       gb[0] = load;
       gb_push();
-      for (int g = 0; g < 10; g++) begin
+      for (int g = 0; g < ADMISSION / 2; g++) begin
         gb_clear();
         gb[2] = mk_op(INT, 0, load);
         gb[3] = mk_op(INT, 0, gb[2]);
@@ -1527,8 +1693,44 @@ module sched_tb;
       $display("CHECK R1 admission: all ops of the full tile issued");
     endtask
 
+    // Reset values, CONFIG and the clamp of FULL_THRESHOLD, from the sizes alone
+    static task register_limits();
+      int limit = 4 * ENTRIES - 3;
+      int values [3] = '{limit + 1, 255, limit - 1};
+      int layout, full, leave;
+      int stored [3];
+
+      u_axi.read(12'h00C);
+      u_axi.read(12'h004);
+      u_axi.read(12'h008);
+      axi_wait();
+      layout = int'(u_axi.log_data[$-2]);
+      full = int'(u_axi.log_data[$-1]);
+      leave = int'(u_axi.log_data[$]);
+      if (layout != {8'd0, 8'd48, 8'(limit), 8'(ENTRIES)})
+        fail($sformatf("CONFIG reads 0x%08h, expected %0d entries, limit %0d, 48 credits", layout, ENTRIES, limit));
+      if (full != limit) fail($sformatf("FULL_THRESHOLD resets to %0d, expected %0d", full, limit));
+      if (leave != u_axi.LEAVE_RESET)
+        fail($sformatf("LEAVE_THRESHOLD resets to %0d, expected %0d", leave, u_axi.LEAVE_RESET));
+
+      foreach (values[k]) begin
+        axi_write(12'h004, 32'(values[k]));
+        u_axi.read(12'h004);
+        axi_wait();
+        stored[k] = int'(u_axi.log_data[$]);
+        if (stored[k] != ((values[k] > limit) ? limit : values[k]))
+          fail($sformatf("FULL_THRESHOLD written %0d reads %0d with a limit of %0d", values[k], stored[k], limit));
+      end
+      axi_write(12'h004, 32'(u_axi.FULL_RESET));
+      $display("CHECK registers: CONFIG %0d entries, limit %0d, 48 credits, thresholds reset to %0d and %0d",
+               ENTRIES, limit, full, leave);
+      $display("CHECK registers: FULL_THRESHOLD written %0d, %0d and %0d reads %0d, %0d and %0d",
+               values[0], values[1], values[2], stored[0], stored[1], stored[2]);
+    endtask
+
     static task test_control();
       longint credit_mark;
+      register_limits();
       fork
         random_traffic(400);
         begin
@@ -1559,7 +1761,7 @@ module sched_tb;
           ticks(30);
           axi_write(12'h004, 32'd1);
           ticks(30);
-          axi_write(12'h004, 32'd21);
+          axi_write(12'h004, 32'(u_axi.FULL_RESET));
           axi_write(12'h008, 32'd1);
           ticks(40);
           axi_write(12'h000, 32'h5A);
@@ -1619,7 +1821,8 @@ module sched_tb;
             u_axi.read(12'h008);
             u_axi.write(12'h004, 32'd19);
             axi_wait();
-            if (u_axi.log_data[$] != 32'd4) fail("LEAVE_THRESHOLD not back to 4 after the AXI reset");
+            if (u_axi.log_data[$] != 32'(u_axi.LEAVE_RESET))
+              fail($sformatf("LEAVE_THRESHOLD not back to %0d after the AXI reset", u_axi.LEAVE_RESET));
             $display("CHECK R9 AXI reset: registers back to reset values, release phase %0d", phase);
           end
         join
@@ -1649,7 +1852,8 @@ module sched_tb;
       core_reset(16);
       axi_wait();
       u_axi.rready_delay = 0;
-      if (u_axi.log_resp[$] != 2'b00 || u_axi.log_data[$] != 32'd21) fail("R8 read response lost in the core reset");
+      if (u_axi.log_resp[$] != 2'b00 || u_axi.log_data[$] != 32'(u_axi.FULL_RESET))
+        fail("R8 read response lost in the core reset");
       $display("CHECK R8: read response held across the core reset");
       ticks(14);
 
@@ -1724,7 +1928,7 @@ module sched_tb;
             gb[5] = consumer;
             gb_push();
             while (cyc < q + 3 + offset) tick();
-            u_axi.write(12'h004, 32'd21);
+            u_axi.write(12'h004, 32'(u_axi.FULL_RESET));
           end
           wait_issued(consumer);
           ticks(5);
@@ -1806,6 +2010,7 @@ module sched_tb;
 
     static task test_group_chain();
       int prev_tail;
+      lone_chain();
       for (int g = 0; g < 24; g++) begin
         gb_clear();
         for (int i = 0; i < 8; i++) begin

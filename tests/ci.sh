@@ -46,6 +46,7 @@ step function_top verdict build/ci/function_top.txt signoff/sched_top.toml --onl
 step coverage_tile verdict build/ci/coverage_tile.txt signoff/sched_tile.toml --only coverage --out build/ci/coverage_tile
 step four_state tests/four_state_reset.sh
 step four_state_fails_on_bad_input tests/four_state_negative.sh
+step entries_range tests/entries_range.sh
 step flow_tile make ci-flow
 step scan_shift tests/scan_shift.sh build/sched_tile/4_place.odb build/ci/scan_shift
 step scan_shift_fails_on_bad_input tests/scan_shift_negative.sh build/sched_tile/4_place.odb build/ci/scan_shift_negative

@@ -60,7 +60,7 @@ if [ -z "$activity" ]; then
     >> "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; fail "bench compile"; }
   echo "storm power: built in $((SECONDS - start)) s"
 
-  "$out/obj/storm" +test=workload +period_ns=1 +saif="$out/activity.saif" > "$out/run.log" 2>&1
+  "$out/obj/storm" +test=workload +power_storm +period_ns=1 +saif="$out/activity.saif" > "$out/run.log" 2>&1
   status=$?
   grep -E "^(FIGURE|CHECK workload|BENCH)" "$out/run.log"
   [ $status -eq 0 ] || fail "bench ended with status $status"

@@ -194,7 +194,7 @@ CONFIG
   echo "top ir early: bench built in $((SECONDS - build_start)) s"
 
   run_start=$SECONDS
-  "$out/obj/top_ir" +test=workload +saif="$out/activity.saif" > "$out/run.log" 2>&1
+  "$out/obj/top_ir" +test=workload +power_storm +saif="$out/activity.saif" > "$out/run.log" 2>&1
   status=$?
   grep -E "^(FIGURE|CHECK workload|BENCH)" "$out/run.log"
   [ $status -eq 0 ] || fail "bench ended with status $status"
