@@ -361,6 +361,64 @@ ir-early:
 ir-early-negative:
 	bash tests/top_ir_early_negative.sh $(IR_EARLY_DIR)/run/top.odb $(IR_EARLY_DIR)/run/activity.saif $(IR_EARLY_DIR)/negative
 
+# ----------------------------------------------------------------------------
+# Whole rebuild and sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels are rebuilt from the RTL to the ECO's GDS and views, signed
+# off, and then checked by the project's own scripts on the routed layout.
+# The first failed step stops the chain. The sign-off verdicts are printed
+# after the own checks and fail the target unless both read SIGNOFF PASS.
+# The target must be phony, because the folder signoff/ has its name.
+# The sub-makes are called through variables, so that make -n lists the
+# chain instead of running it.
+SIGNOFF_ROOT := $(CURDIR)/build
+TILE_MAKE    := $(MAKE) LEVEL=sched_tile BUILD_DIR=$(SIGNOFF_ROOT)/sched_tile
+TOP_MAKE     := $(MAKE) LEVEL=sched_top BUILD_DIR=$(SIGNOFF_ROOT)/sched_top TILE_BUILD_DIR=$(SIGNOFF_ROOT)/sched_tile
+
+# One step of the chain: $(call signoff_step,NAME,COMMAND)
+define signoff_step
+	@echo "signoff: $(1)"
+	@$(2) || { echo "signoff: FAIL at step $(1)"; exit 1; }
+endef
+
+# The sign-off command of one level, whose verdict is judged at the end:
+# $(call signoff_run,CONFIG,NAME)
+define signoff_run
+	@echo "signoff: sign-off of $(2)"
+	@signoff run signoff/$(1).toml --out $(SIGNOFF_ROOT)/signoff_$(2) > $(SIGNOFF_ROOT)/signoff_$(2).txt 2>&1; \
+	  echo "signoff: $(2) sign-off ended with status $$?: $$(tail -n 1 $(SIGNOFF_ROOT)/signoff_$(2).txt)"
+endef
+
+.PHONY: signoff
+signoff:
+	$(call signoff_step,tile place,$(TILE_MAKE) place)
+	$(call signoff_step,tile abstract,$(TILE_MAKE) abstract)
+	$(call signoff_step,tile finish,$(TILE_MAKE) finish)
+	$(call signoff_step,tile eco,$(TILE_MAKE) eco)
+	$(call signoff_step,tile views,$(TILE_MAKE) views)
+	$(call signoff_step,top place,$(TOP_MAKE) place)
+	$(call signoff_step,top cts,$(TOP_MAKE) cts)
+	$(call signoff_step,top grt,$(TOP_MAKE) grt)
+	$(call signoff_step,top route,$(TOP_MAKE) route)
+	$(call signoff_step,top finish,$(TOP_MAKE) finish)
+	$(call signoff_step,top eco,$(TOP_MAKE) eco)
+	$(call signoff_step,top views,$(TOP_MAKE) views)
+	$(call signoff_run,sched_tile,tile)
+	$(call signoff_run,sched_top,top)
+	$(call signoff_step,flat timing,$(TOP_MAKE) flat)
+	$(call signoff_step,tile scan shift,SCAN_SHIFT_SPEF=$(SIGNOFF_ROOT)/sched_tile/7_eco.spef bash tests/scan_shift.sh $(SIGNOFF_ROOT)/sched_tile/7_eco.v $(SIGNOFF_ROOT)/scan_shift_routed)
+	$(call signoff_step,top scan shift,bash tests/scan_shift_top.sh $(SIGNOFF_ROOT)/sched_top/7_eco.v $(SIGNOFF_ROOT)/sched_tile/7_eco.v $(SIGNOFF_ROOT)/scan_top/shift)
+	$(call signoff_step,tile target check,$(TILE_MAKE) check CHECK_STAGE=7_eco)
+	$(call signoff_step,top target check,$(TOP_MAKE) check CHECK_STAGE=7_eco)
+	@for name in tile top; do \
+	  echo "signoff: $$name verdict: $$(tail -n 1 $(SIGNOFF_ROOT)/signoff_$$name.txt)"; \
+	done
+	@tail -n 1 $(SIGNOFF_ROOT)/signoff_tile.txt | grep -q 'SIGNOFF PASS' && \
+	  tail -n 1 $(SIGNOFF_ROOT)/signoff_top.txt | grep -q 'SIGNOFF PASS' || \
+	  { echo "signoff: FAIL, the sign-off command does not pass both levels"; exit 1; }
+	@echo "signoff: PASS, both levels signed off and every own check passed"
+
 # Checks of every landing
 ci:
 	bash tests/ci.sh

@@ -76,23 +76,27 @@ broadcast copy about 80 ps before the steering registers that feed it.
 ===================
 
 The budgets of ``sched_top`` follow the interface specification and the
-integration guide. They are listed below as the delay outside the block.
+integration guide. They are listed below as the delay outside the block in
+each mode.
 
-======================================== ========= ========== ============
-Ports                                    Clock     Input max  Output max
-======================================== ========= ========== ============
-``disp_valid``, ``disp_op``              clk       450 ps
-``disp_credit``                          clk                  500 ps
-``cmpl_valid``, ``cmpl_tag``             clk       550 ps
-``issue_valid``, ``issue_op``            clk                  500 ps
-``s_axi_*``                              axi_clk   800 ps     800 ps
-``scan_in[43:0]``, ``scan_out[43:0]``    clk       400 ps     400 ps
-``scan_in[44]``, ``scan_out[44]``        axi_clk   400 ps     400 ps
-scan ports, shift mode                   as above  2000 ps    2000 ps
-``scan_en`` (impl)                       clk       0 ps
-``rst_n`` (shift)                        clk       2000 ps
-``axi_rst_n`` (shift)                    axi_clk   2000 ps
-======================================== ========= ========== ============
+======================================== =========== ========= ========== ==========
+Ports                                    Modes       Clock     Input max  Output max
+======================================== =========== ========= ========== ==========
+``disp_valid``, ``disp_op``              all         clk       450 ps
+``disp_credit``                          all         clk                  500 ps
+``cmpl_valid``, ``cmpl_tag``             all         clk       550 ps
+``issue_valid``, ``issue_op``            all         clk                  500 ps
+``s_axi_*``                              all         axi_clk   800 ps     800 ps
+``scan_in[43:0]``, ``scan_out[43:0]``    func, impl  clk       400 ps     400 ps
+``scan_in[43:0]``, ``scan_out[43:0]``    shift       clk       2000 ps    2000 ps
+``scan_in[44]``, ``scan_out[44]``        func, impl  axi_clk   400 ps     400 ps
+``scan_in[44]``, ``scan_out[44]``        shift       axi_clk   2000 ps    2000 ps
+``scan_en``                              impl        clk       0 ps
+``rst_n``                                func, impl  clk       0 ps
+``rst_n``                                shift       clk       2000 ps
+``axi_rst_n``                            func, impl  axi_clk   0 ps
+``axi_rst_n``                            shift       axi_clk   2000 ps
+======================================== =========== ========= ========== ==========
 
 ``disp_credit`` has no budget of its own in the specification. It goes to
 the same sender as the issue ports take theirs from, so it is given the
@@ -255,11 +259,19 @@ below.
 ================================ ==========================================
 Rule                             Limit
 ================================ ==========================================
-chain count                      4 at ``sched_tile``, 41 at ``sched_top``
-flops on chains                  every scan flop, on exactly one chain
+scan ports                       4 at ``sched_tile``, 45 at ``sched_top``
+own chains                       4 at ``sched_tile`` (ports 0 to 3), 13 at
+                                 ``sched_top`` (ports 32 to 44)
+flops on chains                  every scan flop, on exactly one own chain
 chain length                     1 to 1,200 flops
-clocks                           one clock port behind every flop of a chain
+clocks                           one clock port behind every flop of a
+                                 chain, ``axi_clk`` for chain 44 of the top
+                                 and ``clk`` for the others
 last flop                        its D pin is not fed from a port
+tile chains at ``sched_top``     ``scan_in[4k+i]`` reaches only
+                                 ``scan_in[i]`` of tile ``k``, whose
+                                 ``scan_out[i]`` reaches only
+                                 ``scan_out[4k+i]``
 ================================ ==========================================
 
 ``tests/check_targets_negative.sh`` shows the check failing on two

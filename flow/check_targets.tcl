@@ -321,7 +321,10 @@ foreach macro $macros {
     lappend illegal "[$macro getName] unplaced or outside the die"
   }
   foreach other $macros {
-    if {$other ne $macro && [$box overlaps [$other getBBox]] && [$macro getName] < [$other getName]} {
+    set second [$other getBBox]
+    if {[$macro getName] < [$other getName] &&
+        [$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] &&
+        [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
       lappend illegal "[$macro getName] overlaps [$other getName]"
     }
   }
@@ -406,12 +409,14 @@ proc clock_root {net} {
   return none
 }
 
-# SI pins and scan outputs that a net reaches through buffers and inverters
+# SI pins, scan outputs and the tiles' scan inputs that a net reaches
+# through buffers and inverters
 proc chain_loads {net} {
   set pins {}
   set ports {}
+  set tile_pins {}
   set nets [list $net]
-  while {[llength $nets] > 0 && [llength $pins] + [llength $ports] < 64} {
+  while {[llength $nets] > 0 && [llength $pins] + [llength $ports] + [llength $tile_pins] < 64} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach bterm [$net getBTerms] {
@@ -424,26 +429,42 @@ proc chain_loads {net} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock]} {
+        if {[string match scan_in* $pin]} {
+          lappend tile_pins "[$inst getName]/$pin"
+        }
+      } elseif {$pin eq "SI"} {
         lappend pins $iterm
       } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
-  return [list $pins $ports]
+  return [list $pins $ports $tile_pins]
 }
 
-# Chains: from each scan_in port through SI and QN to its own scan_out port
-set expected_chains [dict get {sched_tile 4 sched_top 41} $level]
+# Chains: from each scan_in port through SI and QN to its own scan_out
+# port. The level's own chains are numbered from its first own chain, by
+# clock in the order of the settings.
+set chain_clocks {}
+dict for {domain count} $scan_chains {
+  lappend chain_clocks {*}[lrepeat $count $domain]
+}
+set expected_chains [llength $chain_clocks]
 set chain_limit 1200
 set chained 0
-set problems {}
+set broken {}
+set long {}
+set mixed {}
+set sampling {}
 set lengths {}
-for {set chain 0} {$chain < $expected_chains} {incr chain} {
+for {set offset 0} {$offset < $expected_chains} {incr offset} {
+  set chain [expr {$scan_first_chain + $offset}]
+  set clock [lindex $chain_clocks $offset]
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    lappend problems "no scan_in\[$chain\]"
+    lappend broken "no scan_in\[$chain\]"
     continue
   }
   set net [$port getNet]
@@ -451,8 +472,8 @@ for {set chain 0} {$chain < $expected_chains} {incr chain} {
   set domains {}
   set last NULL
   while {$length <= 5000} {
-    lassign [chain_loads $net] pins ports
-    if {[llength $pins] == 1 && [llength $ports] == 0} {
+    lassign [chain_loads $net] pins ports tile_pins
+    if {[llength $pins] == 1 && [llength $ports] == 0 && [llength $tile_pins] == 0} {
       set last [[lindex $pins 0] getInst]
       incr length
       dict set domains [clock_root [[$last findITerm CLK] getNet]] 1
@@ -466,25 +487,90 @@ for {set chain 0} {$chain < $expected_chains} {incr chain} {
   }
   lappend lengths $length
   incr chained $length
-  if {[llength $pins] != 0 || $ports ne [list "scan_out\[$chain\]"]} {
-    lappend problems "chain $chain broken after $length flops"
+  if {[llength $pins] != 0 || [llength $tile_pins] != 0 || $ports ne [list "scan_out\[$chain\]"]} {
+    lappend broken "chain $chain broken after $length flops"
   }
   if {$length == 0 || $length > $chain_limit} {
-    lappend problems "chain $chain has $length flops"
+    lappend long "chain $chain has $length flops"
   }
-  if {[dict size $domains] > 1} {
-    lappend problems "chain $chain mixes clocks [dict keys $domains]"
+  if {$length > 0 && [dict keys $domains] ne [list $clock]} {
+    lappend mixed "chain $chain on clocks {[dict keys $domains]}, expected $clock"
   }
-  if {$last ne "NULL"} {
-    if {[string match "port *" [source_of [[$last findITerm D] getNet]]]} {
-      lappend problems "chain $chain ends on [$last getName], which samples a port"
-    }
+  if {$last ne "NULL" && [string match "port *" [source_of [[$last findITerm D] getNet]]]} {
+    lappend sampling "chain $chain ends on [$last getName], which samples a port"
   }
 }
 result "scan chain count" [expr {[llength $lengths] == $expected_chains && $chained == [llength $flops]}] \
-  "$expected_chains expected, [llength $lengths] traced, $chained of [llength $flops] flops on them"
-result "scan chains" [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join [lrange $problems 0 5] {; }] : "lengths [join $lengths {, }], limit $chain_limit"}]
+  "$expected_chains expected from scan_in\[$scan_first_chain\], [llength $lengths] traced, $chained of [llength $flops] flops on them"
+result "scan chains" [expr {[llength $broken] == 0}] \
+  [expr {[llength $broken] ? [join [lrange $broken 0 5] {; }] : "each from its scan_in to its scan_out"}]
+result "scan chain lengths" [expr {[llength $long] == 0}] \
+  "lengths [join $lengths {, }], limit $chain_limit"
+result "scan chain clocks" [expr {[llength $mixed] == 0}] \
+  [expr {[llength $mixed] ? [join [lrange $mixed 0 5] {; }] : "clocks {[lsort -unique $chain_clocks]} as planned"}]
+result "scan chain ends" [expr {[llength $sampling] == 0}] \
+  [expr {[llength $sampling] ? [join [lrange $sampling 0 5] {; }] : "no last flop samples a port"}]
+
+set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+result "scan ports" [expr {$scan_ports == $scan_first_chain + $expected_chains}] \
+  "$scan_ports scan_in ports, [expr {$scan_first_chain + $expected_chains}] expected"
+
+# Loads of a net as text
+proc load_names {pins ports tile_pins} {
+  set names [concat [lmap iterm $pins {string cat [[$iterm getInst] getName] /SI}] $ports $tile_pins]
+  return [expr {[llength $names] ? [join $names {, }] : "nothing"}]
+}
+
+# The top's first scan ports pass through the tiles' own chains. With N
+# chains a tile, port kN + i reaches only scan_in[i] of tile k, and that
+# tile's scan_out[i] reaches only the scan_out port of the same index.
+if {$level eq "sched_top"} {
+  set tiles [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sched_tile" && [regexp {(\d+)$} [$inst getName] -> index]} {
+      dict set tiles $index $inst
+    }
+  }
+  set tile_chains 0
+  if {[dict size $tiles] > 0} {
+    set master [[lindex [dict values $tiles] 0] getMaster]
+    while {[$master findMTerm "scan_in\[$tile_chains\]"] ne "NULL"} {
+      incr tile_chains
+    }
+  }
+  set tile_problems {}
+  if {[dict size $tiles] * $tile_chains != $scan_first_chain} {
+    lappend tile_problems "[dict size $tiles] tiles of $tile_chains chains for $scan_first_chain ports"
+  }
+  for {set chain 0} {$chain < $scan_first_chain && $tile_chains > 0} {incr chain} {
+    set index [expr {$chain / $tile_chains}]
+    set pin [expr {$chain % $tile_chains}]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {![dict exists $tiles $index] || $port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend tile_problems "no tile $index or no scan_in\[$chain\]"
+      continue
+    }
+    set tile [dict get $tiles $index]
+    set expected "[$tile getName]/scan_in\[$pin\]"
+    lassign [chain_loads [$port getNet]] pins ports tile_pins
+    if {[llength $pins] != 0 || [llength $ports] != 0 || $tile_pins ne [list $expected]} {
+      lappend tile_problems "scan_in\[$chain\] reaches [load_names $pins $ports $tile_pins], expected $expected"
+    }
+
+    set output [$tile findITerm "scan_out\[$pin\]"]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend tile_problems "[$tile getName]/scan_out\[$pin\] is not connected"
+      continue
+    }
+    lassign [chain_loads [$output getNet]] pins ports tile_pins
+    if {[llength $pins] != 0 || [llength $tile_pins] != 0 || $ports ne [list "scan_out\[$chain\]"]} {
+      lappend tile_problems "[$tile getName]/scan_out\[$pin\] reaches [load_names $pins $ports $tile_pins], expected scan_out\[$chain\]"
+    }
+  }
+  result "tile scan ports" [expr {[llength $tile_problems] == 0}] \
+    [expr {[llength $tile_problems] ? [join [lrange $tile_problems 0 5] {; }] : \
+      "scan_in\[0\] to scan_in\[[expr {$scan_first_chain - 1}]\] through [dict size $tiles] tiles of $tile_chains chains"}]
+}
 
 # ----------------------------------------------------------------------------
 # Top floorplan
@@ -495,8 +581,15 @@ if {$level eq "sched_top"} {
   if {![file readable $top_checks]} {
     result "top floorplan" 0 "missing $top_checks"
   } else {
+    set ::env(CHECK_DB) $stage_db
     set passed [expr {![catch {exec openroad -exit -no_splash $top_checks 2>@1} output]}]
-    result "top floorplan" $passed [lindex [split [string trim $output] \n] end]
+    regsub {\n?child process exited abnormally$} $output {} output
+    puts $output
+    set summary [lindex [split [string trim $output] \n] end]
+    set misses [regexp -all -inline -line {^MISS\s+(.*)$} $output]
+    set misses [lmap {line item} $misses {regsub -all {\s+} [string trim $item] " "}]
+    set passed [expr {$passed && [string match "check_top_targets: 0 misses" $summary]}]
+    result "top floorplan" $passed [expr {[llength $misses] ? "$summary: [join [lrange $misses 0 5] {; }]" : $summary}]
   }
 }
 

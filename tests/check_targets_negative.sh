@@ -5,7 +5,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-placed=$root/build/sched_tile/4_place.odb
+placed=$(realpath -m "${1:-$root/build/sched_tile/4_place.odb}")
 if [ ! -f "$placed" ]; then
   echo "FAIL: $placed is missing"
   exit 1

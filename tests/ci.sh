@@ -54,6 +54,8 @@ step check_fails_on_bad_input tests/check_targets_negative.sh
 step early_tile verdict build/ci/early_tile.txt signoff/sched_tile.toml --early build/sched_tile/4_place.odb
 step abstract_tile make abstract LEVEL=sched_tile
 step synth_top make synth LEVEL=sched_top
+step port_budgets tests/port_budgets.sh build/sched_top/1_synth.v build/sched_tile build/ci/port_budgets
+step port_budgets_fails_on_bad_input tests/port_budgets_negative.sh build/sched_top/1_synth.v build/sched_tile build/ci/port_budgets_negative
 step early_top verdict build/ci/early_top.txt signoff/sched_top.toml --early build/sched_top/1_synth.v -D tile_views=build/sched_tile
 
 echo "ci: failed steps:${failures:- none}"

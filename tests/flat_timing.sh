@@ -5,14 +5,25 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# With --inputs the script prints the files it would read and stops
+inputs_only=0
+if [ "${1:-}" = --inputs ]; then
+  inputs_only=1
+  shift
+fi
+
+# Both levels hand off the database of the ECO stage, with its netlist and
+# parasitics
 level="${FLAT_LEVEL:-sched_top}"
 out="${1:-build/flat}"
 level_dir="${FLAT_DIR:-build/$level}"
 tile_dir="${TILE_BUILD_DIR:-build/sched_tile}"
-netlist="${FLAT_NETLIST:-$level_dir/6_final.v}"
-spef="${FLAT_SPEF:-$level_dir/6_final.spef}"
-tile_netlist="${FLAT_TILE_NETLIST:-$tile_dir/6_final.v}"
-tile_spef="${FLAT_TILE_SPEF:-$tile_dir/6_final.spef}"
+stage="${FLAT_STAGE:-7_eco}"
+tile_stage="${FLAT_TILE_STAGE:-7_eco}"
+netlist="${FLAT_NETLIST:-$level_dir/$stage.v}"
+spef="${FLAT_SPEF:-$level_dir/$stage.spef}"
+tile_netlist="${FLAT_TILE_NETLIST:-$tile_dir/$tile_stage.v}"
+tile_spef="${FLAT_TILE_SPEF:-$tile_dir/$tile_stage.spef}"
 view_dir="${FLAT_VIEW_DIR:-$tile_dir/views}"
 modes="${FLAT_MODES:-func shift}"
 corners="${FLAT_CORNERS:-SS FF}"
@@ -42,9 +53,17 @@ elif [ "$level" = sched_tile ]; then
 else
   fail "unknown level $level"
 fi
+if [ $inputs_only -eq 1 ]; then
+  echo "level         $level"
+  for file in $inputs; do
+    echo "input         $file"
+  done
+  echo "tile views    $view_dir"
+fi
 for file in $inputs; do
   [ -s "$file" ] || fail "no netlist or parasitics at $file"
 done
+[ $inputs_only -eq 0 ] || exit 0
 
 rm -rf "$out"
 mkdir -p "$out/netlists"

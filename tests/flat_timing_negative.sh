@@ -9,7 +9,7 @@ tile_dir="${1:-build/sched_tile}"
 out="${2:-build/flat_negative}"
 failed=0
 
-for file in "$tile_dir/6_final.v" "$tile_dir/6_final.spef"; do
+for file in "$tile_dir/7_eco.v" "$tile_dir/7_eco.spef"; do
   [ -s "$file" ] || { echo "flat timing negative: no $file to start from"; exit 1; }
 done
 rm -rf "$out"
@@ -37,8 +37,8 @@ expect_failure() {
 expect_failure no_spef "no netlist or parasitics at" FLAT_SPEF="$out/missing.spef"
 
 # Parasitics cut off after the first half of the nets
-lines=$(grep -n '^\*D_NET' "$tile_dir/6_final.spef" | awk -F: '{line[NR] = $1} END {print line[int(NR / 2)] - 1}')
-head -n "$lines" "$tile_dir/6_final.spef" > "$out/half.spef"
+lines=$(grep -n '^\*D_NET' "$tile_dir/7_eco.spef" | awk -F: '{line[NR] = $1} END {print line[int(NR / 2)] - 1}')
+head -n "$lines" "$tile_dir/7_eco.spef" > "$out/half.spef"
 expect_failure half_spef "drivers without parasitics" FLAT_SPEF="$out/half.spef"
 
 # A session that runs past its limit

@@ -200,7 +200,7 @@ CONFIG
   [ $status -eq 0 ] || fail "bench ended with status $status"
   grep -q "BENCH FAIL" "$out/run.log" && fail "the chain storm fails on the placed netlist"
   grep -qx "BENCH PASS" "$out/run.log" || fail "the chain storm does not pass on the placed netlist"
-  grep -qx "FIGURE issue_rate 8.0" "$out/run.log" || fail "the chain storm does not issue 8.0 ops per cycle"
+  grep -qx "FIGURE issue_rate 8.000" "$out/run.log" || fail "the chain storm does not issue 8.0 ops per cycle"
   [ -s "$out/activity.saif" ] || fail "no activity file"
   echo "top ir early: chain storm run in $((SECONDS - run_start)) s"
   activity="$out/activity.saif"

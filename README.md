@@ -162,7 +162,11 @@ netlist, and shows the project's own checks failing on bad inputs.
     make finish LEVEL=sched_tile       # tile clock tree, routing, fill and GDS
     make eco LEVEL=sched_tile          # scripted ECO on the routed tile
     make views LEVEL=sched_tile        # GDS, LEF, Liberty per corner, netlist, SPEF, SDC
-    make flat                          # flat timing of the whole block
+    make flat                          # flat timing of the whole block (the delivered 7_eco netlists and SPEF)
+    make check LEVEL=sched_top         # top targets: own chains, tile chains, floorplan (-o build/sched_top/4_place.odb checks without rebuilding)
+    make signoff                       # both levels rebuilt to the ECO's GDS, signed off and checked by the project's scripts (more than a day)
+    tests/port_budgets.sh              # the top's port budgets in the SDC against the constraints specification, section 3
+    tests/check_top_targets_negative.sh  # the top target check against bad copies of the placed top (about 35 min)
     make abstract LEVEL=sched_tile     # tile LEF and Liberty for the top
     make place LEVEL=sched_top         # top through placement
     make grt LEVEL=sched_top           # top global route and its slew repair (about 2 h)
