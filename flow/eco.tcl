@@ -107,11 +107,23 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # The SE pins of tile-r5 read 88 ps on estimated wires and 322 ps extracted,
 # so slew is repaired here on the extracted wires.
 repair_design -slew_margin 10
+
+# Paths still short after the swaps run through SLVT cells already (a wake_
+# input to the issue register missed by 2 to 3 ps in tile-r12 and tile-r13),
+# so they take larger cells. Sizing alone adds no cell to the routed tile.
+# It follows the slew repair, whose global-route trees do not follow the
+# pins of a resized cell, and comes before the hold cells.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -skip_size_down -max_passes 10
+puts "sizing: worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Hold, with the chain on a pin whose setup slack allows it
 set hold_prefix eco_hold

@@ -61,6 +61,20 @@ if {$level eq "sched_top"} {
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+# Buffers keep a site free on each side in the tile. Repair stacked about
+# fifteen wake-tag repeaters against one rail between two M5 straps, the
+# tile's worst static drop (tile-r12, 0.409% against 0.4%).
+if {$level eq "sched_tile"} {
+  set buffer_masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match BUF* [$master getName]]} {
+        lappend buffer_masters [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $buffer_masters -left 1 -right 1
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

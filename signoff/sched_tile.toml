@@ -6,10 +6,14 @@ include  = "signoff/sched_tile.limits.toml"
 design   = "designs/sched_tile.json"
 patience = 2
 
+# The tile's build folder; a trial build is signed off with -D tile_build=FOLDER
+[vars]
+tile_build = "build/sched_tile"
+
 [files]
-synth = "build/sched_tile/1_synth.v"
-odb   = "build/sched_tile/7_eco.odb"
-gds   = "build/sched_tile/7_eco.gds"
+synth = "$tile_build/1_synth.v"
+odb   = "$tile_build/7_eco.odb"
+gds   = "$tile_build/7_eco.gds"
 
 # Modes
 [[mode]]
