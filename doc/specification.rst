@@ -490,4 +490,5 @@ because at 4 a lone chain left its tile every few links and issued 0.91
 ops per cycle. The widths of ranks, steering counts and the threshold and
 occupancy registers follow ``ENTRIES`` (section 6.3), because at 9 and 10
 entries the top's 5-bit fields could not hold the admission limit. The
-netlist of the tile is unchanged, and the top's was rebuilt.
+netlist of the tile is unchanged, and the top was synthesized and placed
+again with it (run top-r26).

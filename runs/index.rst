@@ -151,6 +151,28 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 45,759 after the tree
      - 6,265
      - 51.8% after the tree
+   * - tile-r12
+     - sched_tile
+     - rebuilt with ``issue_wake_*`` at 520 ps; GDS and ECO, whole sign-off: SIGNOFF FAIL (slack, IR)
+     - -2.0 (sign-off, a ``wake_`` input to the issue register)
+     - -0.002
+     - 3.0 ps
+     - 0
+     - 0 router markers, deck passes
+     - 45,783 after the tree
+     - 6,236
+     - 51.8% after the tree
+   * - tile-r13
+     - sched_tile
+     - tile-r12 with buffer padding and the sizing ECO; GDS and ECO, whole sign-off: SIGNOFF PASS
+     - +10.4 (sign-off)
+     - 0.0
+     - 0.7 ps
+     - 0
+     - 0 router markers, deck passes
+     - 45,780 after the tree
+     - 6,238
+     - 51.8% after the tree
 
    * - top-r2
      - sched_top
@@ -450,6 +472,17 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 118,935 after the tree
      - 18,227
      - 45.9% after the tree
+   * - top-r26
+     - sched_top
+     - rebuilt with the RTL of commit cfef169 and tile-r12's abstract and views; placement, trees, target check, early IR; global route stopped at its 38th pass with 1 marker after 35
+     - -59.0 placed, -45.7 after the trees
+     - -1.3 placed, -4.1 after the trees
+     - 9.7 ps after the trees
+     - 1 marker after 35 passes, route not finished
+     - not routed
+     - 113,852 placed, 119,745 after the tree
+     - 18,277
+     - 45.9% after the tree
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, top-r13 and top-r14, which share the
@@ -548,6 +581,13 @@ drop inside the tiles.
      - 1.482%
      - 1.415%
      - 2.0%
+   * - top-r26, early
+     - sched_top
+     - top-r26, placed, RTL of commit cfef169, grid of commit eba9476 from the grid stage; the tiles' supply pins read 2.009% on VDD
+     - 67.84 (top cells) and 8 x 18.44 (tiles)
+     - 1.496%
+     - 1.328%
+     - 2.0%
 
 3 Comparisons
 =============
@@ -575,7 +615,7 @@ The records below compare figures of one database taken in two ways.
 
 ``runs/signoff.csv`` is written by the sign-off command itself
 (``signoff run CONFIG --record``), one row a figure of the level's last
-recorded whole run. It holds the tile's run on the ECO database of tile-r11
-(record tile-r11, sections 3 and 4, the same figures; the run of section 4
-reads SIGNOFF PASS). It also holds the top's whole run on the routed top-r23b (record
+recorded whole run. It holds the tile's run on the ECO database of tile-r13
+with the sizing step (record tile-r13, section 3), which reads SIGNOFF
+PASS. It also holds the top's whole run on the routed top-r23b (record
 top-r23, section 14), which reads SIGNOFF FAIL.

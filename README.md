@@ -11,136 +11,134 @@ there are no macros. The specification is in `doc/` (reStructuredText):
 `constraints.rst`, `floorplan.rst`, `integration.rst` and
 `design_review.rst`.
 
-![Routed tile in the frozen outline after the ECO, run tile-r9](runs/img/tile_r9_eco.png)
+![Routed tile after the ECO, run tile-r13](runs/img/tile_r13_eco.png)
 
-The design is **not signed off**; the tile is. The tile is routed to GDS
-in its frozen outline with an ECO round (runs tile-r9 and tile-r11, the
-same build), and with its `tile_id` and `grp_` inputs budgeted at 330 ps
-from the top's broadcast copies below the columns its whole sign-off run
-reads **SIGNOFF PASS** (tile-r11 at commit fdc6b56: 26 items passed, setup
-+7.6 ps, hold +9.8 ps). The top (run top-r23b) places at -47.4 ps, reads
--67.6 ps after its clock trees on estimated parasitics and -65.8 ps on its
-timing-driven global route after slew repair, with no overflow. Its
-detailed route was capped at two passes to reach the GDS within one
-session (commit 6ceccc8): all nets are routed but 196,264 violations are
-left, nearly all on M2 to M4 in the strip's crowded band. The top has been
-taken through fill and GDS with the tiles merged (commit 339d018), the
-scan shift of every chain on the routed netlists passes, flat timing of
-the routed top reads -188.8 ps at SS in func, and its whole sign-off run
-(commit 8813881, about five hours) reads **SIGNOFF FAIL**: routing, clocks
-and electrical failed, size, IR, design rules, layout versus schematic and
-slack are open, and 21 checks passed, among them the gate-level bench,
-equivalence, crossings, grid, placement and power (runs/top-r23, section
-14; every miss is in `signoff/pending`). top-r24,
-built with the new grid of commit ae9f8fd, repeats top-r23b's placement
-and trees exactly, and its global route with the repair in a stage of its
-own (commit d864619) has no overflow and reads -159.6 ps at one broadcast
-copy. Half of top-r23b's router markers in the crowded band lie beside
-the grid's via stacks from the rails to M7, so from commit eba9476 the
-top's grid below M7 is the tile's; on top-r24's trees (top-r25) its global
-route has no overflow and reads -79.4 ps after the repair, its early IR
-run reads 1.482% on VDD, and its first detailed-route pass, stopped at 30%
-for memory, had a tenth fewer markers than top-r23b's at that point. The
-RTL is frozen at commit fa81f1b, with one later change to the tile's
-pick and entry stages at commit 7ff397c (specification, section 9.3).
+The design is **not signed off**. The RTL changed at commit cfef169
+(specification, section 9.3): counts taken from a producer one or more
+groups earlier are one lower, so eight chains of single-cycle ops with
+links one or two groups apart now issue 8.0 ops per cycle (5.0 and 6.36
+before), `LEAVE_THRESHOLD` resets to 6, so a lone chain issues 1.0 op per
+cycle (0.91 before), and the top's widths follow `ENTRIES`, so sizes 9
+and 10 build. The tile's `issue_wake_*` budget is re-derived from the
+frozen outline as 520 ps (was 420 ps, constraints specification, 4.2).
+
+The tile was rebuilt against that budget and is **signed off**: with one
+site of padding beside every buffer in detailed placement and a sizing
+step in its ECO (commit 23055ea), its whole sign-off run reads **SIGNOFF
+PASS** (tile-r13 at commit 23055ea: 26 items passed, setup +10.4 ps, hold
++0.7 ps, static drop 0.344% on VDD). The first rebuild with the tile's
+flow as it was, tile-r12, missed setup by 2.0 ps and the IR limit with
+0.409%.
+
+The top was rebuilt with the new RTL as run top-r26 (commit cfef169, on
+tile-r12's abstract and views): it places at -59.0 ps, reads -45.7 ps
+after its clock trees on estimated parasitics, and its global route was
+stopped in its 38th pass with one congestion marker left. Its early IR
+run reads 1.496% on VDD for the top's cells against 2.0%, and its target
+check passes every floorplan target and fails only the chain length
+(1,258 and 1,259 flops against about 1,200). It has not been detail-routed
+or signed off. The last routed top, top-r23b with the RTL before commit
+cfef169 and its detailed route capped at two passes, reads **SIGNOFF FAIL**
+in its whole sign-off run (commit 8813881): routing, clocks and electrical
+failed, size, IR, design rules, layout versus schematic and slack are open,
+and 21 checks passed (runs/top-r23, section 14). top-r25 showed that with
+the tile's grid below M7 (commit eba9476) the top's global route has no
+overflow and its first detailed-route pass leaves a tenth fewer markers.
+The top is next placed on tile-r13, the tile that is signed off. Every
+miss is in `signoff/pending`. Chains with in-group links one case in four
+issue 2.394 ops per cycle against 3.297 before commit cfef169; no
+requirement covers them, and the slowdown has not been analysed beyond
+the share of links across tiles (85%).
 
 ## Targets and results
 
 The figures come from the runs named, whose records are in `runs/`. The
-bench and coverage results are from commit 7ff397c and the bench of
-860839a, the top mutant results from commit 75a116d (RTL of fa81f1b), the
-tile's from tile-r8 (tile RTL of 7ff397c, flow of f93cbe7 to 1a4e657,
-signed off at commit bb0c9d0), tile-r9 (the same RTL, flow of
-913fcf4, signed off at commit 0d68909) and tile-r11 (the same build with
-the constraints of dce556e, whole sign-off runs at commits e8fa76a and
-fdc6b56, the second reading SIGNOFF PASS), and the top's from top-r9 (RTL of
-fa81f1b, flow of 2deea0f), top-r16 and top-r17 (the same RTL with the
-tile abstract of tile-r8), top-r19 (the same RTL with the tile of
-tile-r9 and the flow of commit 0d68909) and top-r20 (the same RTL and
-tile, placed with the flow of commit 25af105 and taken through the trees
-and global route with that of commit 7c8b905) and top-r21 (the same RTL
-and tile, placed with the flow of commit bba9193 and taken through the
-trees and global route with that of commit 2be564f), top-r23b (the same
-RTL and tile, with the flow of commit 20c1ff8 but for comments, and the
-timing-driven global route of commit 0e85428, the repair of the trial
-that commit d864619 makes a stage, the detailed route of commit 6ceccc8
-capped at two passes, the finish stage and scan shift check of commit
-339d018, the flat timing of commits 339d018 and 18a7f02 and the whole
-sign-off runs named in its record, the last at commit 8813881), top-r24
-(the same with the flow of commit ae9f8fd, through the trees), top-r25
-(top-r24's trees with the grid of commit eba9476, through global route
-and repair) and
-top-r23 (the same at density 0.35), and the top's early IR runs from
-top-ir2 to top-ir6 (top-ir6 on top-r23b's placement with the grid of
-commit ae9f8fd laid again by a trial script).
+bench, coverage and top mutant results are from commit d08a82f (RTL of
+cfef169, bench of d08a82f). The tile's are from tile-r12 (RTL of
+cfef169's tile, constraints of e9c3f63, flow of tile-r11, sign-off at
+d08a82f) and tile-r13 (the same with the flow of commit 23055ea, sign-off
+at commit 23055ea). The top's current figures are from top-r26 (RTL,
+constraints and flow of commit cfef169, target check of commit 17f2047),
+and its routed and signed-off figures from top-r23b (RTL of fa81f1b, flow
+of commit 20c1ff8 with the later stages named in its record, whole
+sign-off at commit 8813881). Earlier runs are in `runs/index.rst`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Issue rate, chain-storm workload | 8.0 ops per cycle | 8.0 | bench `+test=workload` |
-| Dispatch to issue, ready op | at most 8 cycles | 7 on an idle tile, 8 at most seen | bench `+test=mixed` |
-| Bench, twelve runs against the model | all pass | all pass | `signoff --only bench` |
-| Line and branch coverage, both levels | 90% | 100% and 100% | `signoff --only coverage` |
+| Issue rate, chain storms | 8.0 ops per cycle | 8.000 for eight chains of single-cycle ops with links one and two groups apart (5.019 and 6.371 with the RTL before cfef169) and for the chain storm with full tiles (links three groups apart); `FIGURE issue_rate` is the lowest | bench `+test=workload` |
+| Lone chain at the reset register values | 1.0 op per cycle | 1.000 (0.902 before cfef169) | bench `+test=group_chain` |
+| Chains with in-group links (no bar) | measured | 2.394 ops per cycle, 3.297 before cfef169, with 85% of the links across tiles | bench `+test=mixed` |
+| Dispatch to issue, ready op | at most 8 cycles | 7 for every op of the storms with links one and two groups apart and on an idle tile, 8 at most seen | bench |
+| Bench, twelve runs against the model | all pass | 16 of 16 items | `signoff --only bench` |
+| Line and branch coverage, both levels | 90% | 100% and 100% (top: 947 lines, 193 branches) | `signoff --only coverage` |
+| Sizes `ENTRIES` = 6 to 10 | every size builds | 8, 9 and 10 pass eleven runs each, with admission limits 29, 33 and 37 | `tests/entries_range.sh` (CI) |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20; the five survivors cannot change an output (tb/README.rst, section 8) | `signoff --only mutants` |
-| Mutants caught, tile | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (1 more proved equivalent, mutant 12 set aside by the command's rule) | tile-r9, whole sign-off |
-| Tile setup, routed, SS func | met | +7.6 ps after the ECO with `tile_id` and `grp_` at 330 ps (-60.3 ps at 400 ps in tile-r9) | tile-r11, whole sign-off of the ECO database |
-| Tile hold, routed, every corner | met | 9.8 ps | tile-r11, whole sign-off of the ECO database |
-| Tile slew | 0.32 ns | met after the ECO | tile-r9, whole sign-off of the ECO database |
-| Tile routing, DRC, LVS, equivalence | no violation | pass | tile-r9, whole sign-off of the ECO database |
-| Tile gate-level bench | all pass | all pass (24 items) | tile-r9, whole sign-off of the ECO database |
-| Top WNS after placement, SS func | at or above -50 ps | -47.4 ps with the anchor fields as grids at density 0.45 (-80.9 ps at 0.35 in top-r23; -89.2 ps in top-r21) | top-r23b |
-| Top WNS after the clock tree, SS func | met | -67.6 ps on estimated parasitics (TNS -2.2 ns, hold met with 9.8 ps), worst at the tiles' `scan_in` pins fed by the top's chains, with the copies' clock offsets; registers 598.9 to 771.0 ps; 387 pins above the slew limit (-123.7 ps in top-r21) | top-r23b |
-| Tile utilization | 52% after routing | 51.8% after the tree in the frozen outline (floorplan specification, 2.5) | tile-r9 |
-| SLVT share | at most 35% | 26.2% after the tree (tile), 5.4% after placement (top) | tile-r11, top-r23b |
-| Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 45,759 after the tree | tile-r9 |
-| Top cells | 19,000 planned, at most 57,000 synthesized | 88,725 synthesized | top-r19 |
-| Scan chains | at most about 1,200 flops | tile 859 to 860; top up to 1,260 | tile-r8, top-r23b |
-| Scan shift of the whole block | every chain shifts | 45 chains pass on the routed top-r23b with tile-r11's routed netlist (reduced netlists in Icarus, 353 s); on top-r21's trees also in Verilator with the full netlists | top-r23b (record top-r23, section 8), scan-top-r1 |
-| Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8, `tests/scan_shift.sh` on `7_eco.v` with its SPEF |
-| Static IR drop, tile | 0.4% | 0.337% VDD, 0.357% VSS at 18.44 mW | tile-r9, whole sign-off of the ECO database |
-| Static IR drop, top | 2.0% | sign-off on the routed top-r23b (M8 and M9 straps of 1.6 um, router shorts): 3.156% VDD, 3.005% VSS; early run on the placed top at the bump map: 1.482% VDD, 1.415% VSS with the grid of commit eba9476 (the tile's grid below M7), 1.287% and 1.312% with only the 2.0 um M8 and M9 straps of commit ae9f8fd, 2.192% and 1.962% with the grid of top-r23b | top-r23b (record top-r23, section 14), top-r25, top-ir6, top-ir5 |
-| Flat timing | recorded | routed top-r23b with tile-r11, one tile flat a session: -188.8 ps at SS in func (the top's own paths in the strip's crowded band), hold -38.8 to -55.2 ps, paths across a tile's pins -49.6 to -121.1 ps (func at SS, every tile); func at FF meets setup with hold at -34.2 ps, and shift misses hold by up to 81.3 ps (four tiles run in every mode and corner) | top-r23b (record top-r23, section 9) |
+| Mutants caught, tile | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 more proved equivalent) | tile-r13, whole sign-off |
+| Tile setup, routed, SS func | met | +10.4 ps (-2.0 ps in tile-r12 before the sizing ECO) | tile-r13, whole sign-off of the ECO database |
+| Tile hold, routed, every corner | met | 0.7 ps at FF | tile-r13, whole sign-off of the ECO database |
+| Tile `issue_wake_*` at 520 ps | met | +69.6 ps | tile-r12, on the sign-off's parasitics |
+| Tile slew | 0.32 ns | met, worst 0.294 ns | tile-r13, whole sign-off of the ECO database |
+| Tile routing, DRC, LVS, equivalence, gate-level bench | no violation, all pass | pass (24 gate-level items) | tile-r13, whole sign-off of the ECO database |
+| Static IR drop, tile | 0.4% | 0.344% VDD, 0.359% VSS at 18.50 mW (0.409% on VDD in tile-r12, before the buffer padding) | tile-r13, whole sign-off of the ECO database |
+| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed | tile-r13, whole sign-off of the ECO database |
+| Tile utilization | 52% after routing | 51.8% after the tree in the frozen outline (floorplan specification, 2.5) | tile-r13 |
+| SLVT share | at most 35% | 27.4% after the tree (tile), 5.2% after placement (top) | tile-r13, top-r26 |
+| Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 45,780 after the tree | tile-r13 |
+| Top cells | 19,000 planned, at most 57,000 synthesized | 89,092 synthesized | top-r26 |
+| Top WNS after placement, SS func | at or above -50 ps | -59.0 ps (steering registers to the broadcast copy below column B) | top-r26 |
+| Top WNS after the clock tree, SS func | met | -45.7 ps on estimated parasitics (TNS -4.06 ns, hold met with 9.7 ps), worst at `cmpl_tag[0]` to its pin register | top-r26 |
+| Top global route | no overflow | not finished: 1 congestion marker after 35 rip-up passes, stopped in the 38th; top-r25 had none after 22 | top-r26 (record top-r26, section 4) |
+| Top detailed route | no violation | not run with the RTL of cfef169; top-r23b was capped at two passes and left 196,264 violations, nearly all on M2 to M4 in the strip's crowded band | top-r23b (record top-r23, sections 6 and 13) |
+| Top targets: floorplan, chains, tile chains | all hold | every floorplan target holds (channels 10.8 um, notch 24.0%, pins on their sides, signals to M7, notch blocked) and every chain rule but the length, in func and shift | top-r26, `make check LEVEL=sched_top` |
+| Scan chains | at most about 1,200 flops | tile 859 to 860; top 1,258 to 1,259 | tile-r13, top-r26 |
+| Top port budgets | as the constraints specification, section 3 | 14 rows, 5,958 port checks over three modes, all as in the table | `tests/port_budgets.sh` (CI) |
+| Scan shift of the whole block | every chain shifts | 45 chains pass on the routed top-r23b with tile-r11's routed netlist | top-r23b (record top-r23, section 8) |
+| Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8 |
+| Static IR drop, top | 2.0% | early run on top-r26's placement: 1.496% VDD, 1.328% VSS for the top's cells, 2.009% VDD at the supply pins of u_tile6 (reported, not judged by the early check); sign-off on the routed top-r23b with the grid before commit ae9f8fd: 3.156% VDD, 3.005% VSS | top-r26, top-r23b (record top-r23, section 14) |
+| Flat timing | recorded | routed top-r23b with tile-r11: -188.8 ps at SS in func, paths across a tile's pins -49.6 to -121.1 ps, hold down to -55.2 ps; shift misses hold by up to 81.3 ps | top-r23b (record top-r23, section 9) |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
-| Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed (the run before, with the stale pending row for setup, read SIGNOFF FAIL on that row alone) | tile-r11 |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the routed top-r23b: routing (53,644 shorts), clocks (port register skew 124.5 ps against 50 ps), electrical (1,896 slew pins at SS, four scan inputs without a port buffer) failed; size, IR (3.156%), design rules (16,454 markers in 528 windows), layout versus schematic (1,393 shorts) and slack (-188.8 ps, hold -68.4 ps in shift) open; 21 checks pass | top-r23b (record top-r23, section 14) |
-| Top global route | no overflow | 0 after 20 passes on the trees' database, timing-driven and resistance-aware, reading -68.2 ps on its parasitics with 841 pins above the slew limit, and -65.8 ps with 74 after the slew repair in a session of its own (hold -31.5 ps); -485.4 ps when not timing-driven | top-r23b |
-| Top detailed route | no violation | capped at two passes (about 2 h each on twelve threads): all nets routed, 196,264 violations left, nearly all on M2 to M4 in the strip's crowded band; with the tile's grid below M7, 74,394 markers at 30% of the first pass against 82,662 (stopped there) | top-r23b (record top-r23, sections 6 and 13), top-r25 |
+| Whole sign-off, top | SIGNOFF PASS | not run with the RTL of cfef169; SIGNOFF FAIL on the routed top-r23b: routing, clocks and electrical failed, size, IR, DRC, LVS and slack open, 21 checks pass | top-r23b (record top-r23, section 14) |
 
 ## Status
 
 Closed: the specification with the review table, the reference model,
-the RTL of both levels (frozen at fa81f1b, one tile change at 7ff397c
-with its reason), the self-checking testbench
-with full line and branch coverage, the four-state reset check,
-constraints for both modes, the flow through placement at both levels,
-scan chains stitched by placement at both levels with the gate-level shift
-check and the shift power comparison, the tile's clock tree, routing,
-fill, GDS and ECO stage, the tile's view target (`make views`), the
-whole block's gate-level scan shift check (`tests/scan_shift_top.sh`, run
-on the routed top), the top's clock trees, global route and repair stages
-(run on top-r23b's placement to a route without overflow), the top's
-detailed route, finish and GDS stages (run once on top-r23b, the detailed
-route capped at two passes), the top's ECO stage (`make eco
-LEVEL=sched_top`, not yet run) and view stage, the flat timing script (run
-on the routed top), the IR feed points of the top's bump map and the early
-top IR check (`make ir-early`, run on top-r19 to top-r25), the top's grid
-with 2.0 um straps on M8 and M9 and the tile's grid below M7, whole
-sign-off runs of the tile and of the top (the top's to its verdict,
-SIGNOFF FAIL, with every miss on the pending list), the
-tile's IR drop, the frozen outline, derived and built by the flow, and the
-tile's sign-off (SIGNOFF PASS, tile-r11).
+the RTL of both levels (frozen at fa81f1b, with the tile change of
+7ff397c and the mends of cfef169, each with its reason in the
+specification, section 9.3), the self-checking testbench with the chain
+storms, the lone chain and full line and branch coverage, the runs at
+other segment sizes, the four-state reset check, constraints for both
+modes with the port budget check, the flow through placement at both
+levels, scan chains stitched by placement at both levels with the
+gate-level shift check and the shift power comparison, the tile's clock
+tree, routing, fill, GDS, ECO and view stages, the tile's sign-off
+against the budget derived from the frozen outline (SIGNOFF PASS,
+tile-r13), the top's
+target check (run on top-r26), the whole block's gate-level scan shift
+check (run on the routed top-r23b), the top's clock trees, global route
+and repair stages, the top's detailed route, finish and GDS stages (run
+once on top-r23b, the detailed route capped at two passes), the top's ECO
+stage (`make eco LEVEL=sched_top`, not yet run) and view stage, the flat
+timing script (run on the routed top-r23b), the early top IR check, the
+top's grid, the `make signoff` target (not yet run to its end), and the
+frozen outline, derived and built by the flow.
 
-Open, each listed in `signoff/pending`: the top's size against the
-sign-off limit, the top's detailed route, routing, design rule and
-layout-versus-schematic checks (196,264 router violations left in the
-strip's crowded band after two passes; top-r25 with the tile's grid below
-M7 is routed globally and its detailed route not yet run to its end), the
-top's timing (-79.4 ps on top-r25's repaired global route; -188.8 ps on
-the routed top-r23b at SS in func, hold down to -68.4 ps in shift), its
-slew, capacitance and port buffers, its port registers' clock skew, the
-top's IR (3.156% in sign-off on the routed top-r23b with the old grid;
-1.482% in the early run with the grid of commit eba9476), the top's chain
-length, the flat timing, and the top's sign-off (SIGNOFF FAIL on top-r23b,
-record top-r23, section 14). The top's ECO stage has not run.
+Open: the top's rebuild on tile-r13 (top-r26 was placed on tile-r12, and
+its global route was stopped before it ended). Open and listed in
+`signoff/pending`: the top's size against
+the sign-off limit, the top's detailed route and the routing, design rule
+and layout-versus-schematic checks that follow from it (top-r26 is not yet
+detail-routed; top-r23b left 196,264 router violations after two passes),
+the top's timing (-45.7 ps after top-r26's trees; -188.8 ps on the routed
+top-r23b at SS in func, hold down to -68.4 ps in shift with `axi_rst_n`
+then timed against `clk`), its slew, capacitance and port buffers, its
+port registers' clock skew, the top's IR (3.156% in sign-off on top-r23b;
+1.496% for the top's cells and 2.009% at tile 6's supply pins in the early
+run on top-r26), the top's chain length, the flat timing, and the top's
+sign-off. The top's ECO stage has not run, and the top's sign-off
+configuration reads the finish stage's database (`6_final`) until it does.
+Scripts kept for earlier layouts: `flow/top_regrid.tcl` rebuilds the
+top's grid on a placed database and ran on top-r24's trees at commit
+eba9476 (top-r25), before top-r26 laid that grid from the grid stage.
 
 ## Tools
 
