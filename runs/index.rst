@@ -474,11 +474,11 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 45.9% after the tree
    * - top-r26
      - sched_top
-     - rebuilt with the RTL of commit cfef169 and tile-r12's abstract and views; placement, trees, target check, early IR; global route stopped at its 38th pass with 1 marker after 35
+     - rebuilt with the RTL of commit cfef169 and tile-r12's abstract and views; placement, trees, target check, early IR; global route stopped in its 44th pass with 1 marker after 35 and 40
      - -59.0 placed, -45.7 after the trees
      - -1.3 placed, -4.1 after the trees
      - 9.7 ps after the trees
-     - 1 marker after 35 passes, route not finished
+     - 1 marker after 40 passes, route not finished
      - not routed
      - 113,852 placed, 119,745 after the tree
      - 18,277

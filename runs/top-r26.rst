@@ -93,15 +93,16 @@ The timing-driven global route (``flow/top_global_route.tcl``, six
 threads) started at 18:48 on the trees' database. Its congestion markers
 after every fifth rip-up pass are listed below.
 
-=========== ======= ======= ======= ======= ======= ======= =======
-Pass        5       10      15      20      25      30      35
-=========== ======= ======= ======= ======= ======= ======= =======
-markers     758     210     112     89      10      4       1
-=========== ======= ======= ======= ======= ======= ======= =======
+=========== ======= ======= ======= ======= ======= ======= ======= =======
+Pass        5       10      15      20      25      30      35      40
+=========== ======= ======= ======= ======= ======= ======= ======= =======
+markers     758     210     112     89      10      4       1       1
+=========== ======= ======= ======= ======= ======= ======= ======= =======
 
 The passes slowed from about 2 to about 9 minutes each as the last
-markers were ripped up, and the route was stopped in its 38th pass (of
-50), so it has no result: no timing on its parasitics, no repair stage and
+markers were ripped up. The last marker stayed from pass 35 to pass 40,
+and the route was stopped in its 44th pass (of 50), after 3 h, so it has
+no result: no timing on its parasitics, no repair stage and
 no detailed route. top-r25 reached no
 overflow after 22 passes on top-r23b's placement.
 

@@ -33,7 +33,7 @@ flow as it was, tile-r12, missed setup by 2.0 ps and the IR limit with
 The top was rebuilt with the new RTL as run top-r26 (commit cfef169, on
 tile-r12's abstract and views): it places at -59.0 ps, reads -45.7 ps
 after its clock trees on estimated parasitics, and its global route was
-stopped in its 38th pass with one congestion marker left. Its early IR
+stopped in its 44th pass with one congestion marker left. Its early IR
 run reads 1.496% on VDD for the top's cells against 2.0%, and its target
 check passes every floorplan target and fails only the chain length
 (1,258 and 1,259 flops against about 1,200). It has not been detail-routed
@@ -87,7 +87,7 @@ sign-off at commit 8813881). Earlier runs are in `runs/index.rst`.
 | Top cells | 19,000 planned, at most 57,000 synthesized | 89,092 synthesized | top-r26 |
 | Top WNS after placement, SS func | at or above -50 ps | -59.0 ps (steering registers to the broadcast copy below column B) | top-r26 |
 | Top WNS after the clock tree, SS func | met | -45.7 ps on estimated parasitics (TNS -4.06 ns, hold met with 9.7 ps), worst at `cmpl_tag[0]` to its pin register | top-r26 |
-| Top global route | no overflow | not finished: 1 congestion marker after 35 rip-up passes, stopped in the 38th; top-r25 had none after 22 | top-r26 (record top-r26, section 4) |
+| Top global route | no overflow | not finished: 1 congestion marker after 35 and after 40 rip-up passes, stopped in the 44th; top-r25 had none after 22 | top-r26 (record top-r26, section 4) |
 | Top detailed route | no violation | not run with the RTL of cfef169; top-r23b was capped at two passes and left 196,264 violations, nearly all on M2 to M4 in the strip's crowded band | top-r23b (record top-r23, sections 6 and 13) |
 | Top targets: floorplan, chains, tile chains | all hold | every floorplan target holds (channels 10.8 um, notch 24.0%, pins on their sides, signals to M7, notch blocked) and every chain rule but the length, in func and shift | top-r26, `make check LEVEL=sched_top` |
 | Scan chains | at most about 1,200 flops | tile 859 to 860; top 1,258 to 1,259 | tile-r13, top-r26 |
