@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $num_threads
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_eco"}]
 set view_dir $build_dir/views
 file mkdir $view_dir
 

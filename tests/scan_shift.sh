@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist="${1:-build/sched_tile/6_final.v}"
+netlist="${1:-build/sched_tile/7_eco.v}"
 out="${2:-build/scan_shift}"
 top=sched_tile
 start=$SECONDS

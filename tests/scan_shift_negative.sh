@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-netlist="${1:-build/sched_tile/6_final.v}"
+netlist="${1:-build/sched_tile/7_eco.v}"
 out="${2:-build/scan_shift_negative}"
 failed=0
 

@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-top_netlist="${1:-build/sched_top/6_final.v}"
+top_netlist="${1:-build/sched_top/7_eco.v}"
 tile_netlist="${2:-build/sched_tile/7_eco.v}"
 out="${3:-build/scan_top/shift}"
 top=sched_top

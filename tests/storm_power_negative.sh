@@ -5,8 +5,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-netlist="${1:-build/sched_tile/6_final.v}"
-spef="${2:-build/sched_tile/6_final.spef}"
+netlist="${1:-build/sched_tile/7_eco.v}"
+spef="${2:-build/sched_tile/7_eco.spef}"
 activity="${3:-build/storm_power/activity.saif}"
 out="${4:-build/storm_power_negative}"
 failed=0

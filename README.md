@@ -134,8 +134,9 @@ then timed against `clk`), its slew, capacitance and port buffers, its
 port registers' clock skew, the top's IR (3.156% in sign-off on top-r23b;
 1.496% for the top's cells and 2.009% at tile 6's supply pins in the early
 run on top-r26), the top's chain length, the flat timing, and the top's
-sign-off. The top's ECO stage has not run, and the top's sign-off
-configuration reads the finish stage's database (`6_final`) until it does.
+sign-off. The top's ECO stage has not run; the top's sign-off
+configuration reads its database (`7_eco`), as the tile's does, so a
+whole top sign-off needs `make eco LEVEL=sched_top` first.
 Scripts kept for earlier layouts: `flow/top_regrid.tcl` rebuilds the
 top's grid on a placed database and ran on top-r24's trees at commit
 eba9476 (top-r25), before top-r26 laid that grid from the grid stage.
