@@ -474,14 +474,25 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 45.9% after the tree
    * - top-r26
      - sched_top
-     - rebuilt with the RTL of commit cfef169 and tile-r12's abstract and views; placement, trees, target check, early IR; global route stopped in its 44th pass with 1 marker after 35 and 40
+     - rebuilt with the RTL of commit cfef169 and tile-r12's abstract and views; placement, trees, target check, early IR; global route stopped in its 44th pass with 1 marker after 35 and 40, and run again to its 50th pass with that marker left
      - -59.0 placed, -45.7 after the trees
      - -1.3 placed, -4.1 after the trees
      - 9.7 ps after the trees
-     - 1 marker after 40 passes, route not finished
+     - 1 marker after 50 passes
      - not routed
      - 113,852 placed, 119,745 after the tree
      - 18,277
+     - 45.9% after the tree
+   * - top-r27
+     - sched_top
+     - placed again with the RTL of commit cfef169 on tile-r13's abstract and views; placement, trees, target check, early IR, global route and its repair
+     - -53.2 placed, -39.0 after the trees, -74.5 after the route's repair
+     - -1.0 placed, -1.4 after the trees, -10.1 after the route's repair
+     - 4.7 ps after the trees, -30.6 ps at SS after the route's repair
+     - 0 (26 passes)
+     - not routed
+     - 113,850 placed, 119,997 after the tree
+     - 18,306
      - 45.9% after the tree
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
@@ -587,6 +598,13 @@ drop inside the tiles.
      - 67.84 (top cells) and 8 x 18.44 (tiles)
      - 1.496%
      - 1.328%
+     - 2.0%
+   * - top-r27, early
+     - sched_top
+     - top-r27, placed on tile-r13's abstract, RTL of commit cfef169, grid of commit eba9476; the tiles' supply pins read 2.009% on VDD
+     - 67.90 (top cells) and 8 x 18.44 (tiles)
+     - 1.495%
+     - 1.342%
      - 2.0%
 
 3 Comparisons

@@ -113,3 +113,34 @@ top-r26 was placed on tile-r12, whose sign-off failed. The tile that is
 signed off is tile-r13, whose placement differs, so the top is placed
 again on tile-r13's abstract and views, with this record's RTL and flow,
 before its route is judged.
+
+6 The global route run again to its end
+=======================================
+
+To learn whether the last marker of section 4 would clear, the route
+stage (``flow/top_global_route.tcl`` of commit 2712883, six threads, the
+same thread count) was run again on a copy of top-r26's input
+(``5_0_tile_obs.odb``, with tile-r12's views) in a build folder of its
+own, while top-r27 was placed. It repeated the first run's marker counts
+(758, 210, 112, 89 after 5 to 20 passes, 1 after 35 and 40) and ran all
+50 passes in 3 h 52 min. The last report, after the 50th pass, is the
+same marker as after the 35th::
+
+    violation type: Horizontal congestion
+        srcs: net:grp_count\[33\] net:net67164
+        comment: capacity:0 usage:2 overflow:2
+        bbox = (433.2000, 131.1000) - (433.7700, 131.6700) on Layer -
+
+    [INFO GRT-0018] Total wirelength: 3783067 um
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+The two nets join the strip to tile 2's and tile 3's bottom-edge pins at
+x = 458 um (``grp_count[33]`` from an inverter under tile 2 to both
+tiles' ``grp_count[1]``, ``net67164`` from a repeater under tile 2 to one
+in the channel above it) and jog across tile 2, where no horizontal layer
+is open (the final report puts the overflow of 2 on M6, which the tiles'
+obstruction closes over tile 2). The route's wire
+grew to 3,783,067 um against 3,283,891 um for top-r27's route, which ended
+without overflow after 26 passes (record top-r27, section 4). top-r26's
+placement is not used further.
+

@@ -30,22 +30,25 @@ PASS** (tile-r13 at commit 23055ea: 26 items passed, setup +10.4 ps, hold
 flow as it was, tile-r12, missed setup by 2.0 ps and the IR limit with
 0.409%.
 
-The top was rebuilt with the new RTL as run top-r26 (commit cfef169, on
-tile-r12's abstract and views): it places at -59.0 ps, reads -45.7 ps
-after its clock trees on estimated parasitics, and its global route was
-stopped in its 44th pass with one congestion marker left. Its early IR
-run reads 1.496% on VDD for the top's cells against 2.0%, and its target
-check passes every floorplan target and fails only the chain length
-(1,258 and 1,259 flops against about 1,200). It has not been detail-routed
-or signed off. The last routed top, top-r23b with the RTL before commit
+The top was rebuilt with the new RTL on the signed-off tile as run
+top-r27 (RTL of cfef169, flow of commit 2712883, on tile-r13's abstract
+and views): it places at -53.2 ps, reads -39.0 ps after its clock trees
+on estimated parasitics, and its global route ends without overflow after
+26 rip-up passes; after the route's slew repair it reads -74.5 ps (TNS
+-10.1 ns) and hold -30.6 ps on the route's parasitics, with 119 pins
+above the slew limit. Its early IR run reads 1.495% on VDD for the top's
+cells against 2.0%, and its target check passes every floorplan target
+and fails only the chain length (1,258 and 1,259 flops against about
+1,200). It has not been detail-routed or signed off. top-r26, the same
+RTL on tile-r12, kept one congestion marker over tile 2 to the route's
+50th pass. The last routed top, top-r23b with the RTL before commit
 cfef169 and its detailed route capped at two passes, reads **SIGNOFF FAIL**
 in its whole sign-off run (commit 8813881): routing, clocks and electrical
 failed, size, IR, design rules, layout versus schematic and slack are open,
 and 21 checks passed (runs/top-r23, section 14). top-r25 showed that with
 the tile's grid below M7 (commit eba9476) the top's global route has no
 overflow and its first detailed-route pass leaves a tenth fewer markers.
-The top is next placed on tile-r13, the tile that is signed off. Every
-miss is in `signoff/pending`. Chains with in-group links one case in four
+Every miss is in `signoff/pending`. Chains with in-group links one case in four
 issue 2.394 ops per cycle against 3.297 before commit cfef169; no
 requirement covers them, and the slowdown has not been analysed beyond
 the share of links across tiles (85%).
@@ -57,8 +60,8 @@ bench, coverage and top mutant results are from commit d08a82f (RTL of
 cfef169, bench of d08a82f). The tile's are from tile-r12 (RTL of
 cfef169's tile, constraints of e9c3f63, flow of tile-r11, sign-off at
 d08a82f) and tile-r13 (the same with the flow of commit 23055ea, sign-off
-at commit 23055ea). The top's current figures are from top-r26 (RTL,
-constraints and flow of commit cfef169, target check of commit 17f2047),
+at commit 23055ea). The top's current figures are from top-r27 (RTL of
+commit cfef169, constraints, flow and target check of commit 2712883),
 and its routed and signed-off figures from top-r23b (RTL of fa81f1b, flow
 of commit 20c1ff8 with the later stages named in its record, whole
 sign-off at commit 8813881). Earlier runs are in `runs/index.rst`.
@@ -82,19 +85,20 @@ sign-off at commit 8813881). Earlier runs are in `runs/index.rst`.
 | Static IR drop, tile | 0.4% | 0.344% VDD, 0.359% VSS at 18.50 mW (0.409% on VDD in tile-r12, before the buffer padding) | tile-r13, whole sign-off of the ECO database |
 | Whole sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 items passed | tile-r13, whole sign-off of the ECO database |
 | Tile utilization | 52% after routing | 51.8% after the tree in the frozen outline (floorplan specification, 2.5) | tile-r13 |
-| SLVT share | at most 35% | 27.4% after the tree (tile), 5.2% after placement (top) | tile-r13, top-r26 |
+| SLVT share | at most 35% | 27.4% after the tree (tile), 6.0% after placement (top) | tile-r13, top-r27 |
 | Tile cells | 26,000 planned, at most 78,000 synthesized | 37,475 synthesized, 45,780 after the tree | tile-r13 |
-| Top cells | 19,000 planned, at most 57,000 synthesized | 89,092 synthesized | top-r26 |
-| Top WNS after placement, SS func | at or above -50 ps | -59.0 ps (steering registers to the broadcast copy below column B) | top-r26 |
-| Top WNS after the clock tree, SS func | met | -45.7 ps on estimated parasitics (TNS -4.06 ns, hold met with 9.7 ps), worst at `cmpl_tag[0]` to its pin register | top-r26 |
-| Top global route | no overflow | not finished: 1 congestion marker after 35 and after 40 rip-up passes, stopped in the 44th; top-r25 had none after 22 | top-r26 (record top-r26, section 4) |
+| Top cells | 19,000 planned, at most 57,000 synthesized | 89,092 synthesized | top-r27 (synthesis of top-r26) |
+| Top WNS after placement, SS func | at or above -50 ps | -53.2 ps (steering registers to the broadcast copy below column B) | top-r27 |
+| Top WNS after the clock tree, SS func | met | -39.0 ps on estimated parasitics (TNS -1.44 ns, hold met with 4.7 ps), worst at tile 3's scan outputs to `scan_out[13]` | top-r27 |
+| Top timing after the global route's repair, SS func | met | -74.5 ps (TNS -10.1 ns), hold -30.6 ps, 119 pins above the slew limit, on the route's parasitics | top-r27 (record top-r27, section 4) |
+| Top global route | no overflow | no overflow after 26 rip-up passes (top-r26 on tile-r12 kept one marker to the 50th) | top-r27 (record top-r27, section 4) |
 | Top detailed route | no violation | not run with the RTL of cfef169; top-r23b was capped at two passes and left 196,264 violations, nearly all on M2 to M4 in the strip's crowded band | top-r23b (record top-r23, sections 6 and 13) |
-| Top targets: floorplan, chains, tile chains | all hold | every floorplan target holds (channels 10.8 um, notch 24.0%, pins on their sides, signals to M7, notch blocked) and every chain rule but the length, in func and shift | top-r26, `make check LEVEL=sched_top` |
-| Scan chains | at most about 1,200 flops | tile 859 to 860; top 1,258 to 1,259 | tile-r13, top-r26 |
+| Top targets: floorplan, chains, tile chains | all hold | every floorplan target holds (channels 10.8 um, notch 24.0%, pins on their sides, signals to M7, notch blocked) and every chain rule but the length, in func and shift | top-r27, `make check LEVEL=sched_top` |
+| Scan chains | at most about 1,200 flops | tile 859 to 860; top 1,258 to 1,259 | tile-r13, top-r27 |
 | Top port budgets | as the constraints specification, section 3 | 14 rows, 5,958 port checks over three modes, all as in the table | `tests/port_budgets.sh` (CI) |
 | Scan shift of the whole block | every chain shifts | 45 chains pass on the routed top-r23b with tile-r11's routed netlist | top-r23b (record top-r23, section 8) |
 | Shift power per tile | below chain-storm power | 2.70 mW against 18.61 mW (sign-off power) | tile-r8 |
-| Static IR drop, top | 2.0% | early run on top-r26's placement: 1.496% VDD, 1.328% VSS for the top's cells, 2.009% VDD at the supply pins of u_tile6 (reported, not judged by the early check); sign-off on the routed top-r23b with the grid before commit ae9f8fd: 3.156% VDD, 3.005% VSS | top-r26, top-r23b (record top-r23, section 14) |
+| Static IR drop, top | 2.0% | early run on top-r27's placement: 1.495% VDD, 1.342% VSS for the top's cells, 2.009% VDD at the supply pins of u_tile6 (reported, not judged by the early check); sign-off on the routed top-r23b with the grid before commit ae9f8fd: 3.156% VDD, 3.005% VSS | top-r27, top-r23b (record top-r23, section 14) |
 | Flat timing | recorded | routed top-r23b with tile-r11: -188.8 ps at SS in func, paths across a tile's pins -49.6 to -121.1 ps, hold down to -55.2 ps; shift misses hold by up to 81.3 ps | top-r23b (record top-r23, section 9) |
 | Early sign-off, both levels | PARTIAL with nothing failed | passes | CI |
 | Whole sign-off, top | SIGNOFF PASS | not run with the RTL of cfef169; SIGNOFF FAIL on the routed top-r23b: routing, clocks and electrical failed, size, IR, DRC, LVS and slack open, 21 checks pass | top-r23b (record top-r23, section 14) |
@@ -113,7 +117,7 @@ gate-level shift check and the shift power comparison, the tile's clock
 tree, routing, fill, GDS, ECO and view stages, the tile's sign-off
 against the budget derived from the frozen outline (SIGNOFF PASS,
 tile-r13), the top's
-target check (run on top-r26), the whole block's gate-level scan shift
+target check (run on top-r27), the whole block's gate-level scan shift
 check (run on the routed top-r23b), the top's clock trees, global route
 and repair stages, the top's detailed route, finish and GDS stages (run
 once on top-r23b, the detailed route capped at two passes), the top's ECO
@@ -122,18 +126,19 @@ timing script (run on the routed top-r23b), the early top IR check, the
 top's grid, the `make signoff` target (not yet run to its end), and the
 frozen outline, derived and built by the flow.
 
-Open: the top's rebuild on tile-r13 (top-r26 was placed on tile-r12, and
-its global route was stopped before it ended). Open and listed in
+Open: the top's detailed route and everything after it on tile-r13
+(top-r27 is globally routed). Open and listed in
 `signoff/pending`: the top's size against
 the sign-off limit, the top's detailed route and the routing, design rule
-and layout-versus-schematic checks that follow from it (top-r26 is not yet
+and layout-versus-schematic checks that follow from it (top-r27 is not yet
 detail-routed; top-r23b left 196,264 router violations after two passes),
-the top's timing (-45.7 ps after top-r26's trees; -188.8 ps on the routed
+the top's timing (-39.0 ps after top-r27's trees and -74.5 ps after its
+global route's repair; -188.8 ps on the routed
 top-r23b at SS in func, hold down to -68.4 ps in shift with `axi_rst_n`
 then timed against `clk`), its slew, capacitance and port buffers, its
 port registers' clock skew, the top's IR (3.156% in sign-off on top-r23b;
-1.496% for the top's cells and 2.009% at tile 6's supply pins in the early
-run on top-r26), the top's chain length, the flat timing, and the top's
+1.495% for the top's cells and 2.009% at tile 6's supply pins in the early
+run on top-r27), the top's chain length, the flat timing, and the top's
 sign-off. The top's ECO stage has not run; the top's sign-off
 configuration reads its database (`7_eco`), as the tile's does, so a
 whole top sign-off needs `make eco LEVEL=sched_top` first.
