@@ -485,12 +485,12 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 45.9% after the tree
    * - top-r27
      - sched_top
-     - placed again with the RTL of commit cfef169 on tile-r13's abstract and views; placement, trees, target check, early IR, global route and its repair
+     - placed again with the RTL of commit cfef169 on tile-r13's abstract and views; placement, trees, target check, early IR, global route and its repair, one detailed-route pass on a copy
      - -53.2 placed, -39.0 after the trees, -74.5 after the route's repair
      - -1.0 placed, -1.4 after the trees, -10.1 after the route's repair
      - 4.7 ps after the trees, -30.6 ps at SS after the route's repair
      - 0 (26 passes)
-     - not routed
+     - 251,598 router violations after one pass
      - 113,850 placed, 119,997 after the tree
      - 18,306
      - 45.9% after the tree

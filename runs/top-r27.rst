@@ -131,3 +131,61 @@ These compare with top-r25's -79.4 ps, -14.5 ns, -34.6 ps of hold and 64
 slew pins after the same stage. The hold misses and the remaining slew
 pins are left to the top's ECO stage on the routed database, which has
 not run.
+
+5 Detailed route, first pass
+============================
+
+The detailed-route stage (``flow/top_detail_route.tcl`` of commit
+2712883, twelve threads, ``DRT_PASSES=1``) ran one pass on a copy of the
+repaired route in a build folder of its own, so that the flow's
+``5_2_route.odb`` was not written. The pass took 52 min (peak 33.9 GB)
+and left 251,598 violations, against 285,462 after top-r23b's first pass.
+Its progress lines, beside the earlier runs':
+
+================ ============== ============== ==============
+First pass       top-r23b       top-r25        top-r27
+================ ============== ============== ==============
+10% of workers   4,137          3,602          3,490
+20% of workers   35,556         32,234         33,644
+30% of workers   82,662         74,394         74,046
+40% of workers   85,277         not reached    77,177
+50% of workers   160,982        not reached    143,092
+100%, then       285,462        not reached    251,598
+the recheck
+================ ============== ============== ==============
+
+The router's table by layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   3970      0   2211      0    665      0    802      0
+    EOL                  0  15915      0   6107      0   3346      0    396      0    537      0     76
+    Metal Spacing      166   8021      0  11168      0   4591      0    465      0    662      0    152
+    Recheck              6   5501      0   3971      0   1996      0    746      0    304      0     41
+    Short                0  39426   2192  11906    284  11399    195   1126     98   4362     57    269
+    eolKeepOut           0  64914      0  19677      0  18487      0   2178      0   2832      0    375
+
+M2 holds 53% of them. The report lists at most 10,000 of each kind
+(60,480 entries); of those, 92% lie in the strip (y below 121 um) and
+77% between x = 350 and 550 um. Binned by 20 um over the strip below
+y = 100 um, against the share of each bin's area that top-r27's cells
+take after the trees (the same bins give 17 to 22 cell pins per um2 in
+the band's bins above 30%, supply pins included):
+
+=================== ====== ===================================
+Cells' area share   Bins   Listed violations per bin (mean)
+=================== ====== ===================================
+below 10%           61     5
+10% to 20%          4      97
+20% to 30%          14     244
+30% to 40%          11     475
+40% to 50%          39     859
+=================== ====== ===================================
+
+The worst bins (1,500 to 2,850 listed violations) lie at x = 400 to
+460 um, six of seven at 40% to 43%, where the group's routes rise to column B's
+broadcast copy and tile 2, so place alone does not account for them. The
+strip west of x = 240 um holds no cells below y = 100 um. The tile, which
+routes clean, has 23.1 cell pins per um2 of its core counted the same
+way, so pin density alone does not explain the band either. The first
+pass's count leaves no prospect of a clean route in the passes that
+remain, at the pace of top-r23b (196,264 after its second pass).

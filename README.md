@@ -39,7 +39,10 @@ on estimated parasitics, and its global route ends without overflow after
 above the slew limit. Its early IR run reads 1.495% on VDD for the top's
 cells against 2.0%, and its target check passes every floorplan target
 and fails only the chain length (1,258 and 1,259 flops against about
-1,200). It has not been detail-routed or signed off. top-r26, the same
+1,200). A first detailed-route pass on a copy of its route leaves
+251,598 router violations (top-r23b: 285,462), most of them on M2 in the
+strip's band at x = 350 to 550 um, so the band's density is the next
+item. It has not been detail-routed to the end or signed off. top-r26, the same
 RTL on tile-r12, kept one congestion marker over tile 2 to the route's
 50th pass. The last routed top, top-r23b with the RTL before commit
 cfef169 and its detailed route capped at two passes, reads **SIGNOFF FAIL**
@@ -92,7 +95,7 @@ sign-off at commit 8813881). Earlier runs are in `runs/index.rst`.
 | Top WNS after the clock tree, SS func | met | -39.0 ps on estimated parasitics (TNS -1.44 ns, hold met with 4.7 ps), worst at tile 3's scan outputs to `scan_out[13]` | top-r27 |
 | Top timing after the global route's repair, SS func | met | -74.5 ps (TNS -10.1 ns), hold -30.6 ps, 119 pins above the slew limit, on the route's parasitics | top-r27 (record top-r27, section 4) |
 | Top global route | no overflow | no overflow after 26 rip-up passes (top-r26 on tile-r12 kept one marker to the 50th) | top-r27 (record top-r27, section 4) |
-| Top detailed route | no violation | not run with the RTL of cfef169; top-r23b was capped at two passes and left 196,264 violations, nearly all on M2 to M4 in the strip's crowded band | top-r23b (record top-r23, sections 6 and 13) |
+| Top detailed route | no violation | first pass only: 251,598 violations, 53% on M2, most in the strip's band at x = 350 to 550 um; top-r23b was capped at two passes and left 196,264 | top-r27 (record top-r27, section 5), top-r23b (record top-r23, sections 6 and 13) |
 | Top targets: floorplan, chains, tile chains | all hold | every floorplan target holds (channels 10.8 um, notch 24.0%, pins on their sides, signals to M7, notch blocked) and every chain rule but the length, in func and shift | top-r27, `make check LEVEL=sched_top` |
 | Scan chains | at most about 1,200 flops | tile 859 to 860; top 1,258 to 1,259 | tile-r13, top-r27 |
 | Top port budgets | as the constraints specification, section 3 | 14 rows, 5,958 port checks over three modes, all as in the table | `tests/port_budgets.sh` (CI) |
