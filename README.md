@@ -166,7 +166,8 @@ on the placed tile, `signoff run --early` on the placed tile and on the
 top's synthesized netlist, the top's port budgets against the constraints
 specification, and shows the project's own checks failing on bad inputs.
 Dry runs of it on a clean clone with an empty HOME passed 16 of 16 steps
-in 35 minutes at commit 17f2047 and in 37 minutes at commit daee01b.
+in 35 minutes at commit 17f2047, in 37 minutes at commit daee01b and in
+47 minutes at commit abb62f8 (beside two global routes of the top).
 
     make place LEVEL=sched_tile        # tile through placement
     make finish LEVEL=sched_tile       # tile clock tree, routing, fill and GDS
