@@ -189,3 +189,20 @@ routes clean, has 23.1 cell pins per um2 of its core counted the same
 way, so pin density alone does not explain the band either. The first
 pass's count leaves no prospect of a clean route in the passes that
 remain, at the pace of top-r23b (196,264 after its second pass).
+
+6 Trial: a larger M2 reserve in the global route (stopped)
+==========================================================
+
+Since the first pass's violations lie mostly on M2, the route stage of
+commit 2712883 was run again on a copy of the trees' database with the
+M2 reserve raised from 0.25 to 0.5 (``GRT_ADJUSTMENTS="M2 0.5 M3 0.2 M4
+0.15 M5 0.1 M6 0.1 M7 0.0 M8 1.0"``, six threads, its own build folder),
+to move horizontal routes from M2 to M4 and M6 before a detailed pass.
+M2's derated tracks fell from 2,702,904 to 1,793,462. The route reported
+10,153 congestion markers after five passes (761 with the stage's
+reserves: 6,675 horizontal in the strip, 3,005 horizontal over tile 2)
+and 4,804 after ten (141), and was stopped in its eleventh pass, since it
+would not end without overflow within the stage's 50 passes. The strip's
+horizontal routes need M2's tracks; the detailed route's load on M2 in
+the band is to be lowered by placement, not by the global route's
+reserve.
