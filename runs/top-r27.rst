@@ -206,3 +206,19 @@ would not end without overflow within the stage's 50 passes. The strip's
 horizontal routes need M2's tracks; the detailed route's load on M2 in
 the band is to be lowered by placement, not by the global route's
 reserve.
+
+7 Trial: a lower placement density (no effect, stopped)
+=======================================================
+
+Since the first pass's listed violations per bin rise with the bins' cell
+area share, a trial placed the top from synthesis in a work tree of
+commit df5438b with ``place_density`` in ``flow/settings.tcl`` set to 0.42
+for the top. Its global placement (4,379 s) reported a target density of
+0.45, raised to 0.478 by the timing-driven passes, as top-r27's did: the
+top's density is set after the settings, by ``flow/top_anchors.tcl``
+(0.45, chosen over 0.62 and 0.35 in top-r21 and top-r23), so the trial's
+setting was not read. Its bins equal top-r27's in kind (40% to 58% in
+the band, no cells in the strip west of x = 240 um below y = 100 um).
+It was stopped in repair and is not used. The same file fixes the
+scoreboard's entries to x = 370 to 590 um of the strip, the band where
+the detailed route fails.
