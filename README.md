@@ -41,10 +41,12 @@ cells against 2.0%, and its target check passes every floorplan target
 and fails only the chain length (1,258 and 1,259 flops against about
 1,200). A first detailed-route pass on a copy of its route leaves
 251,598 router violations (top-r23b: 285,462), most of them on M2 in the
-strip's band at x = 350 to 550 um, so the band's density is the next
-item. It has not been detail-routed to the end or signed off. top-r26, the same
-RTL on tile-r12, kept one congestion marker over tile 2 to the route's
-50th pass. The last routed top, top-r23b with the RTL before commit
+strip's band at x = 350 to 550 um, where `flow/top_anchors.tcl` fixes
+the scoreboard's entries and the cells take 40% to 62% of the area while
+the strip's west part is empty; that band is the next item (record
+top-r27, sections 5 to 7). The top has not been detail-routed to the end
+or signed off. top-r26, the same RTL on tile-r12, kept one congestion
+marker over tile 2 to the route's 50th pass. The last routed top, top-r23b with the RTL before commit
 cfef169 and its detailed route capped at two passes, reads **SIGNOFF FAIL**
 in its whole sign-off run (commit 8813881): routing, clocks and electrical
 failed, size, IR, design rules, layout versus schematic and slack are open,
