@@ -490,5 +490,7 @@ because at 4 a lone chain left its tile every few links and issued 0.91
 ops per cycle. The widths of ranks, steering counts and the threshold and
 occupancy registers follow ``ENTRIES`` (section 6.3), because at 9 and 10
 entries the top's 5-bit fields could not hold the admission limit. The
-netlist of the tile is unchanged, and the top was synthesized and placed
-again with it (run top-r26).
+netlist of the tile is unchanged. The top was synthesized and placed
+again with it (run top-r26), and placed and globally routed again on the
+tile that is signed off (run top-r27); it has not been detail-routed or
+signed off with this RTL.
