@@ -190,6 +190,19 @@ way, so pin density alone does not explain the band either. The first
 pass's count leaves no prospect of a clean route in the passes that
 remain, at the pace of top-r23b (196,264 after its second pass).
 
+In 10 um columns of the strip, x = 440 to 450 um holds the most listed
+violations (6,246), then 430 to 440 (4,026) and 410 to 420 (3,663), and
+the column x = 430 to 460 um has them over the strip's whole height
+(y = 10 to 120 um). The cells in x = 435 to 455 um below y = 120 um
+(read from the route's database) are about 7,000, among them 1,339
+OA222x and 893 OA22x2 cells, with ``u_broadcast``, ``u_dispatch``,
+``u_scoreboard`` and ``u_resolve`` registers: the scoreboard's read
+network gathers there, inside the scoreboard's field (section 7). The
+map is ``runs/img/top_r27_drc_pass1.png``, drawn by ``flow/drc_map.py``
+from the router's report (listed markers per 10 um bin, tiles outlined):
+
+.. image:: img/top_r27_drc_pass1.png
+
 6 Trial: a larger M2 reserve in the global route (stopped)
 ==========================================================
 
