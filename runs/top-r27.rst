@@ -197,8 +197,16 @@ the column x = 430 to 460 um has them over the strip's whole height
 (read from the route's database) are about 7,000, among them 1,339
 OA222x and 893 OA22x2 cells, with ``u_broadcast``, ``u_dispatch``,
 ``u_scoreboard`` and ``u_resolve`` registers: the scoreboard's read
-network gathers there, inside the scoreboard's field (section 7). The
-map is ``runs/img/top_r27_drc_pass1.png``, drawn by ``flow/drc_map.py``
+network gathers there, inside the scoreboard's field (section 7). Counted
+in 20 um columns of the strip (x from 0 um, cells below y = 120 um), the
+scoreboard's 1,280 entry registers lie at x = 360 to 600 um as their
+field puts them, the OA222x cells of the read network peak at 1,318 to
+1,440 a column from x = 440 to 540 um, the resolve stage's registers at
+x = 400 to 440 um (195 and 159), the dispatch registers at x = 420 to
+580 um, and the broadcast copy of column B at x = 400 to 500 um, so
+column B's broadcast copy, the resolve stage and the read network share
+x = 400 to 500 um, while the strip west of x = 240 um holds only the west
+column's broadcast copy. The map is ``runs/img/top_r27_drc_pass1.png``, drawn by ``flow/drc_map.py``
 from the router's report (listed markers per 10 um bin, tiles outlined):
 
 .. image:: img/top_r27_drc_pass1.png
