@@ -203,9 +203,9 @@ scoreboard's 1,280 entry registers lie at x = 360 to 600 um as their
 field puts them, the OA222x cells of the read network peak at 1,318 to
 1,440 a column from x = 440 to 540 um, the resolve stage's registers at
 x = 400 to 440 um (195 and 159), the dispatch registers at x = 420 to
-580 um, and the broadcast copy of column B at x = 400 to 500 um, so
+580 um, and the broadcast copy of column B at x = 400 to 520 um, so
 column B's broadcast copy, the resolve stage and the read network share
-x = 400 to 500 um, while the strip west of x = 240 um holds only the west
+x = 400 to 520 um, while the strip west of x = 240 um holds only the west
 column's broadcast copy. The map is ``runs/img/top_r27_drc_pass1.png``, drawn by ``flow/drc_map.py``
 from the router's report (listed markers per 10 um bin, tiles outlined):
 
