@@ -169,7 +169,8 @@ top's synthesized netlist, the top's port budgets against the constraints
 specification, and shows the project's own checks failing on bad inputs.
 Dry runs of it on a clean clone with an empty HOME passed 16 of 16 steps
 in 35 minutes at commit 17f2047, in 37 minutes at commit daee01b and in
-47 minutes at commit abb62f8 (beside two global routes of the top).
+47 minutes at commit abb62f8 (beside two global routes of the top) and
+in 31 minutes at commit 4251502.
 
     make place LEVEL=sched_tile        # tile through placement
     make finish LEVEL=sched_tile       # tile clock tree, routing, fill and GDS
