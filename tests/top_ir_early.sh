@@ -8,13 +8,13 @@ cd "$(dirname "$0")/.."
 # The top's grid fed at the bump map's feed points ([power] of the top's
 # sign-off configuration), with the power of the chain-storm workload at TT:
 # the top's cells from a gate-level run of the placed netlist with the tiles
-# as RTL, each tile at its own sign-off power (18.44 mW in the whole
-# sign-off run of tile-r9, the frozen outline).
+# as RTL, each tile at its own sign-off power (18.504 mW in the whole
+# sign-off run of tile-r13, the signed-off tile).
 database="${1:-build/sched_top/4_place.odb}"
 out="${2:-build/top_ir_early/run}"
 config="${TOP_IR_CONFIG:-signoff/sched_top.toml}"
 activity="${TOP_IR_ACTIVITY:-}"
-tile_mw="${TOP_IR_TILE_MW:-18.44}"
+tile_mw="${TOP_IR_TILE_MW:-18.504}"
 volts="${TOP_IR_VOLTS:-0.70}"
 limit_pct="${TOP_IR_LIMIT_PCT:-2.0}"
 tile_dir="${TILE_BUILD_DIR:-build/sched_tile}"
