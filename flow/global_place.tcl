@@ -46,6 +46,7 @@ set_dont_use $repair_dont_use
 buffer_ports -inputs -outputs
 
 set anchored {}
+set density_caps {}
 if {$level eq "sched_top"} {
   source [file join [file dirname [info script]] top_anchors.tcl]
 }
@@ -61,6 +62,9 @@ if {$place_routability} {
 
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
+}
+foreach cap $density_caps {
+  odb::dbBlockage_destroy $cap
 }
 
 write_db $build_dir/4_1_global_place.odb
