@@ -46,7 +46,6 @@ set_dont_use $repair_dont_use
 buffer_ports -inputs -outputs
 
 set anchored {}
-set density_caps {}
 if {$level eq "sched_top"} {
   source [file join [file dirname [info script]] top_anchors.tcl]
 }
@@ -62,9 +61,6 @@ if {$place_routability} {
 
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
-}
-foreach cap $density_caps {
-  odb::dbBlockage_destroy $cap
 }
 
 write_db $build_dir/4_1_global_place.odb

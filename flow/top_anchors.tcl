@@ -140,35 +140,6 @@ dict for {field spec} $anchor_fields {
 }
 
 # ----------------------------------------------------------------------------
-# Density cap over the scoreboard's field
-# ----------------------------------------------------------------------------
-
-# Without a cap, global placement gathered the scoreboard's read network
-# (OA222x2, OA22x2, OA33x2 cells and the trees behind them) in the strip's
-# band x = 400 to 540 um, about 50,000 cells at 41% of its area, and the
-# first detailed-route pass of top-r27 left most of its violations there:
-# 35,421 of the 60,480 listed, and 57% of the nets those markers name
-# reach the read network's OA22* cells (flow/drc_nets.py). A partial
-# placement blockage over the field lowers the density that global
-# placement may reach there to the top's density times the cap, so that
-# the read network spreads over the whole field and beyond it: 25 to 28%
-# in the field at 55% (top-r29), 18 to 22% at 40% (top-r30, whose spill
-# west of the field reached 42 to 46%). The blockage is removed after
-# global placement (global_place.tcl); detailed placement does not read it.
-set scoreboard_cap_percent 55
-set density_caps {}
-lassign [dict get $anchor_fields scoreboard box] cap_x0 cap_y0 cap_x1 cap_y1
-if {[regexp {^top-([0-9.]+)$} $cap_y1 -> top_margin]} {
-  set cap_y1 [expr {$strip_top - $top_margin}]
-}
-set cap [odb::dbBlockage_create $block \
-  [expr {int($cap_x0 * $dbu_per_um)}] [expr {int($cap_y0 * $dbu_per_um)}] \
-  [expr {int($cap_x1 * $dbu_per_um)}] [expr {int($cap_y1 * $dbu_per_um)}]]
-$cap setMaxDensity $scoreboard_cap_percent
-lappend density_caps $cap
-puts "density cap of $scoreboard_cap_percent% over ($cap_x0 $cap_y0) to ($cap_x1 $cap_y1) um for global placement"
-
-# ----------------------------------------------------------------------------
 # Copies
 # ----------------------------------------------------------------------------
 
