@@ -104,8 +104,10 @@ dict for {field spec} $anchor_fields {
   }
 
   # The registers are spread over the box in a grid of equal pitch in x and
-  # y, filled row by row in name order, so that neighbours in name (the
-  # bits of one entry, then the next entry) sit side by side. Going round
+  # y, filled row by row in the order of their names compared as strings,
+  # which is not the order of their indices: entry_q[1000] follows
+  # entry_q[0], and the 80 registers of the scoreboard's group 0 lie over
+  # the whole field (record top-r29, section 1). Going round
   # every row of the box put the 1,280 scoreboard registers into four
   # columns of 424 rows each (per_row 4), and the route of top-r21
   # overflowed in 10 um bands at those columns, 400 to 450 of 4,808 in

@@ -494,13 +494,36 @@ At the top it leaves out the eight tiles, while utilization counts them.
      - 113,850 placed, 119,997 after the tree
      - 18,306
      - 45.9% after the tree
+   * - top-r29
+     - sched_top
+     - trial: top-r27's netlist placed with a density cap of 55% over the scoreboard's field (reverted); placement, trees, global route stopped after 15 passes
+     - -33.7 placed, -122.0 after the trees
+     - -0.66 placed, -10.84 after the trees
+     - 9.2 ps after the trees
+     - 505 markers after 15 passes (top-r27: 56)
+     - not routed
+     - 117,691 placed, 123,738 after the tree
+     - 18,859
+     - 46.1% after the tree
+   * - top-r30
+     - sched_top
+     - trial: as top-r29 with a cap of 40%; placement, trees, global route stopped after 5 passes
+     - -74.7 placed, -127.5 after the trees
+     - -1.77 placed, -34.77 after the trees
+     - 9.8 ps after the trees
+     - 9,743 markers after 5 passes (top-r27: 761)
+     - not routed
+     - 119,479 placed, 125,168 after the tree
+     - 18,986
+     - 46.2% after the tree
 
 The records are in this folder, one file per run, but top-r10 and top-r11,
 which are trials in the record of top-r9, top-r13 and top-r14, which share the
 record of top-r12, top-r16, which shares the record of top-r15, top-r18, a
 trial in the record of top-r17, tile-r10, a trial in the record of
-tile-r9, top-r19c to top-r19f, trials in the record of top-r20, and top-r21b, a
-control in the record of top-r21. Each names the commit
+tile-r9, top-r19c to top-r19f, trials in the record of top-r20, top-r21b, a
+control in the record of top-r21, and top-r30 to top-r34, trials in the
+record of top-r29. Each names the commit
 or the working state it was made from.
 
 2 IR runs
