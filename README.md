@@ -43,9 +43,19 @@ and fails only the chain length (1,258 and 1,259 flops against about
 251,598 router violations (top-r23b: 285,462), most of them on M2 in the
 strip's band at x = 350 to 550 um, where `flow/top_anchors.tcl` fixes
 the scoreboard's entries and the cells take 40% to 62% of the area while
-the strip's west part is empty; that band is the next item (record
-top-r27, sections 5 to 7). The top has not been detail-routed to the end
-or signed off. top-r26, the same RTL on tile-r12, kept one congestion
+the strip's west part is empty (record top-r27, sections 5 to 7). 57% of
+the nets named by the band's listed markers reach the scoreboard's read
+network, whose first level gathers by read port in 24 narrow columns at
+x = 439 to 541 um, so that every entry register's net runs across all of
+them: the anchor grid lays each group of sixteen entries over the whole
+field (record top-r29, section 1). Three trials did not lower the band's
+load and are not in the flow: a density cap over the scoreboard's field
+(top-r29, top-r30) pushed logic west of it and raised the global route's
+horizontal congestion at its edge (505 markers after 15 passes against
+56) and timing after the trees to -122.0 ps; larger route reserves over
+the band (top-r33) left 13,584 markers after ten passes; padding the
+read network in detailed placement moved cells by 0.19 um on average.
+A fourth trial, top-r34, lays each group's entries in a block of its own (record top-r29, section 6). The top has not been detail-routed to the end or signed off. top-r26, the same RTL on tile-r12, kept one congestion
 marker over tile 2 to the route's 50th pass. The last routed top, top-r23b with the RTL before commit
 cfef169 and its detailed route capped at two passes, reads **SIGNOFF FAIL**
 in its whole sign-off run (commit 8813881): routing, clocks and electrical
@@ -97,7 +107,7 @@ sign-off at commit 8813881). Earlier runs are in `runs/index.rst`.
 | Top WNS after the clock tree, SS func | met | -39.0 ps on estimated parasitics (TNS -1.44 ns, hold met with 4.7 ps), worst at tile 3's scan outputs to `scan_out[13]` | top-r27 |
 | Top timing after the global route's repair, SS func | met | -74.5 ps (TNS -10.1 ns), hold -30.6 ps, 119 pins above the slew limit, on the route's parasitics | top-r27 (record top-r27, section 4) |
 | Top global route | no overflow | no overflow after 26 rip-up passes (top-r26 on tile-r12 kept one marker to the 50th) | top-r27 (record top-r27, section 4) |
-| Top detailed route | no violation | first pass only: 251,598 violations, 53% on M2, most in the strip's band at x = 350 to 550 um; top-r23b was capped at two passes and left 196,264 | top-r27 (record top-r27, section 5), top-r23b (record top-r23, sections 6 and 13) |
+| Top detailed route | no violation | first pass only: 251,598 violations, 53% on M2, most in the strip's band at x = 350 to 550 um, 57% of the nets they name reaching the scoreboard's read network; top-r23b was capped at two passes and left 196,264; a density cap, a larger route reserve over the band and padding in detailed placement did not lower the band's load | top-r27 (record top-r27, section 5), top-r29 to top-r33 (record top-r29), top-r23b (record top-r23, sections 6 and 13) |
 | Top targets: floorplan, chains, tile chains | all hold | every floorplan target holds (channels 10.8 um, notch 24.0%, pins on their sides, signals to M7, notch blocked) and every chain rule but the length, in func and shift | top-r27, `make check LEVEL=sched_top` |
 | Scan chains | at most about 1,200 flops | tile 859 to 860; top 1,258 to 1,259 | tile-r13, top-r27 |
 | Top port budgets | as the constraints specification, section 3 | 14 rows, 5,958 port checks over three modes, all as in the table | `tests/port_budgets.sh` (CI) |
