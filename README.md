@@ -160,6 +160,12 @@ whole top sign-off needs `make eco LEVEL=sched_top` first.
 Scripts kept for earlier layouts: `flow/top_regrid.tcl` rebuilds the
 top's grid on a placed database and ran on top-r24's trees at commit
 eba9476 (top-r25), before top-r26 laid that grid from the grid stage.
+Tools for run records that no stage or check reads: `flow/drc_map.py`
+(router markers per bin as a picture), `flow/drc_nets.py` (the nets that
+the markers in a box name, by class) and `flow/read_network_map.tcl`
+(where the scoreboard read's first level lies, by read port). Patches of
+trials that are not in the flow are in `runs/patches/`, each naming the
+commit it applies to.
 
 ## Tools
 
