@@ -190,7 +190,34 @@ by their index) in a grid of its own (7 rows of 12), the other anchors
 and fields unchanged, in a work tree of commit 5905c1b with
 ``runs/patches/top-r34.patch`` applied, six threads.
 
-Its global placement started at 09:21; the figures are added here when it ends.
+top-r35 is the same with 8 x 2 blocks of 27.5 x 57.5 um
+(``runs/patches/top-r35.patch``), placed beside it. Their global
+placements took 4,229 s and 4,158 s.
+
+``flow/read_network_map.tcl`` on their scan-stitched global placements:
+each read port's first-level cells now spread over its groups, the
+middle half of a port's cells spanning 60 to 109 um in x (top-r34) and
+70 to 109 um (top-r35), against 2 to 21 um in top-r27, with the quartiles
+at x = 418 to 549 um. The cells did not leave the band: the 20 um columns
+of the strip at x = 420 to 540 um hold 38 to 43% of their area in cells
+and 1,686 to 2,188 OA22* cells each in both (top-r27 after placement: 38
+to 42%, 1,074 to 2,403), and 67 and 61 bins of 20 um lie above 35%
+(top-r27: 63). The global placement's wire length is 2,257,579 um and
+2,242,243 um against 2,229,563 um in top-r27 (top-r29: 2,540,857 um).
+Laying the groups together spread each port's first level toward its
+groups' entries but kept it in the band, and did not shorten the wire.
+
+After repair and detailed placement (1,248 s) top-r34 reads -87.2 ps
+(TNS -2.39 ns) at SS in func on estimated parasitics, with 114,399 cells
+and 6.6% SLVT, against top-r27's -53.2 ps (TNS -1.04 ns); its worst
+paths are of top-r27's kind, from the steering registers
+(``u_steer.remain_q[1]``) to column B's broadcast copy
+(``u_broadcast.g_copy[2].tile_q[12]``). top-r35 reads -79.7 ps (TNS
+-2.15 ns) after its placement (1,493 s), with 114,727 cells and 6.6%
+SLVT, its worst path of the same kind (to ``tile_q[15]``). Their trees
+and global routes had not run when this record was last written; the
+layouts are in their build folders only, and a trial of this kind is
+judged by its global route and a first detailed-route pass.
 
 7 What follows
 ==============

@@ -55,7 +55,7 @@ horizontal congestion at its edge (505 markers after 15 passes against
 56) and timing after the trees to -122.0 ps; larger route reserves over
 the band (top-r33) left 13,584 markers after ten passes; padding the
 read network in detailed placement moved cells by 0.19 um on average.
-A fourth trial, top-r34, lays each group's entries in a block of its own (record top-r29, section 6). The top has not been detail-routed to the end or signed off. top-r26, the same RTL on tile-r12, kept one congestion
+A fourth trial, top-r34, lays each group's entries in a block of its own (record top-r29, section 6): the first level then spreads over the groups but stays in the band (38% to 43% of its 20 um columns' area), and the top places at -87.2 ps (top-r35 with other blocks: -79.7 ps); neither has been routed. The top has not been detail-routed to the end or signed off. top-r26, the same RTL on tile-r12, kept one congestion
 marker over tile 2 to the route's 50th pass. The last routed top, top-r23b with the RTL before commit
 cfef169 and its detailed route capped at two passes, reads **SIGNOFF FAIL**
 in its whole sign-off run (commit 8813881): routing, clocks and electrical
