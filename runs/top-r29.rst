@@ -214,8 +214,10 @@ paths are of top-r27's kind, from the steering registers
 (``u_steer.remain_q[1]``) to column B's broadcast copy
 (``u_broadcast.g_copy[2].tile_q[12]``). top-r35 reads -79.7 ps (TNS
 -2.15 ns) after its placement (1,493 s), with 114,727 cells and 6.6%
-SLVT, its worst path of the same kind (to ``tile_q[15]``). Their trees
-and global routes had not run when this record was last written; the
+SLVT, its worst path of the same kind (to ``tile_q[15]``). After its
+trees top-r34 reads -88.1 ps (TNS -5.67 ns, hold 9.6 ps, 120,225 cells;
+top-r27: -39.0 ps, TNS -1.44 ns). Their global routes had not run when
+this record was last written; the
 layouts are in their build folders only, and a trial of this kind is
 judged by its global route and a first detailed-route pass.
 
