@@ -185,8 +185,9 @@ top's synthesized netlist, the top's port budgets against the constraints
 specification, and shows the project's own checks failing on bad inputs.
 Dry runs of it on a clean clone with an empty HOME passed 16 of 16 steps
 in 35 minutes at commit 17f2047, in 37 minutes at commit daee01b and in
-47 minutes at commit abb62f8 (beside two global routes of the top) and
-in 31 minutes at commit 4251502.
+47 minutes at commit abb62f8 (beside two global routes of the top), in
+31 minutes at commit 4251502, in 32 minutes at commit d2d6604 and in 36
+minutes at commit 4e76c06 (each beside two top placements).
 
     make place LEVEL=sched_tile        # tile through placement
     make finish LEVEL=sched_tile       # tile clock tree, routing, fill and GDS
